@@ -1,0 +1,257 @@
+Pecten-PFC specification
+========================
+
+Pecten-PFC removes purple fringes from demosaiced RGB in an automotive camera ISP.
+For every pixel it fits red and blue to green over a square window with a local linear model.
+Where the pixel lies near a bright edge and its chroma departs from the fitted prediction, the pixel is blended toward that prediction.
+The block is one flat sky130hd hard macro, ``pecten_pfc``, with ten SRAM macros, and runs at an 85 MHz pixel clock.
+
+The ports, registers and reset behaviour that verification needs are given in the interface document.
+This document gives the function, the schedule, the memories, clocking and resets, the floorplan and the power plan.
+
+Algorithm
+---------
+
+Window and sums
+~~~~~~~~~~~~~~~
+
+The window radius ``RADIUS`` is a parameter of the RTL, 5 or 4 (the value built is given under Sizing).
+The window side is ``N1 = 2*RADIUS+1`` and the pixel count is ``N = N1*N1`` (121 or 81).
+``VSHIFT`` is 14 at RADIUS 5 and 13 at RADIUS 4, so that ``2**VSHIFT`` is near ``N*N``.
+
+For the window centred on pixel c the six box sums are taken over its N pixels:
+
+============ ============================ ======
+sum          terms                        width
+============ ============================ ======
+``SG``       G                            17
+``SR``       R                            17
+``SB``       B                            17
+``SGG``      G*G                          27
+``SRG``      R*G                          27
+``SBG``      B*G                          27
+============ ============================ ======
+
+The sums are built from column sums over N1 rows (G, R and B in 14 bits, the products in 24 bits, 114 bits per column).
+All arithmetic is integer.
+``floor`` rounds toward minus infinity, ``>>>`` is an arithmetic shift (a floor division by a power of two), and ``clamp(x, lo, hi)`` limits x to the range.
+
+Fit
+~~~
+
+The register values named in capitals are those of the interface document.
+
+=============== =========================================================== ==============
+quantity        definition                                                  range
+=============== =========================================================== ==============
+``V0``          ``N*SGG - SG*SG``                                           0 to 2**32-1
+``REG``         ``EPS`` (revision A)                                        16 bits
+``V``           ``V0 + (REG << VSHIFT)``                                    33 bits
+``CR``          ``N*SRG - SR*SG``                                           33 bits signed
+``CB``          ``N*SBG - SB*SG``                                           33 bits signed
+``MR``          ``floor(SR / N)``, likewise ``MG``, ``MB``                  0 to 1023
+=============== =========================================================== ==============
+
+``V0`` is N*N times the window's green variance, and the Cauchy-Schwarz bound keeps it and ``|CR|`` below 2**32.
+In revision B the regulariser is ``REG = min(EPS + LOWLIGHT_GAIN * (SG >> 7), 65535)``.
+
+Reciprocal
+~~~~~~~~~~
+
+The slopes ``AR = CR / V`` and ``AB = CB / V`` are signed fixed-point numbers with 10 fraction bits (Q5.10).
+They are formed from a normalised reciprocal of V, bit-exactly as follows.
+If ``V`` is 0, both slopes are 0.
+Otherwise:
+
+1. ``p`` is the position of the leading one of V (0 to 32).
+2. ``M = (V << (32 - p)) >> 17``, so that ``2**15 <= M < 2**16``.
+3. ``i = (M >> 8) & 127`` and ``Y0 = T[i]``, with ``T[i] = (floor(2**25 / (257 + 2*i)) + 1) >> 1`` (32,832 to 65,280).
+4. ``P = M * Y0`` and ``E = (2**32 - 1 - P) >> 15``.
+5. ``Y1 = (Y0 * E) >> 16``.
+6. ``CRS = sat18(CR << (10 - p))`` when p is at most 10, else ``sat18(CR >>> (p - 10))``. ``CBS`` likewise.
+7. ``AR = sat16((CRS * Y1) >>> 16)``, ``AB`` likewise.
+
+``sat18`` and ``sat16`` clamp to the signed range of 18 and 16 bits.
+Y0 is a 7-bit table estimate of ``2**16 / m`` for the mantissa ``m = M / 2**15``, and steps 4 and 5 are one Newton step, which leaves Y1 within about 2**-15 of the true reciprocal.
+Where CRS saturates, the product in step 7 saturates too, so the clamp in step 6 never changes a slope that is in range.
+
+Prediction and blend
+~~~~~~~~~~~~~~~~~~~~
+
+With ``Rc``, ``Gc`` and ``Bc`` the centre pixel:
+
+============ ===============================================================
+quantity     definition
+============ ===============================================================
+``DG``       ``Gc - MG`` (signed)
+``PR``       ``clamp(MR + ((AR * DG + 512) >>> 10), 0, 1023)``
+``PB``       ``clamp(MB + ((AB * DG + 512) >>> 10), 0, 1023)``
+``R'``       ``Rc + ((STRENGTH * (PR - Rc)) >>> 4)`` if the pixel qualifies, else ``Rc``
+``B'``       ``Bc + ((STRENGTH * (PB - Bc)) >>> 4)`` if the pixel qualifies, else ``Bc``
+``G'``       ``Gc``
+============ ===============================================================
+
+STRENGTH is 0 to 16, so R' and B' lie between the centre value and the prediction, and need no clamp.
+
+A pixel qualifies when all of these hold:
+
+- it is an interior pixel (below),
+- ``CTRL.BYPASS`` is 0,
+- ``MG >= BRIGHT_THR``,
+- ``V0 >= (VAR_THR << VSHIFT)``,
+- ``|Rc - PR| >= CHROMA_THR`` or ``|Bc - PB| >= CHROMA_THR``.
+
+The variance test uses ``V0``, before the regulariser is added.
+Were it made on V, an EPS or low-light term at or above VAR_THR would let every flat window qualify, and a small coloured detail would be pulled toward the window mean.
+
+Borders
+~~~~~~~
+
+Rows and columns are counted from the first pixel of each stripe.
+With stripe width W and frame height H, a pixel (x, y) is interior when ``RADIUS <= x < W - RADIUS`` and ``RADIUS <= y < H - RADIUS``.
+Every other pixel has no full window and leaves unchanged.
+The stripe engine overlaps stripes by at least 2*RADIUS columns so that the interior columns cover the frame.
+
+Stream
+------
+
+Stripes
+~~~~~~~
+
+A stripe is W x H pixels (STRIPE_WIDTH and FRAME_HEIGHT), sent row by row, one pixel per transfer.
+Geometry registers are sampled on the first transfer of a stripe and hold for the whole stripe.
+
+After a pixel-domain reset the block is unsynchronised.
+It holds ``s_axis_tready`` high and discards every transfer until one with TUSER set, which becomes pixel (0, 0) of a stripe.
+After the last pixel of a stripe, (W-1, H-1), the block runs ``RADIUS*W + RADIUS`` flush slots with ``s_axis_tready`` low.
+The first transfer after the flush starts the next stripe, whether or not it carries TUSER.
+TUSER marks the start of a frame and is only required on the first stripe after a reset.
+
+The output is the input stream delayed by ``RADIUS*W + RADIUS`` slots and the pipeline, so every stripe leaves complete, with as many pixels as entered, before the next stripe is accepted.
+
+Flow control
+~~~~~~~~~~~~
+
+There is no backpressure within a stripe and the consumer takes one pixel per clock.
+Every position-dependent register (counters, the horizontal delay line, the box sums) advances only on a slot, which is an input transfer or a flush cycle.
+A gap in ``s_axis_tvalid`` within a stripe leaves the same gap in the output.
+
+The output beat for pixel (x, y) carries the TUSER bit that entered with (x, y).
+``m_axis_tlast`` is high on column W-1 of every output row, from the block's own counters.
+
+Protocol errors
+~~~~~~~~~~~~~~~
+
+TLAST is expected exactly on column W-1.
+TLAST on any other column, or its absence on column W-1, sets ``STATUS.ROW_ERR``.
+TUSER on any transfer but the first of a stripe sets ``STATUS.SOF_ERR``.
+Neither changes the framing, which follows the width and height registers, so the output stream stays well formed.
+The TUSER bit still travels with its pixel.
+
+Schedule
+--------
+
+Cycle 0 is the input transfer of the pixel at (x+RADIUS, y+RADIUS).
+Each row of the table is the logic of one cycle, registered at its end.
+The output register is loaded at the end of cycle 19, and the corrected pixel (x, y) is on ``m_axis`` in cycle 20.
+The latency is therefore exactly 20 cycles, the limit.
+
+===== ======================= ==========================================================================
+cycle unit                    logic
+===== ======================= ==========================================================================
+0     statistics              input transfer into the input register
+1     line buffer, column sum SRAM accesses: write entering pixel, read leaving pixel, centre pixel and column sum
+2     line buffer, column sum SRAM read, data after the falling edge into registers at the macro pins
+3     statistics              six 10x10 products (entering and leaving pixel)
+4     column sum              column update ``col + entering - leaving``
+5     horizontal              difference of the new column and the column leaving the window; column write-back
+6     horizontal              box-sum accumulation
+7     coefficient             first half of SG*SG, SR*SG, SB*SG; N multiples; means
+8     coefficient             second half of the products; regulariser register
+9     coefficient             V0, V, CR, CB, variance test
+10    coefficient             leading one of V, mantissa M
+11    coefficient             table Y0, shifted and saturated CRS, CBS
+12    coefficient             P and E
+13    coefficient             Y1
+14    coefficient             CRS*Y1, CBS*Y1
+15    coefficient             shift and saturate, AR, AB
+16    correction              DG, AR*DG, AB*DG
+17    correction              PR, PB
+18    correction              chroma tests, qualify, PR-Rc, PB-Bc
+19    correction              blend, output register
+===== ======================= ==========================================================================
+
+No cycle holds two multiplies in series.
+The regulariser register is loaded in cycle 8 from EPS, and in revision B from EPS, LOWLIGHT_GAIN and a copy of SG registered at the end of cycle 7.
+Revision B therefore changes only that register's input, which has a whole cycle.
+
+Memories
+--------
+
+Line buffer
+~~~~~~~~~~~
+
+Six 512x32 two-port SRAMs (``sky130_sram_2kbyte_1rw1r_32x512_8``) hold twelve rows.
+Row r of a stripe is stored in macro ``r mod 6``, half ``(r div 6) mod 2``, at address ``half*256 + column``.
+Word bits 29 to 0 hold R, G and B as on the input, bit 30 holds the pixel's TUSER, and bit 31 is 0.
+
+In the cycle after its transfer the entering pixel on row y is written on port 0 of macro ``y mod 6``.
+The leaving pixel, row y-N1 in the same column, is read on port 0 of macro ``(y+1) mod 6``, which is never the one being written.
+The centre pixel is read on port 1, addressed from the output-side row and column counters.
+At a row wrap the centre row can lie in the macro being written, but always in the other half.
+Twelve rows are stored and 2*RADIUS+2 are needed.
+
+Column sums
+~~~~~~~~~~~
+
+Four 256x32 two-port SRAMs (``sky130_sram_1kbyte_1rw1r_32x256_8``) hold 128 bits per column, macro k holding bits 32k+31 to 32k.
+The column word is ``{14'b0, BG, RG, GG, B, R, G}`` from bit 113 down (products 24 bits, values 14 bits).
+Port 1 reads the column in cycle 1 and port 0 writes its update back in cycle 5.
+The next read of the same column is at least W slots later, and W is at least 16, so no address is read and written in one cycle.
+
+Stripe start
+~~~~~~~~~~~~
+
+Neither memory is cleared, and both still hold the previous stripe.
+On row 0 the column update ignores the read data, and for rows below N1 the leaving term is zero.
+At column 0 of every row the box sums restart, and for columns below N1 the leaving column term is zero.
+Windows that these leave incomplete belong to border pixels, so no output depends on old memory contents.
+Flush slots enter as zero pixels.
+
+SRAM timing
+~~~~~~~~~~~
+
+The macros register their inputs on the rising edge and give read data after the falling edge, so a read has half a cycle before the next rising edge.
+Every SRAM input comes from a register, and every read is captured in a register placed at the macro's pins with no logic in between.
+The typical-only Liberty of the macros makes their timing an estimate at the slow and fast corners, so a 10% derate is applied to them.
+
+Clocks and resets
+-----------------
+
+========== ======== ========================================================
+clock      period   use
+========== ======== ========================================================
+pix_clk    11.76 ns datapath, SRAMs, register file (func); 40 ns in shift
+reg_clk    40 ns    register port, asynchronous to pix_clk
+========== ======== ========================================================
+
+The two clocks are asynchronous.
+Every crossing is in the register block: a toggle request and a toggle acknowledge, each through three flip-flops, and the reset state of each domain through two.
+Transfer and read-data registers are held stable while the toggle crosses, and are read only after it.
+
+Each domain has an active-low reset, asserted asynchronously and released through a two-flop reset synchroniser, which test mode bypasses.
+A reset of one domain clears only that domain's flip-flops.
+The other domain sees it as a synchronous clear of its side of the bridge, two flip-flops later.
+The toggle takes one flip-flop more, so a toggle cleared by a reset is never taken for a new request or acknowledge.
+
+Clock gating
+~~~~~~~~~~~~
+
+Integrated clock gates with a test enable (``sky130_fd_sc_hd__sdlclkp``) gate the pipeline's data registers by stage, qualified by the slot valid, the horizontal delay line and the register file.
+The test enable is driven by ``scan_en`` or ``test_mode``, so every gate is open in shift.
+
+Test
+~~~~
+
+Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``, each within one clock domain, so no lockup latch is needed.
+In shift mode ``scan_en`` and ``test_mode`` are both 1 and both clocks run at 25 MHz.
