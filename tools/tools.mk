@@ -1,0 +1,14 @@
+THREADS ?= 8
+
+# synthesis, on tools/synth.tcl with its settings in SYNTH_* of the environment
+SYNTH = gatesyn tools/synth.tcl
+SYNTH_VERSION = gatesyn --version
+
+# place and route, on an OpenROAD Tcl script
+PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
+PNR_VERSION = laypnr --version
+
+# plain OpenROAD, which reads DEF and draws pictures
+OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
+
+SIGNOFF = signoff
