@@ -1,0 +1,51 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+
+set step $::env(PLACE_STEP)
+
+# worst paths of each group by start and end, and the worst pixel path in full
+proc report_timing_summary {title} {
+    puts "setup at $title"
+    report_worst_slack -max -digits 3
+    report_tns -digits 3
+    report_checks -path_delay max -group_path_count 20 -format summary -digits 3
+    report_checks -path_delay max -path_group pix_clk -fields {slew cap fanout} -digits 3
+}
+
+if {$step eq "global"} {
+    read_db $build/floorplan.odb
+    setup_design
+    set_routing_layers -signal met1-met4 -clock met3-met4
+
+    # first placement, then the scan chains by location
+    global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+    scan_stitch {pix_clk 7 reg_clk 1} 20.0
+
+    write_db $build/global.odb
+    write_def $build/global.def
+} else {
+    read_db $build/global.odb
+    setup_design
+    set_routing_layers -signal met1-met4 -clock met3-met4
+    estimate_parasitics -placement
+    report_timing_summary "global placement"
+
+    # slew, load and fanout, then legal placement
+    repair_design
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    estimate_parasitics -placement
+    report_timing_summary "repair_design"
+    write_def $build/repair.def
+
+    # setup repair at the slow corner
+    repair_timing -setup
+    detailed_placement
+    check_placement -verbose
+    estimate_parasitics -placement
+    report_timing_summary "placement"
+    report_design_area
+
+    write_db $build/place.odb
+    write_def $build/place.def
+}

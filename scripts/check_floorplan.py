@@ -1,0 +1,356 @@
+#!/usr/bin/env python3
+"""Holds a placed layout of pecten_pfc to its floorplan and scan plan."""
+
+import argparse
+import json
+import re
+import sys
+from collections import defaultdict
+
+UTILISATION = 45.0
+UTILISATION_TOLERANCE = 2.0
+CHANNEL_MAX = 150.0
+ROUTING_LAYERS = ["met1", "met2", "met3", "met4"]
+LINE_BUFFER = "sky130_sram_2kbyte_1rw1r_32x512_8"
+COLUMN_SUM = "sky130_sram_1kbyte_1rw1r_32x256_8"
+CHAINS = 8
+CHAIN_CLOCKS = {"pix_clk": 7, "reg_clk": 1}
+
+PIN_SIDES = [
+    (r"^(s_axis_\w+|pix_clk|pix_rst_n)", "west"),
+    (r"^m_axis_\w+", "east"),
+    (r"^(reg_\w+)", "north"),
+    (r"^(scan_\w+|test_mode)", "south"),
+]
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def statements(text):
+    """DEF statements of a section, split at ';' outside names."""
+    return [part.strip() for part in text.split(";") if part.strip()]
+
+
+def section(text, name):
+    match = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}", text, re.S | re.M)
+    return match.group(1) if match else ""
+
+
+def read_lef(paths):
+    sizes = {}
+    directions = defaultdict(dict)
+    uses = defaultdict(dict)
+    for path in paths:
+        macro = pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+            elif macro and words[0] == "END" and len(words) > 1 and words[1] == macro:
+                macro = None
+            elif macro and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif macro and words[0] == "PIN":
+                pin = words[1]
+                directions[macro][pin] = "INPUT"
+                uses[macro][pin] = "SIGNAL"
+            elif macro and pin and words[0] == "DIRECTION":
+                directions[macro][pin] = words[1]
+            elif macro and pin and words[0] == "USE":
+                uses[macro][pin] = words[1]
+    return sizes, directions, uses
+
+
+class Layout:
+    def __init__(self, path):
+        text = open(path).read()
+        self.dbu = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        die = [float(v) / self.dbu for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+        self.die = die
+        rows = re.findall(r"^ROW \S+ \S+ (\S+) (\S+) \S+ DO (\d+) BY (\d+) STEP (\S+) (\S+)", text, re.M)
+        self.rows = [tuple(float(v) / self.dbu for v in (x, y)) + (int(nx), int(ny), float(sx) / self.dbu) for x, y, nx, ny, sx, _ in rows]
+
+        self.components = {}
+        for statement in statements(section(text, "COMPONENTS")):
+            match = re.match(r"- (\S+) (\S+).*?\+ (PLACED|FIXED|COVER|FIRM) \( (\S+) (\S+) \) (\S+)", statement, re.S)
+            if match:
+                name, master, _, x, y, orient = match.groups()
+                self.components[unescape(name)] = (master, float(x) / self.dbu, float(y) / self.dbu, orient)
+            else:
+                name, master = re.match(r"- (\S+) (\S+)", statement).groups()
+                self.components[unescape(name)] = (master, None, None, None)
+
+        self.pins = {}
+        for statement in statements(section(text, "PINS")):
+            name = unescape(re.match(r"- (\S+)", statement).group(1))
+            layers = re.findall(r"\+ LAYER (\S+)", statement)
+            placed = re.search(r"\+ (?:PLACED|FIXED) \( (\S+) (\S+) \)", statement)
+            location = (float(placed.group(1)) / self.dbu, float(placed.group(2)) / self.dbu) if placed else None
+            self.pins[name] = (layers, location)
+
+        self.blockages = []
+        for statement in statements(section(text, "BLOCKAGES")):
+            if statement.startswith("- PLACEMENT"):
+                box = [float(v) / self.dbu for v in re.search(r"RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)", statement).groups()]
+                self.blockages.append((box, "SOFT" in statement))
+
+        self.special_layers = set(re.findall(r"(?:ROUTED|NEW) (\S+) \d+", section(text, "SPECIALNETS")))
+        self.nets = {}
+        self.wire_layers = set()
+        for statement in statements(section(text, "NETS")):
+            name = unescape(re.match(r"- (\S+)", statement).group(1))
+            connections = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", statement.split("+")[0])]
+            self.nets[name] = connections
+            self.wire_layers.update(re.findall(r"(?:ROUTED|NEW) (\S+)", statement))
+
+        self.pin_net = {}
+        for net, connections in self.nets.items():
+            for inst, pin in connections:
+                self.pin_net[(inst, pin)] = net
+
+    def core(self):
+        x0 = min(r[0] for r in self.rows)
+        y0 = min(r[1] for r in self.rows)
+        x1 = max(r[0] + r[2] * r[4] for r in self.rows)
+        y1 = max(r[1] for r in self.rows) + 2.72
+        return x0, y0, x1, y1
+
+
+class Check:
+    def __init__(self):
+        self.failures = 0
+
+    def result(self, name, problems, note=""):
+        if problems:
+            self.failures += 1
+            print(f"check {name}: FAIL")
+            for problem in problems[:20]:
+                print(f"    {problem}")
+            if len(problems) > 20:
+                print(f"    and {len(problems) - 20} more")
+        else:
+            print(f"check {name}: pass{note}")
+
+
+def utilisation(layout, sizes):
+    x0, y0, x1, y1 = layout.core()
+    area = sum(sizes[master][0] * sizes[master][1] for master, *_ in layout.components.values() if master in sizes)
+    return 100.0 * area / ((x1 - x0) * (y1 - y0))
+
+
+def driver(layout, directions, net):
+    for inst, pin in layout.nets.get(net, []):
+        if inst == "PIN":
+            return ("PIN", pin)
+        master = layout.components[inst][0]
+        if directions[master].get(pin) == "OUTPUT":
+            return (inst, pin)
+    return None
+
+
+def single_input(directions, uses, master):
+    inputs = [pin for pin, direction in directions[master].items()
+              if direction == "INPUT" and uses[master][pin] == "SIGNAL"]
+    return inputs[0] if len(inputs) == 1 else None
+
+
+def clock_root(layout, directions, uses, inst):
+    pin = "CLK"
+    for _ in range(64):
+        net = layout.pin_net.get((inst, pin))
+        source = driver(layout, directions, net) if net else None
+        if source is None:
+            return None
+        if source[0] == "PIN":
+            return source[1]
+        inst = source[0]
+        master = layout.components[inst][0]
+        pin = "CLK" if "CLK" in directions[master] else single_input(directions, uses, master)
+        if pin is None:
+            return None
+    return None
+
+
+def is_flop(master):
+    return re.match(r"sky130_fd_sc_hd__s?e?df", master) is not None
+
+
+def chains(layout, directions, uses):
+    """Each chain from scan_in[k] through SCD and Q, and any buffers between, to scan_out[k]."""
+    loads = defaultdict(list)
+    for net, connections in layout.nets.items():
+        for inst, pin in connections:
+            if inst != "PIN":
+                loads[net].append((inst, pin))
+
+    # the next scan input or scan output behind a net, through buffers and inverters
+    def next_stop(net, chain):
+        frontier = [net]
+        seen = set()
+        while frontier:
+            net = frontier.pop(0)
+            if net in seen:
+                continue
+            seen.add(net)
+            if ("PIN", f"scan_out[{chain}]") in layout.nets.get(net, []):
+                return ("PIN", None)
+            for inst, pin in loads[net]:
+                master = layout.components[inst][0]
+                if pin == "SCD":
+                    return (inst, layout.pin_net.get((inst, "Q")))
+                if not is_flop(master) and single_input(directions, uses, master) == pin:
+                    outputs = [p for p, d in directions[master].items() if d == "OUTPUT"]
+                    if len(outputs) == 1 and (inst, outputs[0]) in layout.pin_net:
+                        frontier.append(layout.pin_net[(inst, outputs[0])])
+        return None
+
+    found = {}
+    for chain in range(CHAINS):
+        net = layout.pin_net.get(("PIN", f"scan_in[{chain}]"))
+        flops = []
+        closed = False
+        while net is not None and len(flops) <= len(layout.components):
+            stop = next_stop(net, chain)
+            if stop is None:
+                break
+            if stop[0] == "PIN":
+                closed = True
+                break
+            flops.append(stop[0])
+            net = stop[1]
+        found[chain] = (flops, closed)
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="layout", required=True, help="placed DEF")
+    parser.add_argument("--floorplan-def", required=True)
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--cell-lef", required=True)
+    parser.add_argument("--macro-lef", action="append", default=[])
+    parser.add_argument("--plan", required=True, help="the floorplan's record of its settings")
+    args = parser.parse_args()
+
+    sizes, directions, uses = read_lef([args.cell_lef] + args.macro_lef)
+    plan = json.load(open(args.plan))
+    layout = Layout(args.layout)
+    floorplan = Layout(args.floorplan_def)
+    check = Check()
+
+    # utilisation at the floorplan, standard cells and macros over the core
+    value = utilisation(floorplan, sizes)
+    problems = []
+    if abs(value - UTILISATION) > UTILISATION_TOLERANCE:
+        problems.append(f"{value:.1f}% at the floorplan, {UTILISATION:.0f}% +- {UTILISATION_TOLERANCE:.0f} planned")
+    check.result("utilisation", problems, f" ({value:.1f}% with taps and scan flops)")
+
+    # macros: kind by region, orientation by row
+    x0, y0, x1, y1 = layout.core()
+    problems = []
+    macros = {name: entry for name, entry in layout.components.items() if entry[0] in (LINE_BUFFER, COLUMN_SUM)}
+    if len(macros) != 10:
+        problems.append(f"{len(macros)} SRAM macros, 10 expected")
+    for name, (master, x, y, orient) in sorted(macros.items()):
+        width, height = sizes[master]
+        north = y + height / 2 > (y0 + y1) / 2
+        if orient != ("N" if north else "FS"):
+            problems.append(f"{name} is {orient} in the {'north' if north else 'south'} row, {'N' if north else 'FS'} expected")
+        west = x + width / 2 < x0 + 2 * (x1 - x0) / 3
+        if (master == LINE_BUFFER) != west:
+            problems.append(f"{name} ({master}) lies in the {'western two thirds' if west else 'eastern third'}")
+    check.result("macros", problems)
+
+    # keep-outs over the channels between neighbouring macros of a row
+    problems = []
+    channels = 0
+    for north in (True, False):
+        row = sorted((x, x + sizes[m][0], y, y + sizes[m][1], name) for name, (m, x, y, o) in macros.items()
+                     if (y + sizes[m][1] / 2 > (y0 + y1) / 2) == north)
+        for left, right in zip(row, row[1:]):
+            gap = right[0] - left[1]
+            if gap <= 0 or gap > CHANNEL_MAX:
+                continue
+            channels += 1
+            low, high = max(left[2], right[2]), min(left[3], right[3])
+            covered = any(soft and box[0] <= left[1] + 0.01 and box[2] >= right[0] - 0.01
+                          and box[1] <= low + 0.01 and box[3] >= high - 0.01
+                          for box, soft in layout.blockages)
+            if not covered:
+                problems.append(f"no soft blockage covers the channel between {left[4]} and {right[4]}")
+    if channels == 0:
+        problems.append("no channel between macros found")
+    check.result("keep-outs", problems, f" ({channels} channels)")
+
+    # pins on their planned sides, the pixel ports in the middle third of the height
+    problems = []
+    die_x0, die_y0, die_x1, die_y1 = layout.die
+    for name, (layers, location) in sorted(layout.pins.items()):
+        side = next((side for pattern, side in PIN_SIDES if re.match(pattern, name)), None)
+        if side is None:
+            continue
+        if location is None:
+            problems.append(f"{name} is not placed")
+            continue
+        x, y = location
+        actual = "west" if x <= die_x0 + 1 else "east" if x >= die_x1 - 1 else "south" if y <= die_y0 + 1 else "north" if y >= die_y1 - 1 else "inside"
+        if actual != side:
+            problems.append(f"{name} on the {actual} side, {side} planned")
+        elif side in ("west", "east") and not (die_y1 / 3 <= y <= 2 * die_y1 / 3):
+            problems.append(f"{name} at y {y:.1f}, outside the middle third")
+    check.result("pin sides", problems)
+
+    # routing layers
+    problems = []
+    if plan.get("routing_layers") != ["met1", "met4"]:
+        problems.append(f"the flow routes signals on {plan.get('routing_layers')}, met1 to met4 planned")
+    for name, (layers, _) in layout.pins.items():
+        for layer in layers:
+            if layer not in ROUTING_LAYERS:
+                problems.append(f"pin {name} on {layer}")
+    for layer in sorted((layout.special_layers | layout.wire_layers) - set(ROUTING_LAYERS)):
+        problems.append(f"wires on {layer}")
+    check.result("routing layers", problems)
+
+    # scan chains
+    problems = []
+    found = chains(layout, directions, uses)
+    clocks = defaultdict(int)
+    scanned = set()
+    summary = []
+    for chain, (flops, closed) in sorted(found.items()):
+        if not closed:
+            problems.append(f"chain {chain} does not reach scan_out[{chain}] ({len(flops)} flops traced)")
+            continue
+        domains = {clock_root(layout, directions, uses, inst) for inst in flops}
+        if len(domains) != 1 or None in domains:
+            problems.append(f"chain {chain} spans the clocks {sorted(str(d) for d in domains)}")
+            continue
+        clock = domains.pop()
+        clocks[clock] += 1
+        scanned.update(flops)
+        summary.append(f"{chain}:{clock}:{len(flops)}")
+        last = flops[-1]
+        source = driver(layout, directions, layout.pin_net.get((last, "D")))
+        if source and source[0] != "PIN" and is_flop(layout.components[source[0]][0]) \
+                and clock_root(layout, directions, uses, source[0]) != clock:
+            problems.append(f"chain {chain} ends on {last}, the first stage of a synchroniser")
+    if dict(clocks) != CHAIN_CLOCKS and not problems:
+        problems.append(f"chains per clock {dict(clocks)}, {CHAIN_CLOCKS} planned")
+    flops = {name for name, (master, *_) in layout.components.items() if is_flop(master)}
+    if flops - scanned and not problems:
+        problems.append(f"{len(flops - scanned)} flops on no chain, such as {sorted(flops - scanned)[0]}")
+    check.result("scan chains", problems, f" ({' '.join(summary)})")
+
+    if check.failures:
+        print(f"check-floorplan: {check.failures} check(s) failed")
+        sys.exit(1)
+    print("check-floorplan: all checks pass")
+
+
+if __name__ == "__main__":
+    main()
