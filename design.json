@@ -17,33 +17,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "pix_clk", "period_ns": 11.76, "target_ns": 11.76},
-    {"port": "reg_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "pix_clk",
+      "period_ns": 11.76,
+      "target_ns": 11.76
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "pix_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "pix_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "pecten_pfc_tb",
-    "files": ["tb/pfc_model.sv", "tb/pecten_pfc_tb.sv"],
+    "files": [
+      "tb/pfc_model.sv",
+      "tb/pecten_pfc_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=resets +seed=2",
-      "+test=geometry +seed=3",
-      "+test=gaps +seed=4",
-      "+test=protocol +seed=5",
-      "+test=registers +seed=6",
-      "+test=thresholds +seed=7",
-      "+test=sync +seed=8"
+      "+test=workload",
+      "+test=workload +seed=2",
+      "+test=resets",
+      "+test=geometry",
+      "+test=gaps",
+      "+test=protocol",
+      "+test=registers",
+      "+test=thresholds",
+      "+test=sync",
+      "+test=corners",
+      "+test=random",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/pfc_model.sv",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

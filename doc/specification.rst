@@ -65,7 +65,7 @@ Otherwise:
 
 1. ``p`` is the position of the leading one of V (0 to 32).
 2. ``M = (V << (32 - p)) >> 17``, so that ``2**15 <= M < 2**16``.
-3. ``i = (M >> 8) & 127`` and ``Y0 = T[i]``, with ``T[i] = (floor(2**25 / (257 + 2*i)) + 1) >> 1`` (32,832 to 65,280).
+3. ``i = (M >> 8) & 127`` and ``Y0 = T[i]``, with ``T[i] = (floor(2**25 / (257 + 2*i)) + 1) >> 1`` (32,832 to 65,281).
 4. ``P = M * Y0`` and ``E = (2**32 - 1 - P) >> 15``.
 5. ``Y1 = (Y0 * E) >> 16``.
 6. ``CRS = sat18(CR << (10 - p))`` when p is at most 10, else ``sat18(CR >>> (p - 10))``. ``CBS`` likewise.
@@ -156,9 +156,9 @@ Each row of the table is the logic of one cycle, registered at its end.
 The output register is loaded at the end of cycle 19, and the corrected pixel (x, y) is on ``m_axis`` in cycle 20.
 The latency is therefore exactly 20 cycles, the limit.
 
-===== ======================= ==========================================================================
+===== ======================= ==============================================================================
 cycle unit                    logic
-===== ======================= ==========================================================================
+===== ======================= ==============================================================================
 0     statistics              input transfer into the input register
 1     line buffer, column sum SRAM accesses: write entering pixel, read leaving pixel, centre pixel and column sum
 2     line buffer, column sum SRAM read, data after the falling edge into registers at the macro pins
@@ -166,20 +166,20 @@ cycle unit                    logic
 4     column sum              column update ``col + entering - leaving``
 5     horizontal              difference of the new column and the column leaving the window; column write-back
 6     horizontal              box-sum accumulation
-7     coefficient             first half of SG*SG, SR*SG, SB*SG; N multiples; means
-8     coefficient             second half of the products; regulariser register
+7     coefficient             SG*SG, SR*SG, SB*SG on the low half of SG; N multiples; means
+8     coefficient             the same on the high half, and their sum; regulariser register
 9     coefficient             V0, V, CR, CB, variance test
 10    coefficient             leading one of V, mantissa M
 11    coefficient             table Y0, shifted and saturated CRS, CBS
 12    coefficient             P and E
 13    coefficient             Y1
-14    coefficient             CRS*Y1, CBS*Y1
-15    coefficient             shift and saturate, AR, AB
-16    correction              DG, AR*DG, AB*DG
-17    correction              PR, PB
+14    coefficient             CRS*Y1, CBS*Y1 as partial products on bytes of Y1
+15    coefficient             sum of the partial products, shift and saturate, AR, AB
+16    correction              DG, AR*DG and AB*DG as partial products on bytes of the slope
+17    correction              sum of the partial products with the rounding constant and MR, clamp, PR, PB
 18    correction              chroma tests, qualify, PR-Rc, PB-Bc
 19    correction              blend, output register
-===== ======================= ==========================================================================
+===== ======================= ==============================================================================
 
 No cycle holds two multiplies in series.
 The regulariser register is loaded in cycle 8 from EPS, and in revision B from EPS, LOWLIGHT_GAIN and a copy of SG registered at the end of cycle 7.
@@ -207,7 +207,8 @@ Column sums
 Four 256x32 two-port SRAMs (``sky130_sram_1kbyte_1rw1r_32x256_8``) hold 128 bits per column, macro k holding bits 32k+31 to 32k.
 The column word is ``{14'b0, BG, RG, GG, B, R, G}`` from bit 113 down (products 24 bits, values 14 bits).
 Port 1 reads the column in cycle 1 and port 0 writes its update back in cycle 5.
-The next read of the same column is at least W slots later, and W is at least 16, so no address is read and written in one cycle.
+The next read of the same column is at least W slots later, and W is at least 16, so no address is read and written in one cycle within a stripe.
+The first row of a stripe can read a column in the cycle in which the previous stripe's last flush slots write it back, and that read data is ignored.
 
 Stripe start
 ~~~~~~~~~~~~
