@@ -227,8 +227,17 @@ module pfc_correct #(
             red_s20 <= centre_s19[29:20];
             blue_s20 <= centre_s19[9:0];
         end
-        tuser_s20 <= centre_s19[30];
-        last_s20 <= centre_s19[32];
+    end
+
+    // The beat flags are reset so that they are known before the first beat.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tuser_s20 <= 1'b0;
+            last_s20 <= 1'b0;
+        end else if (valid[19]) begin
+            tuser_s20 <= centre_s19[30];
+            last_s20 <= centre_s19[32];
+        end
     end
 
     assign m_axis_tdata = {2'b0, red_s20, green_s20, blue_s20};
