@@ -18,7 +18,12 @@ read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 # keep every instantiated clock gate, also one whose enable is constant
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__sdlclkp_2"]
 
-synthesize
+# inner stages guide the equivalence check and leave the netlist as it is
+if {[info exists env(SYNTH_STAGES)]} {
+    synthesize -stages $env(SYNTH_STAGES)
+} else {
+    synthesize
+}
 
 report_results
 report_cell_usage -flat

@@ -12,3 +12,9 @@ PNR_VERSION = laypnr --version
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 
 SIGNOFF = signoff
+
+# equivalence of a layout's netlist with the RTL
+EQUIV = tools/equiv.sh
+
+# four-state simulation of a netlist from an unknown start
+FOUR_STATE_SIM = tools/xprop_sim.sh
