@@ -13,6 +13,8 @@ STAMPS := $(BUILD)/stamps
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+TYPICAL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+FAST_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 DONT_USE_CELLS := $(shell sed -n '/DONT_USE_CELLS/,/^\#/p' $(PLATFORM_DIR)/config.mk | grep -o 'sky130_fd_sc_hd__[a-z0-9_]*')
@@ -24,19 +26,25 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_SDC := constraints/flow.sdc
 FLOORPLAN_TCL := flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl
 PLACE_TCL := flow/setup.tcl flow/scan.tcl flow/place.tcl
+CTS_TCL := flow/corners.tcl flow/cts.tcl flow/timing.tcl
+ROUTE_TCL := flow/corners.tcl flow/route.tcl flow/timing.tcl
 
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOORPLAN := $(FLOW_DIR)/floorplan.odb
 GLOBAL := $(FLOW_DIR)/global.odb
 PLACED := $(FLOW_DIR)/place.odb
+CTS := $(FLOW_DIR)/cts.odb
+ROUTED := $(FLOW_DIR)/final.odb
+FINAL_GDS := $(FLOW_DIR)/final.gds
+HANDOFF_DIR := $(BUILD)/handoff
 
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 
-export THREADS PLATFORM_DIR VIEWS_DIR FLOW_SDC SLOW_LIB
+export THREADS PLATFORM_DIR VIEWS_DIR FLOW_SDC SLOW_LIB TYPICAL_LIB FAST_LIB
 export DONT_USE_CELLS := $(DONT_USE_CELLS)
 export FLOW_BUILD := $(FLOW_DIR)
 
-.PHONY: all views synth synth-r4 floorplan global place ci-flow early check-floorplan pictures clean FORCE
+.PHONY: all views synth synth-r4 floorplan global place cts route gds handoff ci ci-flow signoff early check-floorplan pictures clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -116,10 +124,136 @@ $(PLACED): $(STAMPS)/place
 		grep -A2 '^setup at ' $(FLOW_DIR)/place_$$mode.log; \
 	done
 
+# setup and hold of a stage in each mode at the given corners, a session each
+define stage_timing
+	@for mode in func shift; do for corner in $(2); do \
+		log=$(FLOW_DIR)/$(1)_$${mode}_$$corner.log; \
+		REPORT_STAGE=$(1) REPORT_MODE=$$mode REPORT_CORNER=$$corner $(PNR) flow/timing.tcl > $$log 2>&1 \
+			|| { tail -20 $$log; exit 1; }; \
+		awk -v stage=$(1) -v mode=$$mode -v corner=$$corner '/^worst slack max/ {ws = $$4} /^tns max/ {ts = $$3} \
+			/^worst slack min/ {wh = $$4} /^tns min/ {th = $$3} \
+			END {printf "%s %s %s: setup %s (tns %s), hold %s (tns %s)\n", stage, mode, corner, ws, ts, wh, th}' $$log; \
+	done; done
+endef
+
+# clock trees, then repair with the port budgets taken against them
+cts: $(CTS)
+
+$(STAMPS)/cts: $(PLACED) FORCE
+	$(call stamp,$(PLACED) $(CONSTRAINTS) $(CTS_TCL) $(SLOW_LIB) $(FAST_LIB),$(shell $(PNR_VERSION)))
+
+$(CTS): $(STAMPS)/cts
+	$(PNR) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || (tail -20 $(FLOW_DIR)/cts.log; false)
+	$(call stage_timing,cts,ss_100C_1v60 ff_n40C_1v95)
+
+# global and detailed routing, antennas and fill
+route: $(ROUTED)
+
+$(STAMPS)/route: $(CTS) FORCE
+	$(call stamp,$(CTS) $(CONSTRAINTS) $(ROUTE_TCL) $(SLOW_LIB) $(TYPICAL_LIB) $(FAST_LIB),$(shell $(PNR_VERSION)))
+
+$(ROUTED): $(STAMPS)/route
+	$(PNR) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || (tail -20 $(FLOW_DIR)/route.log; false)
+	@grep -E '^route: |^Total  |^Design area' $(FLOW_DIR)/route.log
+	$(call stage_timing,final,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95)
+
+# the routed DEF merged with the layouts of the cells and SRAMs
+gds: $(FINAL_GDS)
+
+GDS_INPUTS := flow/gds.py $(PLATFORM_DIR)/sky130hd.lyt $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds \
+	$(foreach sram,$(SRAMS),$(SRAM_KIT)/gds/$(sram).gds)
+
+$(STAMPS)/gds: $(ROUTED) FORCE
+	$(call stamp,$(FLOW_DIR)/final.def $(GDS_INPUTS) $(TECH_LEF) $(CELL_LEF) $(filter %.lef,$(SRAM_VIEWS)),)
+
+$(FINAL_GDS): $(STAMPS)/gds
+	python3 flow/gds.py --def $(FLOW_DIR)/final.def --top $(TOP) --lyt $(PLATFORM_DIR)/sky130hd.lyt \
+		--lef $(TECH_LEF) --lef $(CELL_LEF) $(addprefix --lef ,$(filter %.lef,$(SRAM_VIEWS))) \
+		--gds $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),--gds $(SRAM_KIT)/gds/$(sram).gds) \
+		--out $@ > $(FLOW_DIR)/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/gds.log; false)
+
+# views for the chip: GDS, abstract, Liberty and SPEF per corner, netlist and constraints
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+handoff: $(HANDOFF_DIR)/$(TOP).gds
+
+$(STAMPS)/handoff: $(ROUTED) $(FINAL_GDS) FORCE
+	$(call stamp,$(ROUTED) $(FINAL_GDS) $(CONSTRAINTS) flow/corners.tcl flow/handoff.tcl $(SLOW_LIB) $(TYPICAL_LIB) $(FAST_LIB),$(shell $(PNR_VERSION)))
+
+$(HANDOFF_DIR)/$(TOP).gds: $(STAMPS)/handoff
+	@mkdir -p $(HANDOFF_DIR)
+	@for part in abstract $(HANDOFF_CORNERS); do \
+		HANDOFF_PART=$$part HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/$$part.log 2>&1 \
+			|| { tail -20 $(HANDOFF_DIR)/$$part.log; exit 1; }; \
+	done
+	cp $(FINAL_GDS) $@
+	@ls $(HANDOFF_DIR)
+
+# CI: bench, coverage and mutants, then the flow through global placement with its checks
+ci:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
+	$(MAKE) ci-flow eqcheck early check-floorplan
+
+# the whole sign-off: the layout from the RTL, the project's own netlist checks, then signoff
+signoff: gds handoff
+	$(MAKE) scan-sim xprop-sim clock-report SIM_DB=$(ROUTED) CLOCK_DESIGN=$(ROUTED)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff_full
+
 # CI: through global placement, then the flow's own checks
 ci-flow: $(GLOBAL)
 	$(PNR) flow/checks.tcl > $(FLOW_DIR)/checks.log 2>&1 || (cat $(FLOW_DIR)/checks.log; false)
 	@grep '^check ' $(FLOW_DIR)/checks.log
+
+# CI: the globally placed netlist against the RTL (EQUIV_NETLIST checks another netlist instead)
+EQUIV_NETLIST ?=
+
+.PHONY: eqcheck
+eqcheck: $(GLOBAL)
+	@$(SYNTH_ENV) SYNTH_RADIUS=$(RADIUS) $(EQUIV) --dir $(BUILD)/eqcheck --flow-netlist $(NETLIST) \
+		$(if $(EQUIV_NETLIST),--netlist $(EQUIV_NETLIST),--db $(GLOBAL))
+
+# gate-level simulations of the final layout (SIM_DB), or of a netlist given as SCAN_NETLIST or XPROP_NETLIST
+SIM_DB ?= $(PLACED)
+SCAN_SIM_DIR := $(BUILD)/scan_sim
+SCAN_NETLIST ?=
+XPROP_SIM_DIR := $(BUILD)/xprop_sim
+XPROP_NETLIST ?=
+CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SIM_MODELS := $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v $(foreach sram,$(SRAMS),tb/models/$(sram).v)
+
+define sim_netlist
+	@mkdir -p $(1)
+	NETLIST_DB=$(SIM_DB) NETLIST_OUT=$(1)/netlist.v $(PNR) flow/netlist.tcl > $(1)/netlist.log 2>&1 \
+		|| (tail -20 $(1)/netlist.log; false)
+endef
+
+.PHONY: scan-sim xprop-sim
+scan-sim: $(SIM_DB) $(GLOBAL)
+	$(if $(SCAN_NETLIST),@mkdir -p $(SCAN_SIM_DIR),$(call sim_netlist,$(SCAN_SIM_DIR)))
+	python3 scripts/scan_sim.py --netlist $(or $(SCAN_NETLIST),$(SCAN_SIM_DIR)/netlist.v) \
+		--plan $(FLOW_DIR)/global.log --testbench tests/scan_shift_tb.sv --models $(SIM_MODELS) \
+		--out $(SCAN_SIM_DIR) --jobs $(THREADS)
+
+xprop-sim: $(SIM_DB)
+	$(if $(XPROP_NETLIST),@mkdir -p $(XPROP_SIM_DIR),$(call sim_netlist,$(XPROP_SIM_DIR)))
+	$(FOUR_STATE_SIM) $(XPROP_SIM_DIR) tests/reset_xprop_tb.sv $(or $(XPROP_NETLIST),$(XPROP_SIM_DIR)/netlist.v) $(SIM_MODELS)
+
+# clock trees of a layout (a database or DEF) in both modes at every corner
+CLOCK_DESIGN ?= $(PLACED)
+CLOCK_DIR := $(BUILD)/clock_report
+CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+.PHONY: clock-report
+clock-report: $(CLOCK_DESIGN)
+	@mkdir -p $(CLOCK_DIR)
+	@for corner in $(CLOCK_CORNERS); do for mode in func shift; do \
+		log=$(CLOCK_DIR)/$${mode}_$$corner.log; \
+		CLOCK_DESIGN=$(CLOCK_DESIGN) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_OUT=$(CLOCK_DIR) \
+			$(PNR) flow/clock_report.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	done; done
+	@awk 'FNR > 1 || NR == 1' $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/func_$(corner).txt $(CLOCK_DIR)/shift_$(corner).txt) \
+		> $(CLOCK_DIR)/clocks.txt
+	@cat $(CLOCK_DIR)/clocks.txt
 
 # constraints and taps of the placed layout, by signoff
 early: $(PLACED)
@@ -134,7 +268,7 @@ check-floorplan: $(PLACED)
 		--plan $(FLOW_DIR)/floorplan.json
 
 # a picture of each stage, drawn from its DEF
-PICTURES := $(FLOW_DIR)/floorplan.png $(FLOW_DIR)/global.png $(FLOW_DIR)/place.png
+PICTURES := $(FLOW_DIR)/floorplan.png $(FLOW_DIR)/global.png $(FLOW_DIR)/place.png $(FLOW_DIR)/cts.png $(FLOW_DIR)/final.png
 
 pictures: $(PICTURES)
 
@@ -143,6 +277,6 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/pictures.tcl
 		|| (tail -20 $(FLOW_DIR)/$*_picture.log; false)
 
 clean:
-	rm -rf $(VIEWS_DIR) $(SYNTH_DIR) $(SYNTH_R4_DIR) $(FLOW_DIR) $(STAMPS)
+	rm -rf $(VIEWS_DIR) $(SYNTH_DIR) $(SYNTH_R4_DIR) $(FLOW_DIR) $(HANDOFF_DIR) $(STAMPS)
 
 FORCE:

@@ -1,0 +1,41 @@
+set platform $::env(PLATFORM_DIR)
+set views $::env(VIEWS_DIR)
+set build $::env(FLOW_BUILD)
+set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
+
+set_thread_count $::env(THREADS)
+
+# technology and cells
+read_lef $platform/lef/sky130_fd_sc_hd.tlef
+read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+foreach master $sram_masters {
+    read_lef $views/$master.lef
+}
+
+# Corners by Liberty name, each with its extraction rules. The SRAMs have a typical view only,
+# which serves every corner under the derate of the constraints.
+set corner_libraries [dict create \
+    ss_100C_1v60 $::env(SLOW_LIB) \
+    tt_025C_1v80 $::env(TYPICAL_LIB) \
+    ff_n40C_1v95 $::env(FAST_LIB)]
+set corner_rules [dict create ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min]
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {ss_100C_1v60 ff_n40C_1v95}}]
+
+define_corners {*}$corners
+foreach corner $corners {
+    read_liberty -corner $corner [dict get $corner_libraries $corner]
+    foreach master $sram_masters {
+        read_liberty -corner $corner $views/$master.lib
+    }
+}
+
+proc rules_file {corner} {
+    return $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $::corner_rules $corner].calibre
+}
+
+# constraints, barred cells and wire values, once the design is linked
+proc setup_design {} {
+    read_sdc $::env(FLOW_SDC)
+    set_dont_use $::env(DONT_USE_CELLS)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
