@@ -51,7 +51,7 @@ In short, after a pixel-domain reset every transfer is discarded until one with 
 Output beat k of a stripe is pixel k of that stripe in raster order.
 It leaves exactly 20 cycles after the input transfer of the pixel ``RADIUS*W + RADIUS`` places later in the stream, or after the flush slot in that place.
 So a stripe whose pixels arrive on consecutive cycles leaves on consecutive cycles, and a gap in the input appears as a gap of the same length in the output.
-While ``m_axis_tvalid`` is low, ``m_axis_tdata``, ``m_axis_tuser`` and ``m_axis_tlast`` hold the values of the last beat.
+In functional use, while ``m_axis_tvalid`` is low, ``m_axis_tdata``, ``m_axis_tuser`` and ``m_axis_tlast`` hold the values of the last beat. In test mode the clock gates are open and these outputs can change between beats.
 
 Registers
 ---------

@@ -271,6 +271,7 @@ module pecten_pfc_tb;
   logic [33:0] last_output;
   int worst_latency;
   int edges_since_release;
+  int ready_rise_edge;
   bit pix_reset_event;
   int pix_reset_count;
   real pix_assert_time;
@@ -370,8 +371,9 @@ module pecten_pfc_tb;
     int y;
 
     if (!m_axis_tvalid) begin
-      // the output registers load only with a beat
-      if (output_seen && {m_axis_tdata, m_axis_tuser, m_axis_tlast} !== last_output)
+      // The output registers load only with a beat. Test mode opens their clock gate, so the hold is
+      // checked in functional mode only.
+      if (output_seen && !test_mode && {m_axis_tdata, m_axis_tuser, m_axis_tlast} !== last_output)
         bench_error($sformatf("m_axis data changed from %h to %h without tvalid", last_output,
                               {m_axis_tdata, m_axis_tuser, m_axis_tlast}));
       if (pending.size() > 0 && pending[0].due < cycle) begin
@@ -507,11 +509,14 @@ module pecten_pfc_tb;
 
     if (!pix_rst_n || first_after_assert) begin
       edges_since_release = 0;
+      ready_rise_edge = 0;
       if (s_axis_tready) bench_error("s_axis_tready high during pixel reset");
       if (m_axis_tvalid && !first_after_assert) bench_error("m_axis_tvalid high during pixel reset");
     end else begin
       edges_since_release++;
-      if (edges_since_release <= 2 && s_axis_tready)
+      if (s_axis_tready && ready_rise_edge == 0) ready_rise_edge = edges_since_release;
+      // test mode bypasses the reset synchroniser, so tready may rise sooner
+      if (edges_since_release <= 2 && s_axis_tready && !test_mode)
         bench_error("s_axis_tready high within two cycles of the pixel reset release");
     end
 
@@ -1211,6 +1216,142 @@ module pecten_pfc_tb;
     queue_stripe(32, 20, scene_fringe(32, 20, 1'b0), 1'b1);
     wait_idle();
     if (discarded == 0) bench_error("no transfer was discarded after a pixel reset");
+
+    run_test_mode();
+  endtask
+
+  // Reset the register domain, request a read of REVISION while it is held and release it. Returns the
+  // reg_clk edges from the release to the acknowledge.
+  task automatic register_reset_with_read(output int edges);
+    logic [15:0] data;
+    bit acknowledged;
+    real release_time = 0.0;
+    read_register(ADDR_REVISION, data);
+    step_clear_of_edges(0.0);
+    reg_rst_n = 1'b0;
+    wait_reg_cycles(2);
+    if (reg_rdata !== 16'h0000) bench_error($sformatf("reg_rdata %h during the register reset", reg_rdata));
+
+    reg_start(1'b0, ADDR_REVISION, 16'(random_word()));
+    fork
+      reg_finish(data, acknowledged);
+      begin
+        wait_reg_cycles(12);
+        #(random_offset_ns(0.5, 39.0));
+        step_clear_of_edges(0.0);
+        reg_rst_n = 1'b1;
+        release_time = $realtime;
+      end
+    join
+
+    edges = 0;
+    if (!acknowledged) begin
+      bench_error("read requested during a register reset never acknowledged");
+    end else if (master_ack_time < release_time) begin
+      bench_error("read acknowledged while the register domain was held in reset");
+    end else begin
+      edges = int'($floor((master_ack_time - reg_phase) / (2.0 * REG_HALF_NS) + 0.5) -
+                   $floor((release_time - reg_phase) / (2.0 * REG_HALF_NS)));
+      if (data != 16'h000A) bench_error($sformatf("REVISION read %h after the register reset", data));
+    end
+  endtask
+
+  task automatic set_test_mode(bit value);
+    step_clear_of_edges(RESET_MINIMUM_NS);
+    pix_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    #(RESET_MINIMUM_NS / 2.0);
+    test_mode = value;
+    #(RESET_MINIMUM_NS / 2.0);
+    pix_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    wait_cycles(8);
+  endtask
+
+  function automatic void check_ready_rise(string label);
+    if (ready_rise_edge == 0) bench_error($sformatf("%s: s_axis_tready did not rise after the pixel reset", label));
+  endfunction
+
+  // test mode bypasses the reset synchronisers and opens the clock gates
+  task automatic run_test_mode();
+    pfc_settings settings = reset_settings();
+    logic [15:0] data;
+    bit acknowledged;
+    int functional_ready;
+    int functional_edges;
+    int test_ready;
+    int test_edges;
+    int edges;
+    settings.bright_thr = 10'd400;
+
+    // functional mode first, for comparison
+    pixel_reset_pulse(RESET_MINIMUM_NS);
+    wait_cycles(8);
+    check_ready_rise("functional mode");
+    functional_ready = ready_rise_edge;
+    register_reset_with_read(functional_edges);
+
+    // enter test mode with both resets held
+    set_test_mode(1'b1);
+    check_ready_rise("test mode");
+    test_ready = ready_rise_edge;
+    if (test_ready >= functional_ready)
+      bench_error($sformatf("s_axis_tready rose %0d cycles after the pixel reset in test mode and %0d in functional mode",
+                            test_ready, functional_ready));
+    check_registers();
+
+    // register reset
+    register_reset_with_read(test_edges);
+    if (test_edges >= functional_edges)
+      bench_error($sformatf("read acknowledged %0d reg_clk cycles after the register reset in test mode and %0d in functional mode",
+                            test_edges, functional_edges));
+
+    // pixel reset with a read waiting on it
+    write_register(ADDR_BRIGHT, 16'd300);
+    step_clear_of_edges(0.0);
+    pix_rst_n = 1'b0;
+    pix_assert_time = $realtime;
+    wait_reg_cycles(4);
+    reg_start(1'b0, ADDR_BRIGHT, 16'(random_word()));
+    fork
+      reg_finish(data, acknowledged);
+      begin
+        wait_reg_cycles(10);
+        #(random_offset_ns(0.5, 39.0));
+        step_clear_of_edges(0.0);
+        pix_rst_n = 1'b1;
+        pix_release_time = $realtime;
+      end
+    join
+    if (!acknowledged) bench_error("read held over a pixel reset in test mode never completed");
+    else if (master_ack_time < pix_release_time) bench_error("read acknowledged while the pixel domain was held in reset");
+    else if (data != 16'd512) bench_error($sformatf("BRIGHT_THR read %h after the pixel reset in test mode", data));
+    check_ready_rise("pixel reset in test mode");
+    if (ready_rise_edge >= functional_ready)
+      bench_error($sformatf("s_axis_tready rose %0d cycles after a pixel reset in test mode and %0d in functional mode",
+                            ready_rise_edge, functional_ready));
+
+    // stripes through the open clock gates
+    configure(32, 20, settings);
+    queue_stripe(32, 20, scene_fringe(32, 20, 1'b0), 1'b1);
+    queue_stripe(32, 20, scene_step(32, 20, 12, 3), 1'b0);
+    wait_idle();
+    check_registers();
+
+    // back to functional mode with both resets held
+    set_test_mode(1'b0);
+    check_ready_rise("back in functional mode");
+    if (ready_rise_edge <= test_ready) bench_error("s_axis_tready still rises as in test mode");
+    check_registers();
+    register_reset_with_read(edges);
+    if (edges <= test_edges) bench_error("the register reset still ends as in test mode");
+    $display("test mode: s_axis_tready rose %0d cycles after release (functional %0d), register reset to acknowledge %0d reg_clk cycles (functional %0d, %0d)",
+             test_ready, functional_ready, test_edges, functional_edges, edges);
+
+    configure(32, 20, settings);
+    queue_beats(make_beats(32, 20, scene_fringe(32, 20, 1'b0), 1'b1, 20, 1));
+    wait_idle();
+    check_registers();
   endtask
 
   // widths, heights, stripes following at once and after idle time
@@ -1643,6 +1784,61 @@ module pecten_pfc_tb;
       wait_idle();
     end
 
+    // Low variance with EPS 0, so the low bits of CR, CB and V are not shifted out, and every interior pixel
+    // becomes its prediction. On the lattice a window centred on a lattice point holds no other, so V0 is
+    // 120 there and a change of 128 in CR moves the red prediction by about one code.
+    settings = reset_settings();
+    settings.bright_thr = 10'd0;
+    settings.chroma_thr = 10'd0;
+    settings.var_thr = 16'd0;
+    settings.strength = 5'd16;
+    settings.eps = 16'd0;
+    for (int trial = 0; trial < 3; trial++) begin
+      int stripe_width = (trial == 0) ? width : 64;
+      int stripe_height = (trial == 0) ? height : 24;
+      int red = random_range(40, 980);
+      int green = random_range(2, 1020);
+      int blue = random_range(40, 980);
+      int phase_x = random_range(0, 5);
+      int phase_y = random_range(0, 5);
+      int stripe = records.size();
+      int interior = 0;
+      int low_variance = 0;
+      int small_positive = 0;
+      int small_negative = 0;
+      scene.delete();
+      for (int index = 0; index < stripe_width * stripe_height; index++) begin
+        int x = index % stripe_width;
+        int y = index / stripe_width;
+        bit point = (x + phase_x) % 6 == 0 && (y + phase_y) % 6 == 0;
+        case (trial)
+          0: scene.push_back(colour(red + noise(2), green + noise(1), blue + noise(2)));
+          1: scene.push_back(colour(red + noise(1), green + point, blue + noise(1)));
+          default: scene.push_back(colour(red + noise(1) + (point ? noise(30) : 0), green + point,
+                                          blue + noise(1) + (point ? noise(30) : 0)));
+        endcase
+      end
+      configure(stripe_width, stripe_height, settings);
+      queue_stripe(stripe_width, stripe_height, scene, 1'b0);
+      wait_idle();
+
+      for (int index = 0; index < stripe_width * stripe_height; index++) begin
+        pfc_detail detail = records[stripe].model.evaluate(index);
+        if (!detail.interior) continue;
+        interior++;
+        if (detail.v0 < (longint'(1) <<< 17)) low_variance++;
+        if (detail.cr > 0 && detail.cr < 128) small_positive++;
+        if (detail.cr < 0 && detail.cr > -128) small_negative++;
+      end
+      $display("low variance %0d: V0 below 2**17 in %0d of %0d windows, CR from 1 to 127 in %0d, from -127 to -1 in %0d",
+               trial, low_variance, interior, small_positive, small_negative);
+      if (low_variance != interior) bench_error($sformatf("low variance %0d: a window has V0 of 2**17 or more", trial));
+      if (records[stripe].model.qualified_count() != interior)
+        bench_error($sformatf("low variance %0d: not every interior pixel qualifies", trial));
+      if (trial == 1 && (small_positive == 0 || small_negative == 0))
+        bench_error("the lattice gave no window with a small CR of each sign");
+    end
+
     // which corners the scenes reached
     begin
       int zero = 0;
@@ -1724,6 +1920,7 @@ module pecten_pfc_tb;
     last_output = 34'h0;
     worst_latency = 0;
     edges_since_release = 0;
+    ready_rise_edge = 0;
     pix_reset_event = 0;
     pix_reset_count = 0;
     pix_assert_time = 0.0;
