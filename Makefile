@@ -276,6 +276,11 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/pictures.tcl
 	PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/pictures.tcl > $(FLOW_DIR)/$*_picture.log 2>&1 \
 		|| (tail -20 $(FLOW_DIR)/$*_picture.log; false)
 
+# the small picture of the routed layout that runs/ and the README show
+runs/final.png: $(ROUTED) flow/pictures.tcl
+	PICTURE_STAGE=final PICTURE_RESOLUTION=5 PICTURE_OUT=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/pictures.tcl \
+		> $(FLOW_DIR)/record_picture.log 2>&1 || (tail -20 $(FLOW_DIR)/record_picture.log; false)
+
 clean:
 	rm -rf $(VIEWS_DIR) $(SYNTH_DIR) $(SYNTH_R4_DIR) $(FLOW_DIR) $(HANDOFF_DIR) $(STAMPS)
 

@@ -256,3 +256,53 @@ Test
 
 Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``, each within one clock domain, so no lockup latch is needed.
 In shift mode ``scan_en`` and ``test_mode`` are both 1 and both clocks run at 25 MHz.
+
+Sizing
+------
+
+At the first synthesis the block came to 18,275 cells (4,832 registers) at RADIUS 5 and 18,226 cells (4,604 registers) at RADIUS 4, at the slow corner with every register kept.
+RADIUS 5 is built, since it is the nearer to the planned size and is the radius the figures of the requirements assume.
+Both counts are far below the planned 39,000 cells, so the planned size is corrected to the measured one rather than met by added logic.
+Placement adds scan flops, repair buffers and the scan-enable tree, about 23,500 cells before taps.
+
+Floorplan
+---------
+
+The floorplan follows the data flow from the west edge, where pixels enter, to the east edge, where they leave.
+
+============================ =============================================================
+item                         value
+============================ =============================================================
+die                          3464.72 x 1746.24 um
+core                         3444.48 x 1724.48 um, 10.12 um in from the die edge in x
+utilisation                  45.0% at the floorplan (cells and macros over the core)
+line-buffer macros           three along the north edge (R0) and three along the south
+                             edge (MX), in the western two thirds
+column-sum macros            two along the north edge (R0) and two along the south edge
+                             (MX), in the eastern third
+logic spine                  between the macro rows, about 790 um high
+macro halo                   10 um
+channel between macros       60 um, under a soft placement blockage
+strip outside each macro row 48 um of standard-cell rows between the macros and the core edge
+============================ =============================================================
+
+The core area is the synthesised cell area plus the macro area (2.47 mm2), divided by 0.45, in a 2:1 outline.
+Each macro is turned so that its port-0 edge, with the write data, the leaving-pixel read and the control pins, faces the spine.
+The far-side pins (port-1 read data along the top edge in R0, port-1 address along the east edge) leave through the channels and the outer strips.
+
+Channel width: one macro's far side has 35 signal pins, and the side pins of two macros add 16, so 51 wires cross a channel.
+On met2 and met4 at 3.26 tracks per um with half of them usable, 51 wires need 31 um, and two halos make 51 um, rounded up to 60 um.
+Outer strip: the 35 far-side wires run along met3 at a 0.68 um pitch, half usable, which needs 48 um.
+The strip also holds the read-data registers of the port-1 reads, since a macro's read data has only half a cycle to reach them.
+With the macros flush against the core edge, every one of the 300 far-side read-data pins exceeded its 27.6 fF load limit, because no row lay close enough for a register or buffer.
+
+Pins: the pixel input and pix_clk at mid-height on the west edge, the pixel output at mid-height on the east edge, the register port and reg_clk on the north edge above the gap between the two macro groups, where the register block is placed, and scan and test pins on the south edge below it.
+
+Power
+-----
+
+The block has one supply, VDD and VSS.
+Cells are fed by met1 rails and met4 straps of 1.6 um at a 27.14 um pitch, which are also the block's supply pins.
+Signals and the block's own supply stay on met1 to met4, and met5 is the chip's.
+The chip's met5 straps are taken to run east-west at a 180 um pitch for each net (VDD at y = 45 + 180k um, VSS at y = 135 + 180k um), and the IR analysis feeds the grid at their crossings with the block's met4 straps.
+Each SRAM is taken to draw 5 mW.

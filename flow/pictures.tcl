@@ -10,5 +10,13 @@ foreach master {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x25
 
 set stage $::env(PICTURE_STAGE)
 read_def $build/$stage.def
-save_image -resolution 2 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    $build/$stage.png
+set resolution 2
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+set picture $build/$stage.png
+if {[info exists ::env(PICTURE_OUT)]} {
+    set picture $::env(PICTURE_OUT)
+}
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $picture
