@@ -2,7 +2,7 @@ Runs
 ====
 
 Each run that decided something has a record beside this table.
-Slacks are in ns at ss_100C_1v60 for setup and ff_n40C_1v95 for hold, in the func mode, from the flow's own reports; the sign-off figures are in the records.
+Slacks are in ns at ss_100C_1v60 for setup and ff_n40C_1v95 for hold, in the func mode, from the flow's own reports, except r05, whose figures are the sign-off command's worst over every mode and corner.
 
 ===== ============================ ================= ======= ===== ======= ======== ===== ============= ========
 run   what                         stage reached     WNS     TNS   hold    overflow DRC   std-cell area commit
@@ -11,6 +11,7 @@ r01   first synthesis, RADIUS 5, 4 synthesis         n/a     n/a   n/a     n/a  
 r02   floorplan, first placement   placement         +0.946  0     n/a     n/a      n/a   274,969 um2   d6cfa22
 r03   clock tree, routing, GDS     GDS               +0.829  0     +0.122  0        0     290,826 um2   1baaa49
 r04   revision B regulariser stage placement         +1.469  0     n/a     n/a      n/a   n/a           1baaa49
+r05   first whole sign-off       sign-off          +0.928  0     +0.114  0        0     290,830 um2   891cce0
 ===== ============================ ================= ======= ===== ======= ======== ===== ============= ========
 
 The r04 slack is that of the regulariser stage alone.
