@@ -245,6 +245,25 @@ A reset of one domain clears only that domain's flip-flops.
 The other domain sees it as a synchronous clear of its side of the bridge, two flip-flops later.
 The toggle takes one flip-flop more, so a toggle cleared by a reset is never taken for a new request or acknowledge.
 
+Clock trees
+~~~~~~~~~~~
+
+Each clock has one tree from its west or north pin, built for skew alone and bounded at 150 ps, and timing is repaired after it against the tree as built.
+The SRAM clock pins each get a buffer of their own before the tree is built, so that the builder balances every macro with the registers instead of giving the macros an early tree of their own.
+The clock gates are balanced as branches of the same tree.
+
+====== =========== =========== ==========
+clock  corner      skew        insertion
+====== =========== =========== ==========
+pix    ss_100C     0.195 ns    4.25 ns
+pix    tt_025C     0.123 ns    2.34 ns
+pix    ff_n40C     0.105 ns    1.56 ns
+reg    ss_100C     below 10 ps 0.69 ns
+====== =========== =========== ==========
+
+The figures are those of run r03, midway between early and late arrival; the builder's own figure for pix_clk at ss is 207 ps, above its bound.
+Port budgets count from the mean arrival at the registers, so the insertion delay needs no allowance at the ports.
+
 Clock gating
 ~~~~~~~~~~~~
 

@@ -12,6 +12,7 @@ r02   floorplan, first placement   placement         +0.946  0     n/a     n/a  
 r03   clock tree, routing, GDS     GDS               +0.829  0     +0.122  0        0     290,826 um2   1baaa49
 r04   revision B regulariser stage placement         +1.469  0     n/a     n/a      n/a   n/a           1baaa49
 r05   first whole sign-off       sign-off          +0.928  0     +0.114  0        0     290,830 um2   891cce0
+r06   own checks on bad inputs   n/a               n/a     n/a   n/a     n/a      n/a   n/a           1baaa49
 ===== ============================ ================= ======= ===== ======= ======== ===== ============= ========
 
 The r04 slack is that of the regulariser stage alone.
