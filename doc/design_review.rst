@@ -44,12 +44,12 @@ Bench runs are named by their ``+test`` argument.
      - Revision B's term in series with the V adder needs a 4x10 product and its own adder, far more than the 1.5 ns reserve, and an ECO can't join a carry-save tree that synthesis built.
      - critical
      - The regulariser enters the V adder from its own register, loaded in cycle 8. Revision B changes only that register's input.
-     - Synthesis of the revision B regulariser stage at the slow corner (runs record)
+     - Revision B regulariser stage synthesised and placed at the slow corner: run r04, 1.47 ns to spare, listed open against 1.5 ns
    * - 7
      - The reciprocal refinement held two multiplies in series in one stage, 12 to 14 ns against about 9.8 ns.
      - major
      - Cycles 10 to 15 rebalanced so that no cycle holds more than one multiply.
-     - Placed timing at the slow corner (runs record)
+     - Placed and routed timing at the slow corner: runs r02, r03 and r05
    * - 8
      - V and CR were carried at 35 and 36 bits, wider than the Cauchy-Schwarz bound allows.
      - minor
@@ -59,7 +59,7 @@ Bench runs are named by their ``+test`` argument.
      - RADIUS 5 and 4 differ only in the delay line, about 0.6% of the cells.
      - minor
      - None to the architecture. Both counts are recorded and the nearer to the planned size is built.
-     - First synthesis at both radii (runs record)
+     - First synthesis at both radii: run r01
    * - 10
      - The variance test was made on the regularised V, so an EPS or low-light term at or above VAR_THR let every flat window qualify, and small coloured details were pulled toward the mean.
      - major
