@@ -62,7 +62,7 @@ endef
 views: $(SRAM_VIEWS)
 
 $(STAMPS)/views: flow/sram_views.py FORCE
-	$(call stamp,flow/sram_views.py $(foreach sram,$(SRAMS),$(SRAM_KIT)/lib/$(sram)_TT_1p8V_25C.lib $(SRAM_KIT)/lef/$(sram).lef))
+	$(call stamp,flow/sram_views.py $(foreach sram,$(SRAMS),$(SRAM_KIT)/lib/$(sram)_TT_1p8V_25C.lib $(SRAM_KIT)/lef/$(sram).lef $(SRAM_KIT)/gds/$(sram).gds))
 
 $(SRAM_VIEWS) &: $(STAMPS)/views
 	python3 flow/sram_views.py --kit $(SRAM_KIT) --out $(VIEWS_DIR)

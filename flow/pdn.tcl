@@ -63,3 +63,151 @@ foreach net_name {VDD VSS} {
     puts "pdn: $net_name fed at [llength $points] points"
 }
 close $sources
+
+# SRAM rings
+# The SRAMs take their supply on rings whose met3 sides run along the south and north edges, and
+# their views leave met4 there open wherever the drawn layout has none. Each strap that ends facing
+# such an edge is carried over it onto the ring of its net, as far as the macro's own met4 allows,
+# and joined to the ring by a via array. Stubs keep 0.4 um, the spacing of wide met4, from all of
+# the macro's met4, its own rings' included, since the vias of its ring corners are not in its view.
+set tech [ord::get_db_tech]
+set met3 [$tech findLayer met3]
+set met4 [$tech findLayer met4]
+set via_rule [$tech findViaGenerateRule M3M4_PR]
+set clearance [expr {round(0.4 * $dbu)}]
+set strap_reach [expr {2 * $strap_gap}]
+
+for {set index 0} {$index < [$via_rule getViaLayerRuleCount]} {incr index} {
+    set layer_rule [$via_rule getViaLayerRule $index]
+    set layer [$layer_rule getLayer]
+    if {[$layer_rule hasEnclosure]} {
+        dict set enclosure [$layer getName] [$layer_rule getEnclosure]
+    }
+    if {[$layer_rule hasRect]} {
+        set cut_layer $layer
+        set cut_size [[$layer_rule getRect] dx]
+        set cut_pitch [lindex [$layer_rule getSpacing] 0]
+    }
+}
+
+proc ring_via {width height} {
+    global block via_rule enclosure met3 met4 cut_layer cut_size cut_pitch
+    lassign [dict get $enclosure met3] bottom_x bottom_y
+    lassign [dict get $enclosure met4] top_x top_y
+    set cut_space [expr {$cut_pitch - $cut_size}]
+    set columns [expr {($width - 2 * max($bottom_x, $top_x) + $cut_space) / $cut_pitch}]
+    set rows [expr {($height - 2 * max($bottom_y, $top_y) + $cut_space) / $cut_pitch}]
+    if {$columns < 1 || $rows < 1} {
+        return NULL
+    }
+    set name "sram_ring_via_${columns}_${rows}"
+    set via [$block findVia $name]
+    if {$via ne "NULL"} {
+        return $via
+    }
+    set via [odb::dbVia_create $block $name]
+    set params [$via getViaParams]
+    $params setBottomLayer $met3
+    $params setCutLayer $cut_layer
+    $params setTopLayer $met4
+    $params setXCutSize $cut_size
+    $params setYCutSize $cut_size
+    $params setXCutSpacing $cut_space
+    $params setYCutSpacing $cut_space
+    $params setXBottomEnclosure $bottom_x
+    $params setYBottomEnclosure $bottom_y
+    $params setXTopEnclosure $top_x
+    $params setYTopEnclosure $top_y
+    $params setNumCutRows $rows
+    $params setNumCutCols $columns
+    $via setViaGenerateRule $via_rule
+    $via setViaParams $params
+    return $via
+}
+
+proc placed_box {transform box} {
+    set rect [$box getBox]
+    $transform apply $rect
+    return [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+}
+
+set ring_stubs 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set transform [$inst getTransform]
+    set macro_y0 [[$inst getBBox] yMin]
+    set macro_y1 [[$inst getBBox] yMax]
+
+    # the macro's met4, and its rings' met3 sides
+    set blockers {}
+    foreach box [$master getObstructions] {
+        if {[[$box getTechLayer] getName] eq "met4"} {
+            lappend blockers [placed_box $transform $box]
+        }
+    }
+    set rings {}
+    foreach mterm [$master getMTerms] {
+        set supply [expr {[$mterm getSigType] in {POWER GROUND}}]
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [[$box getTechLayer] getName]
+                if {$layer eq "met4"} {
+                    lappend blockers [placed_box $transform $box]
+                } elseif {$supply && $layer eq "met3" && [$box getDX] > [$box getDY]} {
+                    lappend rings [list $mterm [placed_box $transform $box]]
+                }
+            }
+        }
+    }
+
+    foreach ring $rings {
+        lassign $ring mterm segment
+        lassign $segment ring_x0 ring_y0 ring_x1 ring_y1
+        set net [[$inst getITerm $mterm] getNet]
+        set from_below [expr {$ring_y0 - $macro_y0 < $macro_y1 - $ring_y1}]
+        set swire NULL
+        foreach strap [$net getSWires] {
+            foreach box [$strap getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "met4" || [$box getDX] > [$box getDY]} continue
+                set x0 [$box xMin]
+                set x1 [$box xMax]
+                if {$x0 < $ring_x0 || $x1 > $ring_x1} continue
+                if {$from_below} {
+                    set start [$box yMax]
+                    if {$start > $macro_y0 || $start < $macro_y0 - $strap_reach} continue
+                    set end $ring_y1
+                } else {
+                    set start [$box yMin]
+                    if {$start < $macro_y1 || $start > $macro_y1 + $strap_reach} continue
+                    set end $ring_y0
+                }
+
+                # stop short of the first macro shape in the way
+                foreach blocker $blockers {
+                    lassign $blocker block_x0 block_y0 block_x1 block_y1
+                    if {$block_x0 >= $x1 + $clearance || $block_x1 <= $x0 - $clearance} continue
+                    if {$from_below && $block_y1 > $start} {
+                        set end [expr {min($end, $block_y0 - $clearance)}]
+                    } elseif {!$from_below && $block_y0 < $start} {
+                        set end [expr {max($end, $block_y1 + $clearance)}]
+                    }
+                }
+                set via_y0 [expr {$from_below ? $ring_y0 : $end}]
+                set via_y1 [expr {$from_below ? $end : $ring_y1}]
+                set via [ring_via [expr {$x1 - $x0 - 10}] [expr {$via_y1 - $via_y0 - 10}]]
+                if {$via eq "NULL"} continue
+
+                if {$swire eq "NULL"} {
+                    set swire [odb::dbSWire_create $net ROUTED]
+                }
+                odb::dbSBox_create $swire $met4 $x0 [expr {min($start, $end)}] $x1 [expr {max($start, $end)}] STRIPE
+                set via_x [expr {($x0 + $x1) / 10 * 5}]
+                set via_y [expr {($via_y0 + $via_y1) / 10 * 5}]
+                odb::dbSBox_create $swire $via $via_x $via_y STRIPE
+                incr ring_stubs
+            }
+        }
+    }
+}
+puts "pdn: $ring_stubs straps carried onto the SRAM rings"
