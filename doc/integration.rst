@@ -61,6 +61,8 @@ The block has one supply, VDD and VSS, with met1 rails and met4 straps of 1.6 um
 The met4 straps are the supply pins of the block.
 The chip's met5 straps are expected to run east-west over the block at a 180 um pitch per net (VDD at y = 45 + 180k um, VSS at y = 135 + 180k um) and to feed the block where they cross its straps.
 The block's IR-drop figures assume those feed points and 5 mW for each SRAM.
+The SRAM supply rings are joined to the block's own grid on met3 and met4, so the chip's met5 need not reach them.
+The LEF abstract of the block is written from the layout and does not depend on the SRAMs' own abstracts.
 
 Test
 ----

@@ -325,3 +325,7 @@ Cells are fed by met1 rails and met4 straps of 1.6 um at a 27.14 um pitch, which
 Signals and the block's own supply stay on met1 to met4, and met5 is the chip's.
 The chip's met5 straps are taken to run east-west at a 180 um pitch for each net (VDD at y = 45 + 180k um, VSS at y = 135 + 180k um), and the IR analysis feeds the grid at their crossings with the block's met4 straps.
 Each SRAM is taken to draw 5 mW.
+
+The SRAM supply rings lie on met3 and met4 inside an obstruction frame of the kit's abstracts, which would leave them reachable only from met5.
+The drawn layout has no metal under the frame along the north and south edges, so the flow's run-time abstract cuts the met4 obstruction back to the drawn metal there, and met4 stubs from the straps that end facing those edges join the met3 ring sides through vias.
+The rings are therefore fed by the block itself, on met3 and met4 only.
