@@ -1,0 +1,16 @@
+name,figure,value
+pecten_pfc,bench_latency_cycles,20
+pecten_pfc,bench_stripe_rate_pct,100
+pecten_pfc,cell_area_um2,284070
+pecten_pfc,core_area_um2,5.94073e+06
+pecten_pfc,die_area_um2,6.05104e+06
+pecten_pfc,excepted_endpoints,918
+pecten_pfc,exceptions,18
+pecten_pfc,hold_slack_ns,0.10484
+pecten_pfc,max_delays_ns,10
+pecten_pfc,period_ns,11.76
+pecten_pfc,power_mw,140.077
+pecten_pfc,setup_slack_ns,0.848381
+pecten_pfc,synth_cells,18297
+pecten_pfc,timed_endpoints,20981
+pecten_pfc,wire_length_um,1.9021e+06
