@@ -45,6 +45,7 @@ export DONT_USE_CELLS := $(DONT_USE_CELLS)
 export FLOW_BUILD := $(FLOW_DIR)
 
 .PHONY: all views synth synth-r4 floorplan global place cts route gds handoff ci ci-flow signoff early check-floorplan pictures clean FORCE
+.PHONY: revb-rtl revb-tb revb-synth eco revb-equiv revb-signoff
 .DELETE_ON_ERROR:
 
 all: place
@@ -192,7 +193,7 @@ $(HANDOFF_DIR)/$(TOP).gds: $(STAMPS)/handoff
 # CI: bench, coverage and mutants, then the flow through global placement with its checks
 ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
-	$(MAKE) ci-flow eqcheck early check-floorplan
+	$(MAKE) ci-flow equiv early check-floorplan
 
 # the whole sign-off: the layout from the RTL, the project's own netlist checks, then signoff
 signoff: gds handoff
@@ -207,9 +208,9 @@ ci-flow: $(GLOBAL)
 # CI: the globally placed netlist against the RTL (EQUIV_NETLIST checks another netlist instead)
 EQUIV_NETLIST ?=
 
-.PHONY: eqcheck
-eqcheck: $(GLOBAL)
-	@$(SYNTH_ENV) SYNTH_RADIUS=$(RADIUS) $(EQUIV) --dir $(BUILD)/eqcheck --flow-netlist $(NETLIST) \
+.PHONY: equiv
+equiv: $(GLOBAL)
+	@$(SYNTH_ENV) SYNTH_RADIUS=$(RADIUS) $(EQUIV) --dir $(BUILD)/equiv --flow-netlist $(NETLIST) \
 		$(if $(EQUIV_NETLIST),--netlist $(EQUIV_NETLIST),--db $(GLOBAL))
 
 # gate-level simulations of the final layout (SIM_DB), or of a netlist given as SCAN_NETLIST or XPROP_NETLIST
@@ -281,7 +282,94 @@ runs/final.png: $(ROUTED) flow/pictures.tcl
 	PICTURE_STAGE=final PICTURE_RESOLUTION=5 PICTURE_OUT=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/pictures.tcl \
 		> $(FLOW_DIR)/record_picture.log 2>&1 || (tail -20 $(FLOW_DIR)/record_picture.log; false)
 
+# revision B as a functional ECO on the routed layout of revision A
+REVB_DIR := $(BUILD)/revb
+REVB_DESIGN := designs/$(TOP)_revb.json
+REVB_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(REVB_DESIGN)'))['files']))")
+REVB_NETLIST := $(REVB_DIR)/synth/$(TOP).v
+ECO_DIR := $(BUILD)/eco
+ECO_DB := $(ECO_DIR)/final.odb
+ECO_GDS := $(ECO_DIR)/final.gds
+REVB_SIGNOFF_CONFIG := signoff/$(TOP)_revb.toml
+
+revb-rtl: $(STAMPS)/revb-rtl
+
+# the RTL of revision A with the change applied, in a copy
+$(STAMPS)/revb-rtl: $(RTL) eco/revb_rtl.patch
+	@mkdir -p $(@D)
+	rm -rf $(REVB_DIR)/rtl
+	@mkdir -p $(REVB_DIR)
+	cp -r rtl $(REVB_DIR)/rtl
+	cd $(REVB_DIR) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/revb_rtl.patch
+	@touch $@
+
+# the bench of revision A with the change applied, in a copy
+REVB_BENCH := $(shell python3 -c "import json; print(' '.join(json.load(open('$(REVB_DESIGN)'))['bench']['files']))")
+
+revb-tb: $(STAMPS)/revb-tb
+
+$(STAMPS)/revb-tb: $(subst $(REVB_DIR)/,,$(REVB_BENCH)) eco/revb_tb.patch
+	@mkdir -p $(@D)
+	rm -rf $(REVB_DIR)/tb
+	@mkdir -p $(REVB_DIR)
+	cp -r tb $(REVB_DIR)/tb
+	cd $(REVB_DIR) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/revb_tb.patch
+	@touch $@
+
+revb-synth: $(REVB_NETLIST)
+
+$(REVB_NETLIST): $(STAMPS)/revb-rtl $(CONSTRAINTS) tools/synth.tcl $(SRAM_VIEWS)
+	@mkdir -p $(@D)
+	@echo "synthesis of revision B at RADIUS=$(RADIUS)"
+	@$(SYNTH_ENV) SYNTH_RTL="$(REVB_RTL)" SYNTH_RADIUS=$(RADIUS) SYNTH_OUT=$(@D) $(SYNTH) > $(@D)/synth.log 2>&1 \
+		|| (tail -20 $(@D)/synth.log; false)
+	@grep -E '^(cells|registers|area) ' $(@D)/synth.log
+
+# the regulariser term of revision B alone, fed by the layout's registers, with the same settings
+TERM_NETLIST := $(REVB_DIR)/term/regulariser_term.v
+
+$(TERM_NETLIST): eco/regulariser_term.sv eco/regulariser_term.sdc tools/synth.tcl
+	@mkdir -p $(@D)
+	@$(SYNTH_ENV) SYNTH_TOP=regulariser_term SYNTH_RTL=eco/regulariser_term.sv SYNTH_SDC=eco/regulariser_term.sdc \
+		SYNTH_RADIUS=$(RADIUS) SYNTH_OUT=$(@D) $(SYNTH) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
+	@grep -E '^(cells|registers|area) ' $(@D)/synth.log
+
+# the change as a script on the routed database, then its timing and stream
+# The script stops over ECO_ADDED_LIMIT new cells, the budget of the requirements.
+ECO_ADDED_LIMIT ?= 150
+
+eco: $(ECO_GDS)
+
+$(ECO_DB): $(ROUTED) $(TERM_NETLIST) eco/revb.tcl $(CONSTRAINTS) flow/corners.tcl flow/timing.tcl
+	@mkdir -p $(@D)
+	ECO_START=$(ROUTED) ECO_NETLIST=$(TERM_NETLIST) ECO_OUT=$(ECO_DIR) ECO_ADDED_LIMIT=$(ECO_ADDED_LIMIT) \
+		$(PNR) eco/revb.tcl > $(ECO_DIR)/eco.log 2>&1 \
+		|| (tail -20 $(ECO_DIR)/eco.log; false)
+	@grep -E '^eco: ' $(ECO_DIR)/eco.log
+	@for corner in ss_100C_1v60 ff_n40C_1v95; do for mode in func shift; do \
+		log=$(ECO_DIR)/final_$${mode}_$$corner.log; \
+		FLOW_BUILD=$(ECO_DIR) REPORT_STAGE=final REPORT_MODE=$$mode REPORT_CORNER=$$corner $(PNR) flow/timing.tcl \
+			> $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+		awk -v mode=$$mode -v corner=$$corner '/^worst slack max/ {ws = $$4} /^tns max/ {ts = $$3} \
+			/^worst slack min/ {wh = $$4} /^tns min/ {th = $$3} \
+			END {printf "eco %s %s: setup %s (tns %s), hold %s (tns %s)\n", mode, corner, ws, ts, wh, th}' $$log; \
+	done; done
+
+$(ECO_GDS): $(ECO_DB) $(GDS_INPUTS)
+	python3 flow/gds.py --def $(ECO_DIR)/final.def --top $(TOP) --lyt $(PLATFORM_DIR)/sky130hd.lyt \
+		--lef $(TECH_LEF) --lef $(CELL_LEF) $(addprefix --lef ,$(filter %.lef,$(SRAM_VIEWS))) \
+		--gds $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),--gds $(SRAM_KIT)/gds/$(sram).gds) \
+		--out $@ > $(ECO_DIR)/gds.log 2>&1 || (tail -20 $(ECO_DIR)/gds.log; false)
+
+# the layout after the ECO against the RTL of revision B
+revb-equiv: $(ECO_DB) $(REVB_NETLIST)
+	@$(SYNTH_ENV) SYNTH_RTL="$(REVB_RTL)" SYNTH_RADIUS=$(RADIUS) $(EQUIV) --dir $(BUILD)/equiv_revb \
+		--flow-netlist $(REVB_NETLIST) --db $(ECO_DB)
+
+revb-signoff: $(ECO_GDS) $(STAMPS)/revb-tb
+	$(SIGNOFF) run $(REVB_SIGNOFF_CONFIG) --out $(BUILD)/signoff_revb
+
 clean:
-	rm -rf $(VIEWS_DIR) $(SYNTH_DIR) $(SYNTH_R4_DIR) $(FLOW_DIR) $(HANDOFF_DIR) $(STAMPS)
+	rm -rf $(VIEWS_DIR) $(SYNTH_DIR) $(SYNTH_R4_DIR) $(FLOW_DIR) $(HANDOFF_DIR) $(STAMPS) $(REVB_DIR) $(ECO_DIR)
 
 FORCE:

@@ -12,7 +12,7 @@ check               damaged input                                           outc
                                                                             ``chain 7 does not reach scan_out[7] (49 flops traced)``
 ``ci-flow``         constraints naming a port that does not exist and       fails on the unmatched name and the unconstrained endpoints
                     leaving an input without a delay
-``eqcheck``         netlist with one ``and2_1`` changed to ``or2_1``        NOT-EQUIVALENT, exit 1, after 66 s, naming the changed gate
+``equiv``           netlist with one ``and2_1`` changed to ``or2_1``        NOT-EQUIVALENT, exit 1, after 66 s, naming the changed gate
 ``scan-sim``        netlist with the scan input of the 300th flop of chain  the trace stops at 299 flops and chain 3 shifts 361 of 748 bits
                     3 tied to 0                                             wrong; the other seven chains pass
 ``xprop-sim``       netlist without the reset of ``u_regs.transfer_busy``   ``s_axis_tready`` and ``reg_ack`` unknown after reset
