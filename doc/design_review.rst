@@ -44,7 +44,7 @@ Bench runs are named by their ``+test`` argument.
      - Revision B's term in series with the V adder needs a 4x10 product and its own adder, far more than the 1.5 ns reserve, and an ECO can't join a carry-save tree that synthesis built.
      - critical
      - The regulariser enters the V adder from its own register, loaded in cycle 8. Revision B changes only that register's input.
-     - Revision B regulariser stage synthesised and placed at the slow corner: run r04, 1.47 ns to spare, listed open against 1.5 ns
+     - Revision B regulariser stage synthesised and placed at the slow corner: run r04, 1.47 ns to spare, listed open against 1.5 ns; the ECO itself meets setup with 0.26 ns (run r08)
    * - 7
      - The reciprocal refinement held two multiplies in series in one stage, 12 to 14 ns against about 9.8 ns.
      - major

@@ -2,7 +2,7 @@ Runs
 ====
 
 Each run that decided something has a record beside this table.
-Slacks are in ns at ss_100C_1v60 for setup and ff_n40C_1v95 for hold, in the func mode, from the flow's own reports, except r05, whose figures are the sign-off command's worst over every mode and corner.
+Slacks are in ns at ss_100C_1v60 for setup and ff_n40C_1v95 for hold, in the func mode, from the flow's own reports, except r05 and r07, whose figures are the sign-off command's worst over every mode and corner.
 
 ===== ============================ ================= ======= ===== ======= ======== ===== ============= ========
 run   what                         stage reached     WNS     TNS   hold    overflow DRC   std-cell area commit
@@ -13,7 +13,8 @@ r03   clock tree, routing, GDS     GDS               +0.829  0     +0.122  0    
 r04   revision B regulariser stage placement         +1.469  0     n/a     n/a      n/a   n/a           1baaa49
 r05   first whole sign-off       sign-off          +0.928  0     +0.114  0        0     290,830 um2   891cce0
 r06   own checks on bad inputs   n/a               n/a     n/a   n/a     n/a      n/a   n/a           1baaa49
+r07   SRAM feeds, sign-off       SIGNOFF PASS      +0.848  0     +0.105  0        0     284,070 um2   cb0fa58
 ===== ============================ ================= ======= ===== ======= ======== ===== ============= ========
 
 The r04 slack is that of the regulariser stage alone.
-The layout picture ``final.png`` is of run r03's routed design, drawn by ``make runs/final.png``.
+The layout picture ``final.png`` is of run r07's routed design, drawn by ``make runs/final.png``.
