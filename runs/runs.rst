@@ -14,6 +14,7 @@ r04   revision B regulariser stage placement         +1.469  0     n/a     n/a  
 r05   first whole sign-off       sign-off          +0.928  0     +0.114  0        0     290,830 um2   891cce0
 r06   own checks on bad inputs   n/a               n/a     n/a   n/a     n/a      n/a   n/a           1baaa49
 r07   SRAM feeds, sign-off       SIGNOFF PASS      +0.848  0     +0.105  0        0     284,070 um2   cb0fa58
+r08   revision B ECO, sign-off   SIGNOFF FAIL      +0.439  0     +0.105  0        0     285,780 um2   0177cb6
 ===== ============================ ================= ======= ===== ======= ======== ===== ============= ========
 
 The r04 slack is that of the regulariser stage alone.
