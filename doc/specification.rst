@@ -281,7 +281,8 @@ Sizing
 
 At the first synthesis the block came to 18,275 cells (4,832 registers) at RADIUS 5 and 18,226 cells (4,604 registers) at RADIUS 4, at the slow corner with every register kept.
 RADIUS 5 is built, since it is the nearer to the planned size and is the radius the figures of the requirements assume.
-Both counts are far below the planned 39,000 cells, so the planned size is corrected to the measured one rather than met by added logic.
+Both counts are far below the first estimate of 39,000 cells, so the planned size is corrected to the measured one, about 18,300 cells at synthesis, rather than met by added logic.
+The specification's cell limit of 37,000 is twice that size, and its outline limit of 6,100,000 um2 is the outline that 45% utilisation gives at the floorplan.
 Placement adds scan flops, repair buffers and the scan-enable tree, about 23,500 cells before taps.
 
 Floorplan

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "sky130hd"
-cells = 78000
+cells = 37000
 
 [limits]
 ir_drop_pct = 2
@@ -91,3 +91,7 @@ min = 100
 [[goal]]
 figure = "bench_latency_cycles"
 max = 20
+
+[[goal]]
+figure = "die_area_um2"
+max = 6100000
