@@ -325,28 +325,41 @@ $(REVB_NETLIST): $(STAMPS)/revb-rtl $(CONSTRAINTS) tools/synth.tcl $(SRAM_VIEWS)
 		|| (tail -20 $(@D)/synth.log; false)
 	@grep -E '^(cells|registers|area) ' $(@D)/synth.log
 
-# the regulariser term of revision B alone, fed by the layout's registers, with the same settings
+# the regulariser term of revision B as library cells, written for the arrivals of the routed layout
 TERM_NETLIST := $(REVB_DIR)/term/regulariser_term.v
 
-$(TERM_NETLIST): eco/regulariser_term.sv eco/regulariser_term.sdc tools/synth.tcl
+$(TERM_NETLIST): eco/regulariser_term.py
 	@mkdir -p $(@D)
-	@$(SYNTH_ENV) SYNTH_TOP=regulariser_term SYNTH_RTL=eco/regulariser_term.sv SYNTH_SDC=eco/regulariser_term.sdc \
-		SYNTH_RADIUS=$(RADIUS) SYNTH_OUT=$(@D) $(SYNTH) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
-	@grep -E '^(cells|registers|area) ' $(@D)/synth.log
+	python3 eco/regulariser_term.py --out $@
 
-# the change as a script on the routed database, then its timing and stream
+# the clock leaf of the gain flops, chosen by its slew at tt on the routed layout
+GAIN_LEAF := $(ECO_DIR)/gain_leaf.txt
+
+$(STAMPS)/gain-leaf: $(ROUTED) FORCE
+	$(call stamp,$(ROUTED) $(FLOW_DIR)/reports/final_tt_025C_1v80.spef $(CONSTRAINTS) eco/clock_leaves.tcl flow/corners.tcl,$(shell $(PNR_VERSION)))
+
+$(GAIN_LEAF): $(STAMPS)/gain-leaf
+	@mkdir -p $(@D)
+	ECO_START=$(ROUTED) ECO_START_SPEF=$(FLOW_DIR)/reports/final_tt_025C_1v80.spef ECO_OUT=$(ECO_DIR) \
+		$(PNR) eco/clock_leaves.tcl > $(ECO_DIR)/clock_leaves.log 2>&1 || (tail -20 $(ECO_DIR)/clock_leaves.log; false)
+	@cat $(ECO_DIR)/clock_leaves.txt
+
+# the change as a script on the routed database, then its timing
 # The script stops over ECO_ADDED_LIMIT new cells, the budget of the requirements.
 ECO_ADDED_LIMIT ?= 150
 
 eco: $(ECO_GDS)
 
-$(ECO_DB): $(ROUTED) $(TERM_NETLIST) eco/revb.tcl $(CONSTRAINTS) flow/corners.tcl flow/timing.tcl
+$(STAMPS)/eco: $(ROUTED) $(TERM_NETLIST) $(GAIN_LEAF) FORCE
+	$(call stamp,$(ROUTED) $(TERM_NETLIST) $(GAIN_LEAF) eco/revb.tcl $(CONSTRAINTS) flow/corners.tcl flow/timing.tcl,$(ECO_ADDED_LIMIT) $(shell $(PNR_VERSION)))
+
+$(ECO_DB): $(STAMPS)/eco
 	@mkdir -p $(@D)
-	ECO_START=$(ROUTED) ECO_NETLIST=$(TERM_NETLIST) ECO_OUT=$(ECO_DIR) ECO_ADDED_LIMIT=$(ECO_ADDED_LIMIT) \
-		$(PNR) eco/revb.tcl > $(ECO_DIR)/eco.log 2>&1 \
+	ECO_START=$(ROUTED) ECO_NETLIST=$(TERM_NETLIST) ECO_GAIN_LEAF=$$(cat $(GAIN_LEAF)) ECO_OUT=$(ECO_DIR) \
+		ECO_ADDED_LIMIT=$(ECO_ADDED_LIMIT) $(PNR) eco/revb.tcl > $(ECO_DIR)/eco.log 2>&1 \
 		|| (tail -20 $(ECO_DIR)/eco.log; false)
 	@grep -E '^eco: ' $(ECO_DIR)/eco.log
-	@for corner in ss_100C_1v60 ff_n40C_1v95; do for mode in func shift; do \
+	@for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do for mode in func shift; do \
 		log=$(ECO_DIR)/final_$${mode}_$$corner.log; \
 		FLOW_BUILD=$(ECO_DIR) REPORT_STAGE=final REPORT_MODE=$$mode REPORT_CORNER=$$corner $(PNR) flow/timing.tcl \
 			> $$log 2>&1 || { tail -20 $$log; exit 1; }; \

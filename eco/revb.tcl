@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] .. flow corners.tcl]
 
 set out $::env(ECO_OUT)
-set new_netlist $::env(ECO_NETLIST)
+set term_netlist $::env(ECO_NETLIST)
+set gain_leaf_names $::env(ECO_GAIN_LEAF)
 
 read_db $::env(ECO_START)
 set db [ord::get_db]
@@ -10,14 +11,15 @@ set block [ord::get_db_block]
 # places and sizes before the change
 set start_places {}
 set start_masters {}
+set start_orients {}
 foreach inst [$block getInsts] {
     if {![string match *__fill_* [[$inst getMaster] getName]]} {
         dict set start_places [$inst getName] [$inst getLocation]
+        dict set start_orients [$inst getName] [$inst getOrient]
         dict set start_masters [$inst getName] [[$inst getMaster] getName]
     }
 }
 
-# the router's settings, then routing follows the edits
 remove_fillers
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_global_routing_layer_adjustment met1 0.30
@@ -25,67 +27,7 @@ set_global_routing_layer_adjustment met2 0.30
 set_global_routing_layer_adjustment met3-met4 0.1
 global_route -start_incremental
 
-# The regulariser's new input is copied from its term synthesised alone for least area, about
-# 105 gates, since its cone in the whole revision B netlist has 161 and the ECO may add 150
-# cells. The register file's changes are a few gates written here, because its synthesised
-# decoder and read mux share nothing with the layout's.
-proc odb_name {name} {
-    if {[string index $name 0] eq "\\"} {
-        set name [string trim [string range $name 1 end]]
-        return [string map {[ \\[ ] \\]} $name]
-    }
-    return $name
-}
-
-proc read_netlist {path} {
-    set file [open $path]
-    set text [read $file]
-    close $file
-    set cells {}
-    foreach {all master name body} [regexp -all -inline {\n  (sky130_\S+) (\\\S+ |\S+)\s*\(([^;]*)\);} $text] {
-        set pins {}
-        foreach {connection pin net} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $body] {
-            set net [string trim $net]
-            if {[regexp {^\{(.*)\}$} $net -> bits]} {
-                set bits [lmap bit [split $bits ,] {string trim $bit}]
-                set index [llength $bits]
-                foreach bit $bits {
-                    incr index -1
-                    lappend pins "$pin\[$index\]" [odb_name $bit]
-                }
-            } elseif {$net ne ""} {
-                lappend pins $pin [odb_name $net]
-            }
-        }
-        dict set cells [odb_name $name] [list $master $pins]
-    }
-    return $cells
-}
-
-set direction_cache {}
-proc pin_direction {master_name pin} {
-    global direction_cache db
-    set key $master_name/$pin
-    if {![dict exists $direction_cache $key]} {
-        set master [$db findMaster $master_name]
-        if {$master eq "NULL"} {
-            error "eco: no master $master_name"
-        }
-        set mterm [$master findMTerm $pin]
-        if {$mterm eq "NULL"} {
-            error "eco: $master_name has no pin $pin"
-        }
-        dict set direction_cache $key [$mterm getIoType]
-    }
-    return [dict get $direction_cache $key]
-}
-
-# Flops, latches, clock gates and macros bound the cones: they keep their names in both netlists.
-proc boundary_master {master_name} {
-    expr {![string match sky130_fd_sc_hd__* $master_name]
-        || [regexp {__(s?e?df[a-z]*|dlx[a-z]*|dlr[a-z]*|s?dlclkp)_[0-9]+$} $master_name]}
-}
-
+# netlist queries
 proc buffer_master {master_name} {
     regexp {__(buf|clkbuf|dlygate4sd[0-9]|clkdlybuf4s[0-9]+|bufbuf)_[0-9]+$} $master_name
 }
@@ -94,53 +36,6 @@ proc master_base {master_name} {
     regsub {_[0-9]+$} $master_name {}
 }
 
-set cells [read_netlist $new_netlist]
-set drivers {}
-dict for {name cell} $cells {
-    lassign $cell master pins
-    foreach {pin net} $pins {
-        if {[pin_direction $master $pin] eq "OUTPUT"} {
-            dict set drivers $net [list $name $pin]
-        }
-    }
-}
-puts "eco: regulariser term with [dict size $cells] cells"
-
-# fan-in cones of the regulariser bits
-set targets {}
-dict for {name cell} $cells {
-    if {[string match regulariser* $name]} {
-        lappend targets $name
-    }
-}
-set cone {}
-set stack {}
-foreach name $targets {
-    lassign [dict get $cells $name] master pins
-    foreach {pin net} $pins {
-        if {$pin eq "D"} {
-            lappend stack $net
-        }
-    }
-}
-while {[llength $stack]} {
-    set net [lindex $stack end]
-    set stack [lrange $stack 0 end-1]
-    if {![dict exists $drivers $net]} continue
-    set driver [lindex [dict get $drivers $net] 0]
-    if {[dict exists $cone $driver]} continue
-    lassign [dict get $cells $driver] master pins
-    if {[boundary_master $master]} continue
-    dict set cone $driver 1
-    foreach {pin input} $pins {
-        if {[pin_direction $master $pin] eq "INPUT"} {
-            lappend stack $input
-        }
-    }
-}
-puts "eco: [llength $targets] target registers, [dict size $cone] gates in their cones"
-
-# the database net at the head of a buffer chain
 proc net_driver_iterm {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -150,139 +45,122 @@ proc net_driver_iterm {net} {
     return ""
 }
 
+# the net at the head of a buffer chain
 proc root_net {net} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set driver [net_driver_iterm $net]
-        if {$driver eq ""} {
-            return $net
-        }
+    while {[set driver [net_driver_iterm $net]] ne ""} {
         set inst [$driver getInst]
-        if {![buffer_master [[$inst getMaster] getName]]} {
-            return $net
-        }
-        set input [[$inst findITerm A] getNet]
-        if {$input eq "NULL"} {
-            return $net
-        }
-        set net $input
+        if {![buffer_master [[$inst getMaster] getName]]} break
+        set net [[$inst findITerm A] getNet]
     }
     return $net
 }
 
-# nets of the buffer tree under a root, and their loads
+# the nets of the buffer tree under a root
 proc tree_nets {root} {
     set nets [list $root]
-    set index 0
-    while {$index < [llength $nets]} {
-        set net [lindex $nets $index]
-        incr index
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
             set inst [$iterm getInst]
-            if {[buffer_master [[$inst getMaster] getName]]} {
-                set output [[$inst findITerm X] getNet]
-                if {$output ne "NULL"} {
-                    lappend nets $output
-                }
+            if {[$iterm isInputSignal] && [buffer_master [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm X] getNet]
             }
         }
     }
     return $nets
 }
 
-proc tree_loads {root} {
-    set loads {}
-    foreach net [tree_nets $root] {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads $iterm
-            }
-        }
-    }
-    return $loads
-}
-
-# edits
-set new_cells {}
-set touched {}
-set cell_count 0
-set net_count 0
-
-proc new_net {{name ""}} {
-    global block net_count touched
-    if {$name eq ""} {
-        set name "eco_net_[incr net_count]"
-    }
-    set net [odb::dbNet_create $block $name]
-    dict set touched $name 1
-    return $net
-}
-
-proc add_cell {master_name connections {name ""}} {
-    global db block new_cells cell_count touched
-    if {$name eq ""} {
-        set name "eco_cell_[incr cell_count]"
-    }
-    set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
-    if {$inst eq "NULL"} {
-        error "eco: can't create $name of $master_name"
-    }
-    foreach {pin net} $connections {
-        [$inst findITerm $pin] connect $net
-        dict set touched [$net getName] 1
-    }
-    lappend new_cells $inst
-    return $inst
-}
-
-proc reconnect {iterm net} {
-    global touched
-    set old [$iterm getNet]
-    if {$old ne "NULL"} {
-        dict set touched [$old getName] 1
-        $iterm disconnect
-    }
-    $iterm connect $net
-    dict set touched [$net getName] 1
-    return $old
-}
-
-# registers by their RTL name, without the suffix that synthesis gives
+# Registers are found by their RTL name, without the suffix that synthesis gives.
 set registers {}
 foreach inst [$block getInsts] {
-    if {[boundary_master [[$inst getMaster] getName]]} {
+    if {[regexp {__s?e?df[a-z]*_[0-9]+$} [[$inst getMaster] getName]]} {
         dict set registers [regsub {\$.*$} [$inst getName] {}] $inst
     }
 }
 
 proc register {name} {
-    global registers
-    if {![dict exists $registers $name]} {
+    if {![dict exists $::registers $name]} {
         error "eco: no register $name"
     }
-    return [dict get $registers $name]
-}
-
-# registers of the term by those of the layout
-proc term_register {name} {
-    regsub {\$.*$} $name {} name
-    if {![regexp {^(\w+)\\?\[([0-9]+)\\?\]$} $name -> word bit]} {
-        error "eco: no register of the layout for $name"
-    }
-    switch $word {
-        eps {return [register "u_regs.cfg_eps\\\[$bit\\\]"]}
-        gain {return [register "u_regs.cfg_lowlight_gain\\\[$bit\\\]"]}
-        sg {return [register "u_coef.sg_s8\\\[[expr {$bit + 7}]\\\]"]}
-        regulariser {return [register "u_coef.regulariser_s9\\\[$bit\\\]"]}
-    }
-    error "eco: no register of the layout for $name"
+    return [dict get $::registers $name]
 }
 
 proc register_q {name} {
     root_net [[[register $name] findITerm Q] getNet]
 }
 
-# address decode of LOWLIGHT_GAIN (0x24), and of REVISION (0x28) but for its last gate
+# A new load is tapped from the net of the source's buffer tree whose nearest pin lies closest to
+# where the load will sit, so that no existing net gets a long new branch.
+proc tap {root x y} {
+    set best $root
+    set best_distance ""
+    foreach net [tree_nets $root] {
+        foreach iterm [$net getITerms] {
+            lassign [[$iterm getInst] getLocation] pin_x pin_y
+            set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+            if {$best_distance eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+    }
+    return $best
+}
+
+# edits
+set new_cells {}
+set touched {}
+set loaded_drivers {}
+
+proc new_net {{name ""}} {
+    if {$name eq ""} {
+        set name "eco_net_[incr ::net_count]"
+    }
+    dict set ::touched $name 1
+    return [odb::dbNet_create $::block $name]
+}
+
+proc add_cell {master_name connections {name ""}} {
+    if {$name eq ""} {
+        set name "eco_cell_[incr ::cell_count]"
+    }
+    set inst [odb::dbInst_create $::block [$::db findMaster $master_name] $name]
+    if {$inst eq "NULL"} {
+        error "eco: can't create $name of $master_name"
+    }
+    foreach {pin net} $connections {
+        set iterm [$inst findITerm $pin]
+        $iterm connect $net
+        dict set ::touched [$net getName] 1
+        # existing drivers that get a new load may be resized
+        if {[$iterm isInputSignal] && [set driver [net_driver_iterm $net]] ne ""} {
+            dict set ::loaded_drivers [[$driver getInst] getName] 1
+        }
+    }
+    lappend ::new_cells $inst
+    return $inst
+}
+
+proc reconnect {iterm net} {
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        dict set ::touched [$old getName] 1
+        $iterm disconnect
+    }
+    $iterm connect $net
+    dict set ::touched [$net getName] 1
+    return $old
+}
+
+# where each new cell starts: beside a given instance, or pulled by its nets
+set anchors {}
+
+proc anchor {inst other} {
+    dict set ::anchors $inst [$other getLocation]
+}
+
+# register file: LOWLIGHT_GAIN at 0x24, REVISION 0x000B at 0x28
+
+# address decode of 0x24
 foreach bit {0 1 2 3 4 5 6 7} {
     set address($bit) [register_q "u_regs.transfer_addr\\\[$bit\\\]"]
 }
@@ -291,46 +169,15 @@ add_cell sky130_fd_sc_hd__nor2_1 [list A $address(0) B $address(1) Y $low_zero]
 set high_gain [new_net]
 add_cell sky130_fd_sc_hd__nor4_1 [list A $address(3) B $address(4) C $address(6) D $address(7) Y $high_gain]
 set select_gain [new_net]
-add_cell sky130_fd_sc_hd__and4_1 [list A $high_gain B $low_zero C $address(2) D $address(5) X $select_gain]
-set high_revision [new_net]
-add_cell sky130_fd_sc_hd__nor4_1 [list A $address(2) B $address(4) C $address(6) D $address(7) Y $high_revision]
+add_cell sky130_fd_sc_hd__and4_2 [list A $high_gain B $low_zero C $address(2) D $address(5) X $select_gain]
 
-# The gain flops join the leaf of the register file's gated clock that lies nearest the
-# regulariser, which their outputs mostly feed.
-set sum_x 0.0
-set sum_y 0.0
-for {set bit 0} {$bit < 16} {incr bit} {
-    lassign [[register "u_coef.regulariser_s9\\\[$bit\\\]"] getLocation] x y
-    set sum_x [expr {$sum_x + $x / 16.0}]
-    set sum_y [expr {$sum_y + $y / 16.0}]
-}
+# The file's clock gate opens on a write and in reset, and its enable's logic takes the write as
+# an active-low input from a gate that reads transfer_write. The gain takes data on a write to
+# 0x24 only, as in the RTL, so that it holds in reset too.
 set file_gate [$block findInst u_regs.u_file_gate.u_gate]
 if {$file_gate eq "NULL"} {
     error "eco: no clock gate u_regs.u_file_gate.u_gate"
 }
-set leaf ""
-set leaf_distance 0
-foreach net [tree_nets [[$file_gate findITerm GCLK] getNet]] {
-    set sinks 0
-    set distance 0.0
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] ne "CLK" || ![$iterm isInputSignal]} continue
-        lassign [[$iterm getInst] getLocation] x y
-        set distance [expr {$distance + abs($x - $sum_x) + abs($y - $sum_y)}]
-        incr sinks
-    }
-    if {$sinks == 0} continue
-    set distance [expr {$distance / $sinks}]
-    if {$leaf eq "" || $distance < $leaf_distance} {
-        set leaf $net
-        set leaf_distance $distance
-    }
-}
-puts "eco: LOWLIGHT_GAIN on clock leaf [$leaf getName]"
-
-# The file's clock gate opens on a write and in reset, and its enable's logic takes the write as
-# an active-low input from a gate that reads transfer_write. The gain takes the data on a write
-# to 0x24 only, as in the RTL, so that the flops hold in reset too.
 set write_low ""
 set enable_driver [[net_driver_iterm [root_net [[$file_gate findITerm GATE] getNet]]] getInst]
 set write_register [register_q "u_regs.transfer_write"]
@@ -349,31 +196,49 @@ if {$write_low eq "" || ![regexp {(ai|oi|nand[0-9]b?|nor[0-9]b?)$} [master_base 
 }
 puts "eco: write take, active low, on [$write_low getName]"
 set select_write [new_net]
-add_cell sky130_fd_sc_hd__and2b_1 [list A_N $write_low B $select_gain X $select_write]
+add_cell sky130_fd_sc_hd__and2b_2 [list A_N $write_low B $select_gain X $select_write]
 
-# LOWLIGHT_GAIN flops, with the reset and scan enable of EPS
+# The gain flops go two each on the leaves of the file's gated clock that eco/clock_leaves.tcl
+# chose by their slew at tt, and sit beside the leaf's driver, so that no leaf gets a long branch.
+set file_leaves [tree_nets [[$file_gate findITerm GCLK] getNet]]
+foreach bit {0 1 2 3} {
+    set name [lindex $gain_leaf_names [expr {$bit / 2 % [llength $gain_leaf_names]}]]
+    set leaf($bit) [$block findNet $name]
+    if {$leaf($bit) eq "NULL" || [lsearch -exact $file_leaves $leaf($bit)] < 0} {
+        error "eco: $name is no leaf of the file's gated clock"
+    }
+    set leaf_driver($bit) [[net_driver_iterm $leaf($bit)] getInst]
+    puts "eco: LOWLIGHT_GAIN\[$bit\] on clock leaf $name, beside [$leaf_driver($bit) getName]"
+}
+
+# LOWLIGHT_GAIN flops, with the reset and scan enable of EPS, each holding through a multiplexer
 foreach bit {0 1 2 3} {
     set neighbour [register "u_regs.cfg_eps\\\[$bit\\\]"]
     set name "u_regs.cfg_lowlight_gain\\\[$bit\\\]"
-    set q($bit) [new_net $name]
+    set gain($bit) [new_net $name]
     set d [new_net]
-    set data [register_q "u_regs.transfer_wdata\\\[$bit\\\]"]
-    add_cell sky130_fd_sc_hd__mux2_1 [list A0 $q($bit) A1 $data S $select_write X $d]
-    set connections [list D $d Q $q($bit) CLK $leaf]
+    lassign [$leaf_driver($bit) getLocation] x y
+    set data [tap [register_q "u_regs.transfer_wdata\\\[$bit\\\]"] $x $y]
+    set hold [add_cell sky130_fd_sc_hd__mux2_1 [list A0 $gain($bit) A1 $data S $select_write X $d]]
+    set connections [list D $d Q $gain($bit) CLK $leaf($bit)]
     foreach pin {RESET_B SCE} {
         lappend connections $pin [[$neighbour findITerm $pin] getNet]
     }
-    set flop [add_cell sky130_fd_sc_hd__sdfrtp_1 $connections "$name\$_DFFE_PP0P_"]
+    set flop [add_cell sky130_fd_sc_hd__sdfrtp_4 $connections "$name\$_DFFE_PP0P_"]
+    anchor $flop $leaf_driver($bit)
+    anchor $hold $leaf_driver($bit)
     set gain_flop($bit) $flop
     dict set registers $name $flop
 }
 
-# into EPS[0]'s chain, between it and its successor
+# into EPS[0]'s scan chain, between it and its successor
 set head [register "u_regs.cfg_eps\\\[0\\\]"]
 set successor ""
-foreach iterm [tree_loads [root_net [[$head findITerm Q] getNet]]] {
-    if {[[$iterm getMTerm] getName] eq "SCD"} {
-        set successor $iterm
+foreach net [tree_nets [root_net [[$head findITerm Q] getNet]]] {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD" && [$iterm isInputSignal]} {
+            set successor $iterm
+        }
     }
 }
 if {$successor eq ""} {
@@ -382,7 +247,7 @@ if {$successor eq ""} {
 set shift_in [$successor getNet]
 foreach bit {0 1 2 3} {
     reconnect [$gain_flop($bit) findITerm SCD] $shift_in
-    set shift_in $q($bit)
+    set shift_in $gain($bit)
 }
 reconnect $successor $shift_in
 puts "eco: LOWLIGHT_GAIN chained after [$head getName], before [[$successor getInst] getName]"
@@ -401,10 +266,6 @@ proc inverse_of {net other} {
         && [root_net [[$inverter findITerm A] getNet]] eq $other}
 }
 
-proc complementary {first second} {
-    expr {[inverse_of $first [root_net $second]] || [inverse_of $second [root_net $first]]}
-}
-
 set hold [register "u_regs.read_hold\\\[0\\\]"]
 set gate [[net_driver_iterm [[$hold findITerm D] getNet]] getInst]
 if {[master_base [[$gate getMaster] getName]] ne "sky130_fd_sc_hd__a22o"} {
@@ -414,17 +275,18 @@ set own_q [root_net [[$hold findITerm Q] getNet]]
 set keep ""
 foreach {first second} {A1 A2 B1 B2} {
     if {[root_net [[$gate findITerm $first] getNet]] eq $own_q} {
-        set keep [[$gate findITerm $second] getNet]
+        set keep [root_net [[$gate findITerm $second] getNet]]
     } elseif {[root_net [[$gate findITerm $second] getNet]] eq $own_q} {
-        set keep [[$gate findITerm $first] getNet]
+        set keep [root_net [[$gate findITerm $first] getNet]]
     } else {
         set pair [list $first $second]
     }
 }
 set enable ""
 foreach {enable_pin data_pin} [list {*}$pair {*}[lreverse $pair]] {
-    if {$keep ne "" && [complementary [[$gate findITerm $enable_pin] getNet] $keep]} {
-        set enable [[$gate findITerm $enable_pin] getNet]
+    set candidate [[$gate findITerm $enable_pin] getNet]
+    if {$keep ne "" && ([inverse_of $candidate $keep] || [inverse_of $keep [root_net $candidate]])} {
+        set enable $candidate
         break
     }
 }
@@ -433,230 +295,80 @@ if {$enable eq ""} {
 }
 puts "eco: read enable [$enable getName], read value 0 at [$gate getName] pin $data_pin"
 
+# The decode of 0x28 and its AND-OR stay among the address registers, whose outputs can't drive
+# long new wires, and the AND-OR drives the read gate instead.
+set high_revision [new_net]
+add_cell sky130_fd_sc_hd__nor4_1 [list A $address(2) B $address(4) C $address(6) D $address(7) Y $high_revision]
+
 set data_iterm [$gate findITerm $data_pin]
 set value [$data_iterm getNet]
 set term [new_net]
-add_cell sky130_fd_sc_hd__a21o_1 [list A1 $select_gain A2 $q(0) B1 $value X $term]
+set cell [add_cell sky130_fd_sc_hd__a21o_1 [list A1 $select_gain A2 $gain(0) B1 $value X $term]]
+anchor $cell $gate
 set patched [new_net]
-add_cell sky130_fd_sc_hd__a41o_1 [list A1 $high_revision A2 $low_zero A3 $address(3) A4 $address(5) \
-    B1 $term X $patched]
+add_cell sky130_fd_sc_hd__a41o_2 [list A1 $high_revision A2 $low_zero A3 $address(3) A4 $address(5) B1 $term X $patched]
 reconnect $data_iterm $patched
 
 foreach bit {1 2 3} {
-    set d_pin [[register "u_regs.read_hold\\\[$bit\\\]"] findITerm D]
+    set flop [register "u_regs.read_hold\\\[$bit\\\]"]
+    set d_pin [$flop findITerm D]
     set old [$d_pin getNet]
     set d [new_net]
-    add_cell sky130_fd_sc_hd__a31o_1 [list A1 $enable A2 $select_gain A3 $q($bit) B1 $old X $d]
+    set cell [add_cell sky130_fd_sc_hd__a31o_1 [list A1 $enable A2 $select_gain A3 $gain($bit) B1 $old X $d]]
+    anchor $cell $flop
     reconnect $d_pin $d
 }
 
-# nets of the term known in the layout: the registers' outputs
-set known {}
-proc seed {net} {
-    global known drivers block
-    if {[dict exists $known $net]} {
-        return
-    }
-    if {[dict exists $drivers $net]} {
-        lassign [dict get $drivers $net] name pin
-        set inst [term_register $name]
-    } else {
-        set inst [term_register $net]
-        set pin Q
-    }
-    set iterm [$inst findITerm $pin]
-    if {[$iterm getNet] eq "NULL"} {
-        set created [odb::dbNet_create $block "eco_[$inst getId]_$pin"]
-        $iterm connect $created
-    }
-    # EPS is taken where it already arrives, at the regulariser's input, so the term sits beside
-    # the regulariser and the buffered route from the register file stays as it is.
-    if {[regexp {^eps\\?\[([0-9]+)\\?\]} $net -> bit]} {
-        set arrival [[register "u_coef.regulariser_s9\\\[$bit\\\]"] findITerm D]
-        dict set known $net [$arrival getNet]
-        return
-    }
-    dict set known $net [root_net [$iterm getNet]]
+# regulariser term
+
+# The term is a netlist of library cells written by eco/regulariser_term.py, one cell a line. Its
+# ports are EPS, taken where it arrives at the regulariser's input, so that its buffered route
+# from the register file stays as it is, SG[16:7] at the outputs of its copy registered at the
+# end of cycle 7, ahead of their buffer trees, and the gain. Its registers stand for the regulariser's own.
+set file [open $term_netlist]
+set text [read $file]
+close $file
+
+set term_nets {}
+for {set bit 0} {$bit < 16} {incr bit} {
+    set regulariser($bit) [register "u_coef.regulariser_s9\\\[$bit\\\]"]
+    dict set term_nets "eps\[$bit\]" [[$regulariser($bit) findITerm D] getNet]
+}
+for {set bit 0} {$bit < 10} {incr bit} {
+    dict set term_nets "sg\[$bit\]" [register_q "u_coef.sg_s8\\\[[expr {$bit + 7}]\\\]"]
+}
+foreach bit {0 1 2 3} {
+    dict set term_nets "gain\[$bit\]" $gain($bit)
 }
 
-dict for {name flag} $cone {
-    lassign [dict get $cells $name] master pins
-    foreach {pin net} $pins {
-        if {[pin_direction $master $pin] ne "INPUT"} continue
-        if {![dict exists $drivers $net] || ![dict exists $cone [lindex [dict get $drivers $net] 0]]} {
-            seed $net
-        }
-    }
-}
-foreach name $targets {
-    lassign [dict get $cells $name] master pins
-    foreach {pin net} $pins {
-        if {$pin eq "D" && [dict exists $drivers $net]
-            && ![dict exists $cone [lindex [dict get $drivers $net] 0]]} {
-            seed $net
-        }
-    }
-}
-
-# Gates of the cones are matched to the layout where the same function of the cell has the same
-# inputs, through buffers and over resizing. What is left is new.
-set matched {}
-set new_gates {}
-set claimed {}
-set pending [dict keys $cone]
-while {[llength $pending]} {
-    set waiting {}
-    foreach name $pending {
-        lassign [dict get $cells $name] master pins
-        set inputs {}
-        set outputs {}
-        set ready 1
-        set all_known 1
-        foreach {pin net} $pins {
-            if {[pin_direction $master $pin] eq "INPUT"} {
-                if {[dict exists $known $net]} {
-                    lappend inputs $pin [dict get $known $net]
-                } elseif {[dict exists $drivers $net] && [dict exists $cone [lindex [dict get $drivers $net] 0]]
-                    && ![dict exists $new_gates [lindex [dict get $drivers $net] 0]]} {
-                    set ready 0
-                } else {
-                    set all_known 0
-                }
-            } else {
-                lappend outputs $pin $net
-            }
-        }
-        if {!$ready} {
-            lappend waiting $name
-            continue
-        }
-        set found ""
-        if {$all_known && [llength $inputs]} {
-            lassign $inputs first_pin first_root
-            foreach iterm [tree_loads $first_root] {
-                if {[[$iterm getMTerm] getName] ne $first_pin} continue
-                set inst [$iterm getInst]
-                if {[dict exists $claimed [$inst getName]]} continue
-                if {[master_base [[$inst getMaster] getName]] ne [master_base $master]} continue
-                set same 1
-                foreach {pin root} $inputs {
-                    set net [[$inst findITerm $pin] getNet]
-                    if {$net eq "NULL" || [root_net $net] ne $root} {
-                        set same 0
-                        break
-                    }
-                }
-                if {$same} {
-                    set found $inst
-                    break
-                }
-            }
-        }
-        if {$found ne ""} {
-            dict set claimed [$found getName] 1
-            dict set matched $name $found
-            foreach {pin net} $outputs {
-                set iterm [$found findITerm $pin]
-                if {[$iterm getNet] eq "NULL"} {
-                    $iterm connect [odb::dbNet_create $block "eco_[$found getId]_$pin"]
-                }
-                dict set known $net [$iterm getNet]
-            }
-        } else {
-            dict set new_gates $name 1
-        }
-    }
-    if {[llength $waiting] == [llength $pending]} {
-        error "eco: a loop among [llength $waiting] cone gates"
-    }
-    set pending $waiting
-}
-puts "eco: [dict size $matched] cone gates found in the layout, [dict size $new_gates] new"
-
-# copied gates, with a new net for each of their outputs
-dict for {name flag} $new_gates {
-    lassign [dict get $cells $name] master pins
-    foreach {pin net} $pins {
-        if {[pin_direction $master $pin] eq "OUTPUT"} {
-            dict set known $net [new_net]
-        }
-    }
-}
-dict for {name flag} $new_gates {
-    lassign [dict get $cells $name] master pins
+set term_cells 0
+foreach {line master name pins} [regexp -all -inline -line {^\s*(sky130_\S+) (\S+)\s+\((.*)\);$} $text] {
     set connections {}
-    foreach {pin net} $pins {
-        if {![dict exists $known $net]} {
-            error "eco: $name pin $pin reads $net, which the layout lacks"
+    foreach {all pin net} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $pins] {
+        if {![dict exists $term_nets $net]} {
+            dict set term_nets $net [new_net]
         }
-        lappend connections $pin [dict get $known $net]
+        lappend connections $pin [dict get $term_nets $net]
+    }
+    if {[regexp {^\\regulariser\[([0-9]+)\]} $name -> bit]} {
+        set output($bit) [dict get $connections D]
+        continue
     }
     add_cell $master $connections
+    incr term_cells
 }
-
-# the regulariser's new input
-set dropped {}
-foreach name $targets {
-    lassign [dict get $cells $name] master pins
-    set inst [term_register $name]
-    set iterm [$inst findITerm D]
-    set wanted [dict get $known [dict get $pins D]]
-    if {[root_net [$iterm getNet]] ne $wanted} {
-        lappend dropped [reconnect $iterm $wanted]
-    }
+for {set bit 0} {$bit < 16} {incr bit} {
+    reconnect [$regulariser($bit) findITerm D] $output($bit)
 }
-puts "eco: [llength $dropped] register inputs moved to the copied cones"
+puts "eco: regulariser term of $term_cells cells"
 
-# sweep gates left without loads
-set removed {}
-while {[llength $dropped]} {
-    set net [lindex $dropped end]
-    set dropped [lrange $dropped 0 end-1]
-    set loads 0
-    set diodes {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        if {[string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
-            lappend diodes [$iterm getInst]
-        } else {
-            incr loads
-        }
-    }
-    if {$loads || [llength [$net getBTerms]]} continue
-    set driver [net_driver_iterm $net]
-    if {$driver ne ""} {
-        set inst [$driver getInst]
-        if {[boundary_master [[$inst getMaster] getName]] || $inst in $new_cells} continue
-        set busy 0
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
-                set busy 1
-            }
-        }
-        if {$busy} continue
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                dict set touched [[$iterm getNet] getName] 1
-                lappend dropped [$iterm getNet]
-            }
-        }
-        lappend removed [$inst getName]
-        odb::dbInst_destroy $inst
-    }
-    foreach diode $diodes {
-        lappend removed [$diode getName]
-        odb::dbInst_destroy $diode
-    }
-    dict unset touched [$net getName]
-    odb::dbNet_destroy $net
-}
-puts "eco: [llength $removed] cells swept: $removed"
+# placement of the new cells
 
-# New cells start at the mean of the cells they connect to. Clock, reset, scan and nets of many
-# pins pull nothing.
-set positions {}
+# A cell without an anchor starts at the mean of the cells it connects to, found again in rounds
+# as its new neighbours settle. Clock, reset, scan and nets of many pins pull nothing.
+set neighbours {}
 foreach inst $new_cells {
-    set neighbours {}
+    set others {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -664,69 +376,45 @@ foreach inst $new_cells {
         if {[llength [$net getITerms]] > 24} continue
         foreach other [$net getITerms] {
             if {[$other getInst] ne $inst} {
-                lappend neighbours [$other getInst]
+                lappend others [$other getInst]
             }
         }
     }
-    dict set positions $inst [list $neighbours]
+    dict set neighbours $inst $others
 }
-set placed {}
+set places $anchors
 foreach inst $new_cells {
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    foreach other [lindex [dict get $positions $inst] 0] {
-        if {$other in $new_cells} continue
-        lassign [$other getLocation] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        incr count
-    }
-    if {$count} {
-        dict set placed $inst [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    if {![dict exists $places $inst]} {
+        dict set places $inst [[lindex [dict get $neighbours $inst] 0] getLocation]
     }
 }
-set fallback [lindex [dict values $placed] 0]
-foreach inst $new_cells {
-    if {![dict exists $placed $inst]} {
-        dict set placed $inst $fallback
-    }
-}
-for {set round 0} {$round < 30} {incr round} {
+for {set round 0} {$round < 40} {incr round} {
     foreach inst $new_cells {
+        if {[dict exists $anchors $inst]} continue
         set sum_x 0.0
         set sum_y 0.0
         set count 0
-        foreach other [lindex [dict get $positions $inst] 0] {
-            if {[dict exists $placed $other]} {
-                lassign [dict get $placed $other] x y
-            } else {
-                lassign [$other getLocation] x y
-            }
+        foreach other [dict get $neighbours $inst] {
+            lassign [expr {[dict exists $places $other] ? [dict get $places $other] : [$other getLocation]}] x y
             set sum_x [expr {$sum_x + $x}]
             set sum_y [expr {$sum_y + $y}]
             incr count
         }
         if {$count} {
-            dict set placed $inst [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+            dict set places $inst [list [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]]
         }
     }
 }
 foreach inst $new_cells {
-    lassign [dict get $placed $inst] x y
-    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setLocation {*}[dict get $places $inst]
     $inst setPlacementStatus PLACED
 }
 
-# legal placement of new and resized cells only
-proc place_changed {} {
-    global block start_places start_masters
+# legal placement of the new cells, around the start cells, which keep their places
+proc place_new {} {
     set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $start_places $name]} continue
-        if {[dict get $start_masters $name] ne [[$inst getMaster] getName]} continue
-        if {[$inst getPlacementStatus] eq "PLACED"} {
+    foreach inst [$::block getInsts] {
+        if {[dict exists $::start_places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -738,38 +426,122 @@ proc place_changed {} {
     }
     check_placement -verbose
 }
-place_changed
+place_new
 
-# The copied term is built for area, so its paths are repaired by the new cells alone, with
-# sizes, pin swaps and faster logic where they are late. Routed wires cost about 0.5 ns more
-# than the estimate, and the margin with the faster logic covers that.
+# repair by sizing
+
+# Only new cells, and existing drivers that the ECO gave a new load, may change, and only in
+# size or pin order: every new buffer would count against the budget of new cells.
 foreach inst [$block getInsts] {
-    if {[dict exists $start_places [$inst getName]]} {
+    set name [$inst getName]
+    if {[dict exists $start_places $name] && ![dict exists $loaded_drivers $name]} {
         $inst setDoNotTouch 1
     }
 }
+foreach net [$block getNets] {
+    if {![dict exists $touched [$net getName]]} {
+        $net setDoNotTouch 1
+    }
+}
 source $platform/setRC.tcl
-estimate_parasitics -placement
 set ::clock_tree_built 1
 setup_design
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts "eco: setup before repair [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns"
-repair_timing -setup -setup_margin 0.2 -sequence {size swap remap}
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.3}]
+repair_timing -setup -setup_margin $setup_margin -sequence {size swap} -skip_last_gasp
+estimate_parasitics -placement
 
-# the repair may nudge a start cell aside, which goes back to its place
+# Slew on a net that the ECO made or loaded is mended by a larger driver, one size a round. The
+# estimate runs about 0.1 ns under the routed slew, hence the lower threshold.
+set sized_cells [concat [dict keys $loaded_drivers] [lmap inst $new_cells {$inst getName}]]
+for {set round 0} {$round < 4} {incr round} {
+    set grown 0
+    foreach name $sized_cells {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set worst 0.0
+            foreach load [[$iterm getNet] getITerms] {
+                if {![$load isInputSignal]} continue
+                set pin [sta::find_pin [$load getName]]
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+            if {$worst <= 0.6} continue
+            regexp {^(.*_)([0-9]+)$} $master -> stem size
+            foreach larger {1 2 4 6 8 12 16} {
+                if {$larger > $size && [$db findMaster $stem$larger] ne "NULL"} {
+                    replace_cell $inst $stem$larger
+                    puts "eco: $name from $master to $stem$larger for a slew of [format %.3f $worst] ns"
+                    incr grown
+                    break
+                }
+            }
+        }
+    }
+    if {!$grown} break
+    estimate_parasitics -placement
+}
+
+# A start cell keeps its place, so a larger size stands only where it fits there, among the
+# other start cells: else the next smaller one down to its own.
+set rows {}
 foreach inst [$block getInsts] {
-    $inst setDoNotTouch 0
-    set name [$inst getName]
-    if {[dict exists $start_places $name] && [dict get $start_places $name] ne [$inst getLocation]} {
-        $inst setLocation {*}[dict get $start_places $name]
+    if {[dict exists $start_places [$inst getName]]} {
+        dict lappend rows [lindex [$inst getLocation] 1] $inst
     }
 }
-place_changed
+
+proc fits_in_place {inst} {
+    lassign [$inst getLocation] x y
+    set right [expr {$x + [[$inst getMaster] getWidth]}]
+    foreach other [dict get $::rows $y] {
+        set other_x [lindex [$other getLocation] 0]
+        if {$other ne $inst && $x < $other_x + [[$other getMaster] getWidth] && $other_x < $right} {
+            return 0
+        }
+    }
+    return 1
+}
+
+dict for {name master} $start_masters {
+    set inst [$block findInst $name]
+    if {[$inst getLocation] ne [dict get $start_places $name] || [$inst getOrient] ne [dict get $start_orients $name]} {
+        $inst setOrient [dict get $start_orients $name]
+        $inst setLocation {*}[dict get $start_places $name]
+    }
+    if {[[$inst getMaster] getName] eq $master} continue
+    regexp {^(.*_)([0-9]+)$} [[$inst getMaster] getName] -> stem size
+    regexp {_([0-9]+)$} $master -> start_size
+    foreach smaller [lreverse {1 2 4 6 8 12 16}] {
+        if {[fits_in_place $inst]} break
+        if {$smaller < $size && $smaller >= $start_size && [$db findMaster $stem$smaller] ne "NULL"} {
+            replace_cell $inst $stem$smaller
+        }
+    }
+    if {![fits_in_place $inst]} {
+        replace_cell $inst $master
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+        puts "eco: $name resized in place from $master to [[$inst getMaster] getName]"
+    }
+}
+
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
+place_new
 estimate_parasitics -placement
 puts "eco: setup after repair [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns"
 
-# reroute every net of a new, resized or moved cell, and every net whose pins changed
+# routing
+
+# every net of a new, resized or moved cell, and every net whose pins changed
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match *__fill_* [[$inst getMaster] getName]]} continue
@@ -784,10 +556,8 @@ foreach inst [$block getInsts] {
 }
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
 }
 global_route -end_incremental
@@ -803,7 +573,6 @@ if {$antennas} {
     error "eco: $antennas antenna violations after detailed routing"
 }
 
-# fill and supplies
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement -verbose
@@ -817,7 +586,7 @@ if {$violations} {
     error "eco: $violations violations left, see route_check.rpt"
 }
 
-# cells added, removed, resized and moved
+# cells added, resized and moved
 set added 0
 set moved 0
 set resized 0
@@ -835,7 +604,13 @@ foreach inst [$block getInsts] {
         incr resized
     }
 }
-puts "eco: cells added $added, removed [llength $removed], resized $resized, moved $moved"
+set removed 0
+foreach name [dict keys $start_places] {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+    }
+}
+puts "eco: cells added $added, removed $removed, resized $resized, moved $moved"
 write_db $out/final.odb
 write_def $out/final.def
 
