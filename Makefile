@@ -369,6 +369,13 @@ revb-equiv: $(ECO_DB) $(REVB_NETLIST)
 revb-signoff: $(ECO_GDS) $(STAMPS)/revb-tb
 	$(SIGNOFF) run $(REVB_SIGNOFF_CONFIG) --out $(BUILD)/signoff_revb
 
+# revision B's routed layout with the cells of its ECO marked, whole and around the ECO
+runs/revb.png runs/revb_eco.png &: $(ECO_DB) $(ROUTED) flow/revb_picture.tcl
+	PICTURE_BEFORE=$(FLOW_DIR)/final.def PICTURE_AFTER=$(ECO_DIR)/final.def PICTURE_OUT=runs/revb.png \
+		PICTURE_ZOOM_OUT=runs/revb_eco.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/revb_picture.tcl \
+		> $(ECO_DIR)/picture.log 2>&1 || (tail -20 $(ECO_DIR)/picture.log; false)
+	@grep -E '^picture: [0-9]+ cells|^picture: zoomed area' $(ECO_DIR)/picture.log
+
 clean:
 	rm -rf $(VIEWS_DIR) $(SYNTH_DIR) $(SYNTH_R4_DIR) $(FLOW_DIR) $(HANDOFF_DIR) $(STAMPS) $(REVB_DIR) $(ECO_DIR)
 
