@@ -282,6 +282,10 @@ runs/final.png: $(ROUTED) flow/pictures.tcl
 	PICTURE_STAGE=final PICTURE_RESOLUTION=5 PICTURE_OUT=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/pictures.tcl \
 		> $(FLOW_DIR)/record_picture.log 2>&1 || (tail -20 $(FLOW_DIR)/record_picture.log; false)
 
+# the pin map of the integration notes, from the routed DEF
+doc/pin_map.rst: $(ROUTED) scripts/pin_map.py
+	python3 scripts/pin_map.py --def $(FLOW_DIR)/final.def --out $@
+
 # revision B as a functional ECO on the routed layout of revision A
 REVB_DIR := $(BUILD)/revb
 REVB_DESIGN := designs/$(TOP)_revb.json
@@ -375,6 +379,11 @@ runs/revb.png runs/revb_eco.png &: $(ECO_DB) $(ROUTED) flow/revb_picture.tcl
 		PICTURE_ZOOM_OUT=runs/revb_eco.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/revb_picture.tcl \
 		> $(ECO_DIR)/picture.log 2>&1 || (tail -20 $(ECO_DIR)/picture.log; false)
 	@grep -E '^picture: [0-9]+ cells|^picture: zoomed area' $(ECO_DIR)/picture.log
+
+# the outline and pins of revision B against those of revision A
+.PHONY: revb-pins
+revb-pins: $(ECO_DB) $(ROUTED)
+	python3 scripts/pin_map.py --def $(FLOW_DIR)/final.def --same-as $(ECO_DIR)/final.def
 
 clean:
 	rm -rf $(VIEWS_DIR) $(SYNTH_DIR) $(SYNTH_R4_DIR) $(FLOW_DIR) $(HANDOFF_DIR) $(STAMPS) $(REVB_DIR) $(ECO_DIR)
