@@ -1,79 +1,282 @@
 Pecten-PFC integration notes
 ============================
 
-Pecten-PFC is delivered as one flat hard macro, ``pecten_pfc``, for the slot between the demosaic stage (west) and colour correction (east).
-This document gives what chip integration needs: outline and pins, clocks and resets, timing budgets, power, test and the delivered views.
+Pecten-PFC is delivered as one flat sky130hd hard macro, ``pecten_pfc``, for the slot between the demosaic stage (west) and colour correction (east).
+It comes in two revisions with the same outline, pins, power grid and clock entry.
+Revision A is signed off on the routed layout of run r07.
+Revision B is built from that layout by a scripted ECO (run r08), which adds the low-light term of the regulariser and the LOWLIGHT_GAIN register. Its layout is not final.
 
-Outline and pins
-----------------
+Each figure below names the run, the make target or the file it was read from.
+The table of runs gives the commit of each run.
 
-================ ==========================================================
-item             value
-================ ==========================================================
-die              3464.72 x 1746.24 um, origin at the lower left
-core             3444.48 x 1724.48 um at (10.12, 10.88)
-routing layers   met1 to met4; met5 is left to the chip
-pixel input      west edge, y = 773 to 973 um, with pix_clk and pix_rst_n
-pixel output     east edge, y = 773 to 973 um
-register port    north edge, x = 2189 to 2425 um, with reg_clk and reg_rst_n
-scan and test    south edge, x = 2189 to 2425 um
-================ ==========================================================
+Outline and layers
+------------------
 
-The LEF abstract gives every pin shape.
-The figures are those of the placed design and are final only once the layout is signed off.
+================================ ==============================================================
+item                             value
+================================ ==============================================================
+die                              3465.18 x 1746.24 um, origin at the lower left
+core                             3444.94 x 1724.48 um at (10.12, 10.88)
+signal routing                   met1 to met4, clock nets on met3 and met4
+supply                           met1 rails and met4 straps, the straps being the supply pins
+pins                             met3 on the west and east edges, met2 on the north and south
+met5                             no shape of the block, left to the chip
+================================ ==============================================================
 
-Clocks and resets
------------------
+The die and core are those of the floorplan (``make floorplan``) and of the routed DEF of run r07.
 
-pix_clk runs at 85 MHz (11.76 ns) and reg_clk at 25 MHz, and the two are asynchronous.
-All crossings are inside the block, in the register bridge, so the chip needs no constraint between the two clocks beyond treating them as asynchronous.
-In shift mode both clocks run at 25 MHz.
+Pins
+----
 
-Each reset is active low, asserted asynchronously and released through the block's own synchroniser.
-Each must stay low for at least four cycles of the slower clock (160 ns at 25 MHz), with both clocks running.
-The interface document states what a reset of one domain alone does.
+Every signal pin is a single shape on the die edge.
+The groups lie as follows, and the full map, pin by pin, is given at the end of this section.
 
-Timing budgets
---------------
+============================================= ====== ===== ===== ====================== =========
+group                                         edge   layer pins  centres (um)           pitch (um)
+============================================= ====== ===== ===== ====================== =========
+``pix_clk``, ``pix_rst_n``, ``s_axis_*``      west   met3  38    y = 896.58 to 972.06   2.04
+``m_axis_*``                                  east   met3  35    y = 902.70 to 972.06   2.04
+``reg_clk``, ``reg_rst_n``, ``reg_*``         north  met2  45    x = 2191.21 to 2292.41 2.30
+``scan_en``, ``test_mode``, ``scan_in/out``   south  met2  18    x = 2191.21 to 2230.31 2.30
+============================================= ====== ===== ===== ====================== =========
 
-The block is closed against these budgets, measured from the mean clock arrival at the block's registers:
+Within a group the pins follow the port order of the floorplan script, controls first and buses from the most significant bit, so ``s_axis_tdata[0]`` and ``m_axis_tdata[0]`` are the northernmost pins of their edges.
+On the south edge the scan pins alternate, ``scan_in[k]`` directly west of ``scan_out[k]``.
+The ports themselves, their directions and their use are given in the interface document (Ports).
 
-================================= ========== ================
-ports                             clock      budget outside
-================================= ========== ================
-``s_axis_*`` inputs               pix_clk    4.7 ns
-``m_axis_*``, ``s_axis_tready``   pix_clk    5.3 ns
-``reg_*`` inputs and outputs      reg_clk    16 ns
-``scan_in``, ``scan_out``         shift      10 ns
-================================= ========== ================
+The map below is generated from the routed DEF of revision A by ``make doc/pin_map.rst``.
+``make revb-pins`` compares the outline and every pin shape of revision B's layout with it, and passed on the layout of run r08.
 
-Inputs are taken as driven by ``sky130_fd_sc_hd__buf_2`` and outputs as loaded with 20 fF.
-Setup uncertainty is 0.35 ns on pix_clk and 1.0 ns on reg_clk, hold uncertainty 0.05 ns, with 5% on-chip variation.
-The Liberty models of the block give its own arcs at the slow, typical and fast corners.
+.. include:: pin_map.rst
 
-The SRAM macros have a typical Liberty model only.
-Their slow- and fast-corner timing is therefore an estimate, derated by 10%, and so are the block's figures that depend on it.
+Clocks
+------
 
-Power
------
+The two clocks are asynchronous, and every crossing between them lies inside the block, in the register bridge.
+The chip needs no constraint between them beyond treating them as asynchronous.
 
-The block has one supply, VDD and VSS, with met1 rails and met4 straps of 1.6 um at a 27.14 um pitch.
-The met4 straps are the supply pins of the block.
-The chip's met5 straps are expected to run east-west over the block at a 180 um pitch per net (VDD at y = 45 + 180k um, VSS at y = 135 + 180k um) and to feed the block where they cross its straps.
-The block's IR-drop figures assume those feed points and 5 mW for each SRAM.
-The SRAM supply rings are joined to the block's own grid on met3 and met4, so the chip's met5 need not reach them.
-The LEF abstract of the block is written from the layout and does not depend on the SRAMs' own abstracts.
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period, func
+     - period, shift
+     - driver taken at the pin
+   * - pix_clk
+     - west edge, y = 896.58 um, met3
+     - 11.76 ns
+     - 40 ns
+     - ``sky130_fd_sc_hd__clkbuf_8``
+   * - reg_clk
+     - north edge, x = 2191.21 um, met2
+     - 40 ns
+     - 40 ns
+     - ``sky130_fd_sc_hd__clkbuf_8``
+
+Each clock has one tree from its pin, built for skew with a bound of 150 ps.
+The SRAM clock pins hang on the pix_clk tree as branches of their own and arrive within the spread of the registers.
+The insertion delays below are those of the routed layout of revision A, from ``make clock-report CLOCK_DESIGN=build/flow/final.odb``, with extracted wiring and 5% on-chip variation.
+Each is taken at the register and macro clock pins, midway between early and late arrival. The least and most are the earliest early and the latest late arrival, and the spread is the range of the midway values.
+The trees are the same in both modes.
+
+======== ============= ====== ========== ========== ========== ==========
+clock    corner        sinks  least (ns) mean (ns)  most (ns)  spread (ns)
+======== ============= ====== ========== ========== ========== ==========
+pix_clk  ss_100C_1v60  4,799  3.810      4.288      4.581      0.352
+pix_clk  tt_025C_1v80  4,799  2.121      2.362      2.531      0.178
+pix_clk  ff_n40C_1v95  4,799  1.413      1.575      1.689      0.121
+reg_clk  ss_100C_1v60  53     0.648      0.688      0.727      0.010
+reg_clk  tt_025C_1v80  53     0.361      0.385      0.407      0.008
+reg_clk  ff_n40C_1v95  53     0.245      0.262      0.277      0.006
+======== ============= ====== ========== ========== ========== ==========
+
+The port budgets below count from the mean arrival at the registers, so the chip needs no allowance for the insertion delay at the data ports.
+To use the budgets as given, the chip's tree must bring the clock to the block's pin earlier than to its own registers by the block's mean insertion delay.
+
+Port timing
+-----------
+
+The block is closed in two modes, func (``constraints/func.sdc``) and shift (``constraints/shift.sdc``).
+Each budget is the time taken outside the block, from the mean clock arrival at the block's registers.
+Every minimum input and output delay is 0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - func, max (ns)
+     - shift, max (ns)
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tuser``, ``s_axis_tlast``
+     - pix_clk
+     - 4.7 in
+     - 4.7 in
+   * - ``s_axis_tready``, ``m_axis_*``
+     - pix_clk
+     - 5.3 out
+     - 5.3 out
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - reg_clk
+     - 16 in
+     - 16 in
+   * - ``reg_ack``, ``reg_rdata``
+     - reg_clk
+     - 16 out
+     - 16 out
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - pix_clk
+     - 2.94 in and out
+     - 10 in and out
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - reg_clk
+     - 10 in and out
+     - 10 in and out
+   * - ``pix_rst_n``, ``reg_rst_n``
+     - own domain
+     - 10 to any register, assertion only
+     - 10 to any register, assertion only
+   * - ``scan_en``, ``test_mode``
+     - none
+     - held at 0
+     - held at 1
+
+The scan budgets are a quarter of the chain's clock period.
+The resets are asynchronous, so only their assertion is bounded, and neither has a hold check.
+Inputs are taken as driven by ``sky130_fd_sc_hd__buf_2``, clocks by ``sky130_fd_sc_hd__clkbuf_8``, and every output as loaded with 20 fF.
+Setup uncertainty is 0.35 ns on pix_clk and 1.0 ns on reg_clk, hold uncertainty 0.05 ns on both, with a 5% on-chip derate on cells and wires and 10% on the SRAM macros.
+The transition limit is 0.75 ns on every net.
+
+Revision A meets these budgets at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 in both modes.
+Its sign-off run r07 gives +0.848 ns worst setup slack, +0.105 ns worst hold slack and 0.151 ns port skew.
+
+Resets
+------
+
+``pix_rst_n`` resets the pixel domain and ``reg_rst_n`` the register domain.
+Each is active low, asserted asynchronously and released through the block's own two-flop synchroniser.
+Each must stay low for at least four cycles of the slower of the two clocks (160 ns with reg_clk at 25 MHz), and both clocks must run during a reset.
+A reset of one domain alone is allowed, and what it does to the other is given in the interface document (Resets).
+
+Test mode bypasses both reset synchronisers, and the resets are held high while scan chains shift.
 
 Test
 ----
 
-Eight scan chains run from ``scan_in[k]`` to ``scan_out[k]``.
-Chains 0 to 6 hold the pix_clk registers and chain 7 the reg_clk registers, so no chain crosses a clock domain.
-Shift mode has ``scan_en`` and ``test_mode`` at 1, and both clocks at 25 MHz.
+The block has full scan, with the scan flops inserted and stitched by location in the flow (``flow/scan.tcl``).
+Eight chains run from ``scan_in[k]`` to ``scan_out[k]``, each within one clock domain, so no chain needs a lockup latch.
+
+===== ======== ===================================================
+chain clock    flops in revision A
+===== ======== ===================================================
+0     pix_clk  682
+1     pix_clk  683
+2     pix_clk  683
+3     pix_clk  682
+4     pix_clk  683
+5     pix_clk  683
+6     pix_clk  683
+7     reg_clk  53
+===== ======== ===================================================
+
+The lengths are those that the stitch step printed for revision A (``make global``), and ``make scan-sim`` shifted every chain intact through the routed netlist of run r07.
+To shift, ``scan_en`` and ``test_mode`` are both 1, both resets are high and both clocks run at 25 MHz.
 ``test_mode`` opens every clock gate and bypasses the reset synchronisers.
 In functional use both pins are tied to 0.
+
+``scan_en`` and ``test_mode`` are timed as static signals in both modes, so they must change only while both clocks are stopped.
+Shift is the only test mode that the constraints time, and capture with ``test_mode`` at 1 has no mode of its own.
+
+Power
+-----
+
+The block has one supply, VDD and VSS.
+Cells are fed by met1 rails and by met4 straps, which are also the block's supply pins.
+The straps are those of the power-grid step (``flow/pdn.tcl``) and of the pin map above:
+
+===== ======= ============================= =========== ==========
+net   straps  x of the strap centres (um)   width (um)  pitch (um)
+===== ======= ============================= =========== ==========
+VSS   127     23.69 + 27.14 k, k = 0 to 126 1.6         27.14
+VDD   126     37.26 + 27.14 k, k = 0 to 125 1.6         27.14
+===== ======= ============================= =========== ==========
+
+The straps run north to south and stop 3 um short of every SRAM, so over the macros there is no met4 strap to feed.
+
+The chip's met5 straps must run east to west over the block, one of each net every 180 um, and be joined by via4 to every met4 strap of their own net that they cross:
+
+===== ==================================== ================
+net   y of the met5 strap centres (um)      feed points
+===== ==================================== ================
+VDD   45 + 180 k, k = 0 to 9               705
+VSS   135 + 180 k, k = 0 to 8              695
+===== ==================================== ================
+
+The feed points are written by the power-grid step to ``build/flow/power_sources.toml`` and committed as ``signoff/power_sources.toml``, and the sign-off checks that the two agree.
+They are the only sources of the IR-drop analysis, which gave 0.40% (7.1 mV) static drop on each rail in run r07 against a limit of 2%.
+The width of the met5 straps is the chip's choice. The analysis takes each feed as a point, and a via4 array must fit the 1.6 um width of the met4 strap.
+
+The SRAM supply rings are joined to the block's own grid on met3 and met4, so the chip's met5 need not reach the macros.
+
+Keep-outs
+---------
+
+The block routes signals on met1 to met4 over its whole area and uses no met5 or via4 (routed DEF of run r07).
+The chip can therefore run met5 anywhere over the block, the SRAMs included, whose layouts in the kit hold nothing above met4.
+The chip must not route or place anything on met1 to met4 inside the die, and must not drop via4 anywhere but onto the block's met4 supply straps of the same net.
+Signal pins are reached from outside the die edge on their own layer.
+The block's parasitics are extracted with nothing above met4, so chip wiring on met5 over the block adds coupling that the block's SPEF does not hold.
+
+DRC of the block treated the SRAMs as the kit's black boxes and did not check density, so the chip's own DRC has to cover both over the block.
+
+Revisions A and B
+-----------------
+
+The revisions differ in the regulariser of the fit and in two registers.
+
+==================== ================================ ============================================
+item                 revision A                       revision B
+==================== ================================ ============================================
+regulariser ``REG``  ``EPS``                          ``min(EPS + LOWLIGHT_GAIN * (SG >> 7), 65535)``
+LOWLIGHT_GAIN (0x24) reads 0 and ignores writes       bits [3:0], read and write, reset 0
+REVISION (0x28)      0x000A                           0x000B
+==================== ================================ ============================================
+
+The regulariser is defined in the specification (Fit) and the registers in the interface document (Registers).
+Software tells the revisions apart by reading REVISION, a read-only register at 0x28, which returns 0x000A in revision A and 0x000B in revision B (the constant ``REVISION`` of the register file, changed by the revision B RTL patch).
+With LOWLIGHT_GAIN at its reset value of 0 the low-light term is 0, so revision B then gives exactly the output of revision A.
+
+Revision B keeps revision A's outline, pins, power grid, clock pins and SRAM placement, because its ECO places and routes only new cells and rerouted nets on the routed layout of revision A.
+The ECO puts the term's logic beside the regulariser register, and the four LOWLIGHT_GAIN flops on a leaf of the register file's gated pix_clk.
+In the layout of run r08 those flops are chained after ``cfg_eps[0]`` in chain 2, which grows from 683 to 687 flops, as traced in that layout's DEF.
+Since the layout is not final, the cells that the ECO adds and its slack are not repeated here. The record of run r08 gives them.
+
+``make runs/revb.png`` draws the routed layout of revision B with the cells that the ECO adds highlighted in cyan, and the area that holds most of them enlarged in a second picture.
+
+.. image:: ../runs/revb.png
+   :width: 600
+   :alt: routed layout of revision B, with the ECO's cells in cyan
+
+.. image:: ../runs/revb_eco.png
+   :width: 300
+   :alt: the area of the ECO, enlarged
+
+Both pictures are of run r08's layout.
+The frame on the whole die is the enlarged area, and a cross marks each new cell that lies outside it.
+
+Estimates
+---------
+
+The SRAM macros have a typical Liberty model only, so the figures that rest on their timing or power are estimates:
+
+- setup and hold slack of the paths into and out of the SRAMs at ss_100C_1v60 and ff_n40C_1v95, which are taken with the typical model derated by 10%,
+- the block's power and the IR drop, in which each SRAM is taken to draw 5 mW.
+
+The port budgets do not depend on the SRAMs, because every SRAM input comes from a register and every read is captured in a register, so no port reaches a macro without a register between.
+The clock insertion delays at the SRAM clock pins come from the clock tree's own cells and wiring.
 
 Views
 -----
 
-``make handoff`` builds the views of each revision: GDS, LEF abstract, Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the final netlist, SPEF at each corner and the SDC of each mode.
+``make handoff`` builds the views for the chip from revision A's routed layout: GDS, LEF abstract, the final netlist, and Liberty and SPEF at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, with the constraints.
+No target builds them for revision B yet.
