@@ -293,8 +293,8 @@ The floorplan follows the data flow from the west edge, where pixels enter, to t
 ============================ =============================================================
 item                         value
 ============================ =============================================================
-die                          3464.72 x 1746.24 um
-core                         3444.48 x 1724.48 um, 10.12 um in from the die edge in x
+die                          3465.18 x 1746.24 um (6,051,036 um2)
+core                         3444.94 x 1724.48 um, 10.12 um in from the die edge in x
 utilisation                  45.0% at the floorplan (cells and macros over the core)
 line-buffer macros           three along the north edge (R0) and three along the south
                              edge (MX), in the western two thirds
