@@ -296,33 +296,39 @@ ECO_DB := $(ECO_DIR)/final.odb
 ECO_GDS := $(ECO_DIR)/final.gds
 REVB_SIGNOFF_CONFIG := signoff/$(TOP)_revb.toml
 
-revb-rtl: $(STAMPS)/revb-rtl
+revb-rtl: $(REVB_RTL)
 
 # the RTL of revision A with the change applied, in a copy
-$(STAMPS)/revb-rtl: $(RTL) eco/revb_rtl.patch
-	@mkdir -p $(@D)
+$(STAMPS)/revb-rtl: FORCE
+	$(call stamp,$(RTL) eco/revb_rtl.patch,)
+
+$(REVB_RTL) &: $(STAMPS)/revb-rtl
 	rm -rf $(REVB_DIR)/rtl
 	@mkdir -p $(REVB_DIR)
 	cp -r rtl $(REVB_DIR)/rtl
 	cd $(REVB_DIR) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/revb_rtl.patch
-	@touch $@
 
 # the bench of revision A with the change applied, in a copy
 REVB_BENCH := $(shell python3 -c "import json; print(' '.join(json.load(open('$(REVB_DESIGN)'))['bench']['files']))")
+BENCH_FILES := $(shell find tb -type f | sort)
 
-revb-tb: $(STAMPS)/revb-tb
+revb-tb: $(REVB_BENCH)
 
-$(STAMPS)/revb-tb: $(subst $(REVB_DIR)/,,$(REVB_BENCH)) eco/revb_tb.patch
-	@mkdir -p $(@D)
+$(STAMPS)/revb-tb: FORCE
+	$(call stamp,$(BENCH_FILES) eco/revb_tb.patch,)
+
+$(REVB_BENCH) &: $(STAMPS)/revb-tb
 	rm -rf $(REVB_DIR)/tb
 	@mkdir -p $(REVB_DIR)
 	cp -r tb $(REVB_DIR)/tb
 	cd $(REVB_DIR) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/revb_tb.patch
-	@touch $@
 
 revb-synth: $(REVB_NETLIST)
 
-$(REVB_NETLIST): $(STAMPS)/revb-rtl $(CONSTRAINTS) tools/synth.tcl $(SRAM_VIEWS)
+$(STAMPS)/revb-synth: $(REVB_RTL) $(SRAM_VIEWS) FORCE
+	$(call stamp,$(REVB_RTL) $(CONSTRAINTS) tools/synth.tcl $(SRAM_VIEWS) $(SLOW_LIB),radius $(RADIUS) $(DONT_USE_CELLS) $(shell $(SYNTH_VERSION)))
+
+$(REVB_NETLIST): $(STAMPS)/revb-synth
 	@mkdir -p $(@D)
 	@echo "synthesis of revision B at RADIUS=$(RADIUS)"
 	@$(SYNTH_ENV) SYNTH_RTL="$(REVB_RTL)" SYNTH_RADIUS=$(RADIUS) SYNTH_OUT=$(@D) $(SYNTH) > $(@D)/synth.log 2>&1 \
@@ -332,7 +338,10 @@ $(REVB_NETLIST): $(STAMPS)/revb-rtl $(CONSTRAINTS) tools/synth.tcl $(SRAM_VIEWS)
 # the regulariser term of revision B as library cells, written for the arrivals of the routed layout
 TERM_NETLIST := $(REVB_DIR)/term/regulariser_term.v
 
-$(TERM_NETLIST): eco/regulariser_term.py
+$(STAMPS)/revb-term: FORCE
+	$(call stamp,eco/regulariser_term.py,)
+
+$(TERM_NETLIST): $(STAMPS)/revb-term
 	@mkdir -p $(@D)
 	python3 eco/regulariser_term.py --out $@
 
@@ -349,13 +358,14 @@ $(GAIN_LEAF): $(STAMPS)/gain-leaf
 	@cat $(ECO_DIR)/clock_leaves.txt
 
 # the change as a script on the routed database, then its timing
-# The script stops over ECO_ADDED_LIMIT new cells, the budget of the requirements.
+# The script stops over ECO_ADDED_LIMIT new cells, the budget of the requirements. The limit is
+# part of the stamp, so that a database written under a raised limit is not taken for one within it.
 ECO_ADDED_LIMIT ?= 150
 
 eco: $(ECO_GDS)
 
 $(STAMPS)/eco: $(ROUTED) $(TERM_NETLIST) $(GAIN_LEAF) FORCE
-	$(call stamp,$(ROUTED) $(TERM_NETLIST) $(GAIN_LEAF) eco/revb.tcl $(CONSTRAINTS) flow/corners.tcl flow/timing.tcl,$(ECO_ADDED_LIMIT) $(shell $(PNR_VERSION)))
+	$(call stamp,$(ROUTED) $(TERM_NETLIST) $(GAIN_LEAF) eco/revb.tcl $(CONSTRAINTS) flow/corners.tcl flow/timing.tcl $(SRAM_VIEWS) $(SLOW_LIB) $(FAST_LIB),limit $(ECO_ADDED_LIMIT) $(shell $(PNR_VERSION)))
 
 $(ECO_DB): $(STAMPS)/eco
 	@mkdir -p $(@D)
@@ -372,7 +382,10 @@ $(ECO_DB): $(STAMPS)/eco
 			END {printf "eco %s %s: setup %s (tns %s), hold %s (tns %s)\n", mode, corner, ws, ts, wh, th}' $$log; \
 	done; done
 
-$(ECO_GDS): $(ECO_DB) $(GDS_INPUTS)
+$(STAMPS)/eco-gds: $(ECO_DB) FORCE
+	$(call stamp,$(ECO_DIR)/final.def $(GDS_INPUTS) $(TECH_LEF) $(CELL_LEF) $(filter %.lef,$(SRAM_VIEWS)),)
+
+$(ECO_GDS): $(STAMPS)/eco-gds
 	python3 flow/gds.py --def $(ECO_DIR)/final.def --top $(TOP) --lyt $(PLATFORM_DIR)/sky130hd.lyt \
 		--lef $(TECH_LEF) --lef $(CELL_LEF) $(addprefix --lef ,$(filter %.lef,$(SRAM_VIEWS))) \
 		--gds $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),--gds $(SRAM_KIT)/gds/$(sram).gds) \
@@ -383,7 +396,7 @@ revb-equiv: $(ECO_DB) $(REVB_NETLIST)
 	@$(SYNTH_ENV) SYNTH_RTL="$(REVB_RTL)" SYNTH_RADIUS=$(RADIUS) $(EQUIV) --dir $(BUILD)/equiv_revb \
 		--flow-netlist $(REVB_NETLIST) --db $(ECO_DB)
 
-revb-signoff: $(ECO_GDS) $(STAMPS)/revb-tb
+revb-signoff: $(ECO_GDS) $(REVB_NETLIST) $(REVB_BENCH)
 	$(SIGNOFF) run $(REVB_SIGNOFF_CONFIG) --out $(BUILD)/signoff_revb
 
 # revision B's routed layout with the cells of its ECO marked, whole and around the ECO
