@@ -45,7 +45,7 @@ export DONT_USE_CELLS := $(DONT_USE_CELLS)
 export FLOW_BUILD := $(FLOW_DIR)
 
 .PHONY: all views synth synth-r4 floorplan global place cts route gds handoff ci ci-flow signoff early check-floorplan pictures clean FORCE
-.PHONY: revb-rtl revb-tb revb-synth eco revb-equiv revb-signoff
+.PHONY: revb-rtl revb-tb revb-synth eco revb-equiv revb-signoff revb-handoff check-views revb-check-views
 .DELETE_ON_ERROR:
 
 all: place
@@ -172,23 +172,6 @@ $(FINAL_GDS): $(STAMPS)/gds
 		--lef $(TECH_LEF) --lef $(CELL_LEF) $(addprefix --lef ,$(filter %.lef,$(SRAM_VIEWS))) \
 		--gds $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),--gds $(SRAM_KIT)/gds/$(sram).gds) \
 		--out $@ > $(FLOW_DIR)/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/gds.log; false)
-
-# views for the chip: GDS, abstract, Liberty and SPEF per corner, netlist and constraints
-HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-
-handoff: $(HANDOFF_DIR)/$(TOP).gds
-
-$(STAMPS)/handoff: $(ROUTED) $(FINAL_GDS) FORCE
-	$(call stamp,$(ROUTED) $(FINAL_GDS) $(CONSTRAINTS) flow/corners.tcl flow/handoff.tcl $(SLOW_LIB) $(TYPICAL_LIB) $(FAST_LIB),$(shell $(PNR_VERSION)))
-
-$(HANDOFF_DIR)/$(TOP).gds: $(STAMPS)/handoff
-	@mkdir -p $(HANDOFF_DIR)
-	@for part in abstract $(HANDOFF_CORNERS); do \
-		HANDOFF_PART=$$part HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/$$part.log 2>&1 \
-			|| { tail -20 $(HANDOFF_DIR)/$$part.log; exit 1; }; \
-	done
-	cp $(FINAL_GDS) $@
-	@ls $(HANDOFF_DIR)
 
 # CI: bench, coverage and mutants, then the flow through global placement with its checks
 ci:
@@ -410,6 +393,72 @@ runs/revb.png runs/revb_eco.png &: $(ECO_DB) $(ROUTED) flow/revb_picture.tcl
 .PHONY: revb-pins
 revb-pins: $(ECO_DB) $(ROUTED)
 	python3 scripts/pin_map.py --def $(FLOW_DIR)/final.def --same-as $(ECO_DIR)/final.def
+# views for the chip of each revision: GDS, abstract, Liberty and SPEF at each corner, netlist and
+# the constraints of each mode, in handoff/pecten_pfc_REVISION with their logs in handoff/work_REVISION
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES := func shift
+HANDOFF_VIEWS := $(TOP).gds $(TOP).lef $(TOP).v $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$(TOP)_$(mode).sdc)
+
+LAYOUT_DB_reva := $(ROUTED)
+LAYOUT_DEF_reva := $(FLOW_DIR)/final.def
+LAYOUT_GDS_reva := $(FINAL_GDS)
+LAYOUT_DB_revb := $(ECO_DB)
+LAYOUT_DEF_revb := $(ECO_DIR)/final.def
+LAYOUT_GDS_revb := $(ECO_GDS)
+
+handoff: $(HANDOFF_DIR)/$(TOP)_reva/$(TOP).gds
+
+revb-handoff: $(HANDOFF_DIR)/$(TOP)_revb/$(TOP).gds
+
+.SECONDEXPANSION:
+.PRECIOUS: $(STAMPS)/handoff-% $(STAMPS)/flat-%
+
+$(STAMPS)/handoff-%: $$(LAYOUT_DB_$$*) $$(LAYOUT_GDS_$$*) FORCE
+	$(call stamp,$(LAYOUT_DB_$*) $(LAYOUT_GDS_$*) $(CONSTRAINTS) flow/corners.tcl flow/handoff.tcl $(SRAM_VIEWS) \
+		$(TECH_LEF) $(CELL_LEF) $(SLOW_LIB) $(TYPICAL_LIB) $(FAST_LIB),$(shell $(PNR_VERSION)))
+
+# the corners first, since the constraints of each mode are written against their SPEF
+$(HANDOFF_DIR)/$(TOP)_%/$(TOP).gds: $(STAMPS)/handoff-%
+	rm -rf $(@D) $(HANDOFF_DIR)/work_$*
+	@mkdir -p $(@D) $(HANDOFF_DIR)/work_$*
+	@for part in abstract $(HANDOFF_CORNERS) $(HANDOFF_MODES); do \
+		log=$(HANDOFF_DIR)/work_$*/$$part.log; \
+		HANDOFF_PART=$$part HANDOFF_DB=$(LAYOUT_DB_$*) HANDOFF_DIR=$(@D) HANDOFF_WORK=$(HANDOFF_DIR)/work_$* \
+			$(PNR) flow/handoff.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	done
+	cp $(LAYOUT_GDS_$*) $@
+	@ls $(@D)
+
+# the views against their layout: the abstract against the routed DEF, each timing model against
+# flat timing at its corner, each mode's constraints read alone
+$(STAMPS)/flat-%: $(HANDOFF_DIR)/$(TOP)_%/$(TOP).gds FORCE
+	$(call stamp,$(LAYOUT_DB_$*) $(addprefix $(HANDOFF_DIR)/$(TOP)_$*/,$(HANDOFF_VIEWS)) $(CONSTRAINTS) \
+		flow/corners.tcl flow/boundary.tcl flow/handoff_sdc.tcl $(SRAM_VIEWS) $(SLOW_LIB) $(TYPICAL_LIB) $(FAST_LIB),$(shell $(PNR_VERSION)))
+
+$(HANDOFF_DIR)/work_%/flat.done: $(STAMPS)/flat-%
+	@for corner in $(HANDOFF_CORNERS); do \
+		log=$(@D)/boundary_$$corner.log; \
+		BOUNDARY_CORNER=$$corner BOUNDARY_DB=$(LAYOUT_DB_$*) BOUNDARY_VIEWS=$(HANDOFF_DIR)/$(TOP)_$* \
+			BOUNDARY_OUT=$(@D)/boundary_$$corner.txt $(PNR) flow/boundary.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	done
+	@for mode in $(HANDOFF_MODES); do \
+		log=$(@D)/alone_$$mode.log; \
+		HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR)/$(TOP)_$* HANDOFF_WORK=$(@D) \
+			$(PNR) flow/handoff_sdc.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	done
+	@touch $@
+
+define check_views
+	python3 scripts/check_views.py --views $(HANDOFF_DIR)/$(TOP)_$(1) --work $(HANDOFF_DIR)/work_$(1) \
+		--def $(LAYOUT_DEF_$(1)) --gds $(LAYOUT_GDS_$(1))
+endef
+
+check-views: $(HANDOFF_DIR)/work_reva/flat.done
+	$(call check_views,reva)
+
+revb-check-views: $(HANDOFF_DIR)/work_revb/flat.done
+	$(call check_views,revb)
 
 clean:
 	rm -rf $(VIEWS_DIR) $(SYNTH_DIR) $(SYNTH_R4_DIR) $(FLOW_DIR) $(HANDOFF_DIR) $(STAMPS) $(REVB_DIR) $(ECO_DIR)

@@ -278,5 +278,44 @@ The clock insertion delays at the SRAM clock pins come from the clock tree's own
 Views
 -----
 
-``make handoff`` builds the views for the chip from revision A's routed layout: GDS, LEF abstract, the final netlist, and Liberty and SPEF at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, with the constraints.
-No target builds them for revision B yet.
+``make handoff`` builds the views of each revision: GDS, LEF abstract, Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the final netlist, SPEF at each corner and the SDC of each mode.
+
+Accuracy of the timing models
+-----------------------------
+
+Each Liberty model is written from the routed layout at one corner, in a session with only that corner loaded, under the functional constraints without a driving cell on ``pix_clk`` and ``reg_clk``.
+The chip's own clock tree drives those ports, so a model written with the constraints' ``clkbuf_8`` would count that cell into every arc a second time.
+The model gives setup and hold at each input and clock-to-output at each output, as tables over the clock slew at the port and over the data slew or the output load.
+Its setup and hold include the block's on-chip variation of 5%, while its clock-to-output is nominal and is derated by the chip like a cell delay.
+It holds no clock uncertainty, since the chip sets its own.
+
+``make check-views`` (``make revb-check-views`` for revision B) compares each model with flat timing of the same routed layout at the same corner, from the same SPEF and with the clock uncertainty taken off.
+It covers setup and hold at the ``s_axis_*`` and register-port inputs and clock-to-output at the ``m_axis_*``, ``s_axis_tready``, ``reg_ack`` and ``reg_rdata`` outputs, on both edges, which is 440 arcs of 110 ports at each corner.
+The model is looked up at the clock slew and data slew of the flat timing, and at the output load of 20 fF plus the pin's own capacitance of about 1.2 fF, which the chip's net carries as well.
+Clock-to-output is multiplied by the late derate (1.05) for the maximum and the early derate (0.95) for the minimum before it is compared.
+
+The remaining differences and their bounds:
+
+========================== ================================================================ ============
+source                     reason                                                           bound
+========================== ================================================================ ============
+table interpolation        the model samples three to eight loads or slews and is linear    12 ps at
+                           between them, while delay bends with load                        ss_100C_1v60
+driving cell of the inputs ``buf_2`` sets the data slew at the port, and the model is       0
+                           looked up at that slew, while the cell's own delay lies outside
+                           both
+clock slew at the port     zero in both, which is the first index of every table            0
+output load                the pin's own capacitance is counted on both sides               0
+derate                     the same factor on every stage, since no boundary path passes an 0
+                           SRAM, whose 10% would not scale with the arc
+rounding                   five decimals in both files                                      0.01 ps
+========================== ================================================================ ============
+
+The interpolation bound is estimated from each table's own second difference at the point looked up: 11.5 ps for clock-to-output and 4.2 ps for setup and hold at ss_100C_1v60, 6.1 ps at tt_025C_1v80 and 4.5 ps at ff_n40C_1v95.
+The tolerance of the check is twice the largest of these, rounded up to 25 ps.
+Measured on both revisions, the largest differences are 9.2 ps at ss_100C_1v60, 6.5 ps at tt_025C_1v80 and 2.2 ps at ff_n40C_1v95, all on clock-to-output, and setup and hold agree within 1.6 ps.
+Left out, the pin's capacitance would add up to 25 ps and the derate 5% of the arc, up to 0.36 ns at the slow corner.
+
+A model that is off by less than 25 ps passes, which is a quarter of the smallest hold slack (0.105 ns at ff_n40C_1v95).
+The scan ports, the resets and the test controls have arcs in the model but are not compared, because they are timed in shift mode or only bounded by a maximum delay.
+The model also leaves out the crossing exceptions of the register bridge, which lie inside the block and touch no boundary arc.

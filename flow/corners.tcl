@@ -39,3 +39,47 @@ proc setup_design {} {
     set_dont_use $::env(DONT_USE_CELLS)
     source $::env(PLATFORM_DIR)/setRC.tcl
 }
+
+# The functional constraints without the clock ports' driving cell, for the timing views and their
+# check. A model would count that cell into every arc, on top of the chip's own clock buffers.
+set constraints_dir [file normalize [file join [file dirname [info script]] .. constraints]]
+
+proc setup_model_design {} {
+    rename ::set_driving_cell ::set_driving_cell_on_ports
+    proc ::set_driving_cell {args} {
+        set kept [lmap port [lindex $args end] {
+            expr {[get_name $port] in {pix_clk reg_clk} ? [continue] : $port}
+        }]
+        if {[llength $kept]} {
+            set_driving_cell_on_ports {*}[lrange $args 0 end-1] $kept
+        }
+    }
+    set ::env(FLOW_SDC) $::constraints_dir/func.sdc
+    setup_design
+    rename ::set_driving_cell ""
+    rename ::set_driving_cell_on_ports ::set_driving_cell
+}
+
+# worst setup and hold slack at each corner, one line a corner
+proc report_corner_slacks {file} {
+    set out [open $file w]
+    foreach corner $::corners {
+        set line $corner
+        foreach side {max min} {
+            set worst ""
+            foreach end [find_timing_paths -corner $corner -path_delay $side -group_path_count 1] {
+                set slack [get_property $end slack]
+                if {$worst eq "" || $slack < $worst} {
+                    set worst $slack
+                }
+            }
+            if {$worst eq ""} {
+                error "no constrained path at $corner ($side)"
+            }
+            append line [format " %.4f" $worst]
+        }
+        puts $out $line
+        puts "slack $line"
+    }
+    close $out
+}
