@@ -46,6 +46,7 @@ export FLOW_BUILD := $(FLOW_DIR)
 
 .PHONY: all views synth synth-r4 floorplan global place cts route gds handoff ci ci-flow signoff early check-floorplan pictures clean FORCE
 .PHONY: revb-rtl revb-tb revb-synth eco revb-equiv revb-signoff revb-handoff check-views revb-check-views
+.PHONY: reva-scan-sim reva-xprop-sim reva-clock-report revb-scan-sim revb-xprop-sim revb-clock-report reva-signoff
 .DELETE_ON_ERROR:
 
 all: place
@@ -178,11 +179,6 @@ ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 	$(MAKE) ci-flow equiv early check-floorplan
 
-# the whole sign-off: the layout from the RTL, the project's own netlist checks, then signoff
-signoff: gds handoff
-	$(MAKE) scan-sim xprop-sim clock-report SIM_DB=$(ROUTED) CLOCK_DESIGN=$(ROUTED)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff_full
-
 # CI: through global placement, then the flow's own checks
 ci-flow: $(GLOBAL)
 	$(PNR) flow/checks.tcl > $(FLOW_DIR)/checks.log 2>&1 || (cat $(FLOW_DIR)/checks.log; false)
@@ -198,9 +194,10 @@ equiv: $(GLOBAL)
 
 # gate-level simulations of the final layout (SIM_DB), or of a netlist given as SCAN_NETLIST or XPROP_NETLIST
 SIM_DB ?= $(PLACED)
-SCAN_SIM_DIR := $(BUILD)/scan_sim
+SCAN_SIM_DIR ?= $(BUILD)/scan_sim
 SCAN_NETLIST ?=
-XPROP_SIM_DIR := $(BUILD)/xprop_sim
+SCAN_ADDED ?=
+XPROP_SIM_DIR ?= $(BUILD)/xprop_sim
 XPROP_NETLIST ?=
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SIM_MODELS := $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v $(foreach sram,$(SRAMS),tb/models/$(sram).v)
@@ -215,8 +212,8 @@ endef
 scan-sim: $(SIM_DB) $(GLOBAL)
 	$(if $(SCAN_NETLIST),@mkdir -p $(SCAN_SIM_DIR),$(call sim_netlist,$(SCAN_SIM_DIR)))
 	python3 scripts/scan_sim.py --netlist $(or $(SCAN_NETLIST),$(SCAN_SIM_DIR)/netlist.v) \
-		--plan $(FLOW_DIR)/global.log --testbench tests/scan_shift_tb.sv --models $(SIM_MODELS) \
-		--out $(SCAN_SIM_DIR) --jobs $(THREADS)
+		--plan $(FLOW_DIR)/global.log $(foreach added,$(SCAN_ADDED),--added '$(added)') --testbench tests/scan_shift_tb.sv \
+		--models $(SIM_MODELS) --out $(SCAN_SIM_DIR) --jobs $(THREADS)
 
 xprop-sim: $(SIM_DB)
 	$(if $(XPROP_NETLIST),@mkdir -p $(XPROP_SIM_DIR),$(call sim_netlist,$(XPROP_SIM_DIR)))
@@ -224,7 +221,7 @@ xprop-sim: $(SIM_DB)
 
 # clock trees of a layout (a database or DEF) in both modes at every corner
 CLOCK_DESIGN ?= $(PLACED)
-CLOCK_DIR := $(BUILD)/clock_report
+CLOCK_DIR ?= $(BUILD)/clock_report
 CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 .PHONY: clock-report
@@ -460,7 +457,64 @@ check-views: $(HANDOFF_DIR)/work_reva/flat.done
 revb-check-views: $(HANDOFF_DIR)/work_revb/flat.done
 	$(call check_views,revb)
 
+# the project's own scripts on each routed layout, each revision into its own folder
+# The ECO chains the four LOWLIGHT_GAIN flops into one pix_clk chain of revision B.
+REVB_SCAN_ADDED := u_regs.cfg_lowlight_gain*:4
+
+reva-scan-sim: $(ROUTED)
+	$(MAKE) --no-print-directory scan-sim SIM_DB=$(ROUTED) SCAN_SIM_DIR=$(BUILD)/checks_reva/scan_sim
+
+reva-xprop-sim: $(ROUTED)
+	$(MAKE) --no-print-directory xprop-sim SIM_DB=$(ROUTED) XPROP_SIM_DIR=$(BUILD)/checks_reva/xprop_sim
+
+reva-clock-report: $(ROUTED)
+	$(MAKE) --no-print-directory clock-report CLOCK_DESIGN=$(ROUTED) CLOCK_DIR=$(BUILD)/checks_reva/clock_report
+
+revb-scan-sim: $(ECO_DB)
+	$(MAKE) --no-print-directory scan-sim SIM_DB=$(ECO_DB) SCAN_SIM_DIR=$(BUILD)/checks_revb/scan_sim \
+		SCAN_ADDED='$(REVB_SCAN_ADDED)'
+
+revb-xprop-sim: $(ECO_DB)
+	$(MAKE) --no-print-directory xprop-sim SIM_DB=$(ECO_DB) XPROP_SIM_DIR=$(BUILD)/checks_revb/xprop_sim
+
+revb-clock-report: $(ECO_DB)
+	$(MAKE) --no-print-directory clock-report CLOCK_DESIGN=$(ECO_DB) CLOCK_DIR=$(BUILD)/checks_revb/clock_report
+
+# the whole sign-off run of each revision
+reva-signoff: $(FINAL_GDS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff_reva
+
+revb-signoff: $(ECO_GDS) $(REVB_NETLIST) $(REVB_BENCH)
+	$(SIGNOFF) run $(REVB_SIGNOFF_CONFIG) --out $(BUILD)/signoff_revb
+
+# Both revisions from the RTL, then both whole sign-off runs, one after the other. Every part runs
+# and a failure stops none of the others. A part whose inputs failed (named after its colons) is
+# listed as failed without being tried, since it would only build them again.
+SIGNOFF_PARTS := gds handoff:gds check-views:handoff \
+	eco:gds revb-equiv:eco revb-handoff:eco revb-check-views:revb-handoff \
+	reva-scan-sim:gds reva-xprop-sim:gds reva-clock-report:gds \
+	revb-scan-sim:eco revb-xprop-sim:eco revb-clock-report:eco \
+	reva-signoff:gds revb-signoff:eco
+
+signoff:
+	@failed=""; \
+	for entry in $(SIGNOFF_PARTS); do \
+		part=$${entry%%:*}; \
+		missing=""; \
+		for need in $$(echo $${entry#$$part} | tr ':' ' '); do \
+			case " $$failed " in *" $$need "*) missing="$$missing $$need";; esac; \
+		done; \
+		if [ -n "$$missing" ]; then \
+			echo "signoff: $$part not run, it needs$$missing"; failed="$$failed $$part"; continue; \
+		fi; \
+		echo "signoff: $$part"; \
+		$(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL,$$failed"; exit 1; fi; \
+	echo "signoff: every part passed"
+
 clean:
-	rm -rf $(VIEWS_DIR) $(SYNTH_DIR) $(SYNTH_R4_DIR) $(FLOW_DIR) $(HANDOFF_DIR) $(STAMPS) $(REVB_DIR) $(ECO_DIR)
+	rm -rf $(VIEWS_DIR) $(SYNTH_DIR) $(SYNTH_R4_DIR) $(FLOW_DIR) $(HANDOFF_DIR) $(STAMPS) $(REVB_DIR) $(ECO_DIR) \
+		$(BUILD)/checks_reva $(BUILD)/checks_revb
 
 FORCE:

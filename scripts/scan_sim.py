@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import os
 import re
 import subprocess
@@ -83,6 +84,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--plan", required=True, help="log of the stitch step")
+    parser.add_argument("--added", action="append", default=[], metavar="PATTERN:COUNT",
+                        help="flops that a later change chained in, by name pattern and count")
     parser.add_argument("--testbench", required=True)
     parser.add_argument("--models", nargs="+", required=True, help="cell and macro models")
     parser.add_argument("--out", required=True)
@@ -100,12 +103,29 @@ def main():
 
     # chains as the netlist holds them
     scan_loads, repeaters, aliases = read_netlist(arguments.netlist)
+    traced = {chain: trace(chain, scan_loads, repeaters, aliases) for chain in range(CHAINS)}
+
+    # flops chained in after the stitch step lengthen the chain that holds them
+    expected = {chain: count for chain, (_, count) in plan.items()}
+    for added in arguments.added:
+        pattern, _, count = added.rpartition(":")
+        if not pattern or not count.isdigit():
+            sys.exit(f"scan: FAIL, --added {added} is not PATTERN:COUNT")
+        found = [(chain, name) for chain, (flops, _, _) in traced.items() for name in flops
+                 if fnmatch.fnmatchcase(name.lstrip("\\"), pattern)]
+        chains = sorted({chain for chain, _ in found})
+        print(f"scan: {len(found)} flops of {pattern} in chains {chains}, {count} added")
+        if len(found) != int(count) or len(chains) != 1:
+            failures.append(f"{pattern}: {len(found)} flops in chains {chains}, {count} added in one chain")
+        elif chains:
+            expected[chains[0]] += int(count)
+
     plusargs = []
     with open(os.path.join(arguments.out, "chains.txt"), "w") as record:
         for chain in range(CHAINS):
-            flops, inversion, problem = trace(chain, scan_loads, repeaters, aliases)
-            clock, planned = plan[chain]
-            line = f"chain {chain} on {clock}: {planned} planned, {len(flops)} traced, inversion {inversion}"
+            flops, inversion, problem = traced[chain]
+            clock, _ = plan[chain]
+            line = f"chain {chain} on {clock}: {expected[chain]} planned, {len(flops)} traced, inversion {inversion}"
             if flops:
                 line += f", from {flops[0]} to {flops[-1]}"
             print(f"scan: {line}")
@@ -114,9 +134,9 @@ def main():
                 record.write(f"    {name}\n")
             if problem:
                 failures.append(f"chain {chain}: {problem}")
-            elif len(flops) != planned:
-                failures.append(f"chain {chain}: {len(flops)} flops in the netlist, {planned} planned")
-            plusargs += [f"+length{chain}={planned}", f"+inversion{chain}={inversion}"]
+            elif len(flops) != expected[chain]:
+                failures.append(f"chain {chain}: {len(flops)} flops in the netlist, {expected[chain]} planned")
+            plusargs += [f"+length{chain}={expected[chain]}", f"+inversion{chain}={inversion}"]
 
     # build and shift
     build = os.path.join(arguments.out, "obj")
