@@ -11,10 +11,11 @@ r01   first synthesis, RADIUS 5, 4 synthesis         n/a     n/a   n/a     n/a  
 r02   floorplan, first placement   placement         +0.946  0     n/a     n/a      n/a   274,969 um2   d6cfa22
 r03   clock tree, routing, GDS     GDS               +0.829  0     +0.122  0        0     290,826 um2   1baaa49
 r04   revision B regulariser stage placement         +1.469  0     n/a     n/a      n/a   n/a           1baaa49
-r05   first whole sign-off       sign-off          +0.928  0     +0.114  0        0     290,830 um2   891cce0
-r06   own checks on bad inputs   n/a               n/a     n/a   n/a     n/a      n/a   n/a           1baaa49
-r07   SRAM feeds, sign-off       SIGNOFF PASS      +0.848  0     +0.105  0        0     284,070 um2   cb0fa58
-r08   revision B ECO, sign-off   SIGNOFF FAIL      +0.439  0     +0.105  0        0     285,780 um2   0177cb6
+r05   first whole sign-off         sign-off          +0.928  0     +0.114  0        0     290,830 um2   891cce0
+r06   own checks on bad inputs     n/a               n/a     n/a   n/a     n/a      n/a   n/a           1baaa49
+r07   SRAM feeds, sign-off         SIGNOFF PASS      +0.848  0     +0.105  0        0     284,070 um2   cb0fa58
+r08   revision B ECO, sign-off     SIGNOFF FAIL      +0.439  0     +0.105  0        0     285,780 um2   0177cb6
+r09   hand-off views, A and B      views checked     n/a     n/a   n/a     n/a      n/a   n/a           dad4a25
 ===== ============================ ================= ======= ===== ======= ======== ===== ============= ========
 
 The r04 slack is that of the regulariser stage alone.
