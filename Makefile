@@ -439,11 +439,11 @@ $(HANDOFF_DIR)/work_%/flat.done: $(STAMPS)/flat-%
 		BOUNDARY_CORNER=$$corner BOUNDARY_DB=$(LAYOUT_DB_$*) BOUNDARY_VIEWS=$(HANDOFF_DIR)/$(TOP)_$* \
 			BOUNDARY_OUT=$(@D)/boundary_$$corner.txt $(PNR) flow/boundary.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	done
-	@for mode in $(HANDOFF_MODES); do \
-		log=$(@D)/alone_$$mode.log; \
-		HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR)/$(TOP)_$* HANDOFF_WORK=$(@D) \
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+		log=$(@D)/alone_$${mode}_$$corner.log; \
+		HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR)/$(TOP)_$* HANDOFF_WORK=$(@D) \
 			$(PNR) flow/handoff_sdc.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
-	done
+	done; done
 	@touch $@
 
 define check_views

@@ -29,6 +29,16 @@ if {$part in {func shift}} {
     setup_design
     set_propagated_clock [all_clocks]
     write_sdc -digits 4 $views/${top}_$part.sdc
+
+    # The writer names the first corner's library in every set_driving_cell, which a session of
+    # another corner lacks, so the name is taken out and the cell found in the library loaded.
+    set file [open $views/${top}_$part.sdc]
+    set text [read $file]
+    close $file
+    regsub -all -line {^(set_driving_cell) -library \S+} $text {\1} text
+    set file [open $views/${top}_$part.sdc w]
+    puts -nonewline $file $text
+    close $file
     report_corner_slacks $::env(HANDOFF_WORK)/slack_$part.txt
     exit
 }

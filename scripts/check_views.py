@@ -512,30 +512,33 @@ def main():
                 failures.append(f"{corner}: Liberty pins and DEF pins differ: {sorted(set(pins) ^ signal_pins)[:6]}")
             failures += check_timing(liberty, work(f"boundary_{corner}.txt"), constraints, top, corner, report)
 
-        # constraints read alone
+        # constraints read alone, one corner a session
         for mode in MODES:
-            log = open(work(f"alone_{mode}.log")).read()
-            after = log.split(f"{top}_{mode}.sdc", 1)
-            if len(after) != 2:
-                raise CheckError(f"alone_{mode}.log does not show {top}_{mode}.sdc being read")
-            messages = re.findall(r"^\[(?:WARNING|ERROR)[^\n]*", after[1], re.M)
-            failures += [f"{mode}.sdc read alone: {message}" for message in messages]
-            written = {}
-            for name in (f"slack_{mode}.txt", f"slack_alone_{mode}.txt"):
-                rows = [line.split() for line in open(work(name)) if line.strip()]
-                if sorted(row[0] for row in rows) != sorted(CORNERS) or any(len(row) != 3 for row in rows):
-                    raise CheckError(f"{name}: not one line of setup and hold slack for each corner")
-                written[name] = {row[0]: (float(row[1]), float(row[2])) for row in rows}
+            rows = [line.split() for line in open(work(f"slack_{mode}.txt")) if line.strip()]
+            if sorted(row[0] for row in rows) != sorted(CORNERS) or any(len(row) != 3 for row in rows):
+                raise CheckError(f"slack_{mode}.txt: not one line of setup and hold slack for each corner")
+            written = {row[0]: (float(row[1]), float(row[2])) for row in rows}
             worst = 0.0
+            messages = 0
             for corner in CORNERS:
+                log = open(work(f"alone_{mode}_{corner}.log")).read()
+                read = re.search(rf"^read \S*{re.escape(f'{top}_{mode}.sdc')} .*$", log, re.M)
+                if not read or not re.search(rf"^slack {corner} ", log[read.end():], re.M):
+                    raise CheckError(f"alone_{mode}_{corner}.log does not show {top}_{mode}.sdc read and timed")
+                found = re.findall(r"^(?:\[(?:WARNING|ERROR)|Error:)[^\n]*", log[read.end():], re.M)
+                messages += len(found)
+                failures += [f"{mode}.sdc read alone at {corner}: {message}" for message in found]
+                rows = [line.split() for line in open(work(f"slack_alone_{mode}_{corner}.txt")) if line.strip()]
+                if len(rows) != 1 or rows[0][0] != corner or len(rows[0]) != 3:
+                    raise CheckError(f"slack_alone_{mode}_{corner}.txt: not one line of setup and hold slack")
                 for index, check in enumerate(("setup", "hold")):
-                    source = written[f"slack_{mode}.txt"][corner][index]
-                    alone = written[f"slack_alone_{mode}.txt"][corner][index]
+                    source = written[corner][index]
+                    alone = float(rows[0][1 + index])
                     worst = max(worst, abs(source - alone))
                     if abs(source - alone) > SLACK_TOLERANCE_NS:
                         failures.append(f"{mode}.sdc read alone: {check} slack at {corner} {alone:.4f} ns, "
                                         f"{source:.4f} ns under the project's constraints")
-            report.append(f"constraints {mode}: read alone with {len(messages)} messages, "
+            report.append(f"constraints {mode}: read alone at each corner with {messages} messages, "
                           f"slacks within {worst:.4f} ns of the project's")
     except CheckError as error:
         failures.append(str(error))
