@@ -1,7 +1,7 @@
 Run 09: hand-off views of both revisions and their check
 ========================================================
 
-Commit dad4a25, on the routed layout of run r07 and the ECO layout of run r08: ``make handoff check-views``, ``make eco revb-equiv revb-handoff revb-check-views ECO_ADDED_LIMIT=160``, then ``make reva-scan-sim reva-xprop-sim reva-clock-report`` and the same three with the ``revb-`` prefix.
+Commits dad4a25 and ea6f668, on the routed layout of run r07 and the ECO layout of run r08: ``make handoff check-views``, ``make eco revb-equiv revb-handoff revb-check-views ECO_ADDED_LIMIT=160``, then ``make reva-scan-sim reva-xprop-sim reva-clock-report`` and the same three with the ``revb-`` prefix.
 The limit is raised for the same reason as in run r08.
 The whole sign-off runs were not part of this run.
 
@@ -15,6 +15,9 @@ The check compares the abstract with the routed DEF, each timing model with flat
 The first comparison put every clock-to-output arc about 5% off, late ones short and early ones long.
 The model's delay arcs are nominal and are derated by the chip as a cell, while its setup and hold already hold the block's derate, so the check now applies the 1.05 and 0.95 derates of the constraints to the delay arcs.
 A residue of up to 28 ps at ss_100C_1v60 remained on the outputs, which was the pin's own capacitance of 1.2 fF, left out of the load at which the model was looked up.
+
+The SDC writer named the slow corner's library in every ``set_driving_cell``, and the first check read each SDC alone with all three corners loaded, which hid it.
+Read alone at tt_025C_1v80, such an SDC stops the session with an error, so the hand-off SDC now leaves the library out and the check reads it at each corner in a session of its own (commit ea6f668).
 
 Figures
 -------
@@ -60,6 +63,9 @@ tt Liberty cut off halfway         ``expected '(' at token 17149, found the end`
 flat table with a short line       ``boundary_ff_n40C_1v95.txt:5: unparsed line``
 revision B's netlist in the scan   ``chain 2: 687 flops in the netlist, 683 planned``, and the shift fails
 simulation without ``--added``     with 377 of 747 bits wrong
+func SDC with the slow library in  the session stops with an error at its line 464, and the check fails, as
+``set_driving_cell``, read alone   the log does not show the SDC read and timed
+at tt_025C_1v80
 ``make signoff`` with the default  ``eco`` stops at 159 cells, and ``revb-equiv``, ``revb-handoff``,
 ECO limit, on a subset of parts    ``revb-check-views`` and ``revb-scan-sim`` are listed as not run
 ================================== ==========================================================================
@@ -67,7 +73,9 @@ ECO limit, on a subset of parts    ``revb-check-views`` and ``revb-scan-sim`` ar
 Not checked
 -----------
 
-``make signoff`` was not run as a whole, nor from an empty build folder; its loop was run on the views and ECO parts only, and each other part alone, except the two whole sign-off runs.
+The two whole sign-off runs were not run.
+Every other part of ``make signoff`` ran in one call from an empty build folder (``BUILD=build/clean ECO_ADDED_LIMIT=160`` with the two runs taken out of ``SIGNOFF_PARTS``) and passed in 6 min 20 s, with both routed DEFs and the synthesised netlist byte for byte equal to the copies of runs r07 and r08 in the build folder.
+The design file of revision B names its RTL copy under ``build/``, so that call synthesised revision B from the copy in the main build folder.
 With the budget of 150 cells, ``make signoff`` fails at ``eco`` and leaves out every part of revision B; ``ECO_ADDED_LIMIT=160`` lets them run.
 The timing check leaves out the scan ports, the resets and the test controls, and compares the models at the flat timing's own slews and load only.
 The hand-off netlist keeps the tap, fill and decap cells, and a tap cell has no Liberty model.
