@@ -376,9 +376,6 @@ revb-equiv: $(ECO_DB) $(REVB_NETLIST)
 	@$(SYNTH_ENV) SYNTH_RTL="$(REVB_RTL)" SYNTH_RADIUS=$(RADIUS) $(EQUIV) --dir $(BUILD)/equiv_revb \
 		--flow-netlist $(REVB_NETLIST) --db $(ECO_DB)
 
-revb-signoff: $(ECO_GDS) $(REVB_NETLIST) $(REVB_BENCH)
-	$(SIGNOFF) run $(REVB_SIGNOFF_CONFIG) --out $(BUILD)/signoff_revb
-
 # revision B's routed layout with the cells of its ECO marked, whole and around the ECO
 runs/revb.png runs/revb_eco.png &: $(ECO_DB) $(ROUTED) flow/revb_picture.tcl
 	PICTURE_BEFORE=$(FLOW_DIR)/final.def PICTURE_AFTER=$(ECO_DIR)/final.def PICTURE_OUT=runs/revb.png \
