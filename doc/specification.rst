@@ -219,6 +219,36 @@ At column 0 of every row the box sums restart, and for columns below N1 the leav
 Windows that these leave incomplete belong to border pixels, so no output depends on old memory contents.
 Flush slots enter as zero pixels.
 
+Port use
+~~~~~~~~
+
+Every slot makes the same SRAM accesses, and no port is enabled at any other time.
+A slot at position p of its stripe, counted over the W*H transfers and then the flush slots, lies in row ``y = p div W`` and column ``x = p mod W``.
+Its centre pixel, from position ``RADIUS*W + RADIUS`` on, is pixel ``k = p - RADIUS*W - RADIUS`` of the stripe, in row ``c = k div W`` and column ``k mod W``.
+Cycles are those of the schedule, counted from the slot's transfer or flush cycle.
+The chip select is asserted in the cycle given, and the macro registers the access on the rising edge that ends it.
+
+======================== ==== ===== ====== ===================================================
+macro                    port cycle access address
+======================== ==== ===== ====== ===================================================
+line buffer y mod 6      0    1     write  row y, column x
+line buffer (y+1) mod 6  0    1     read   row y-N1, column x
+line buffer c mod 6      1    1     read   row c, column k mod W, only in slots that have a
+                                           centre pixel
+each column sum          1    1     read   column x
+each column sum          0    5     write  column x
+======================== ==== ===== ====== ===================================================
+
+A line-buffer row r is addressed as given under Line buffer, with the divisions rounded toward minus infinity, so the negative rows that the leaving pixel has at the top of a stripe are addressed too.
+The leaving pixel is read in every slot, on rows below N1 as well, although its data is then ignored, and the flush slots write their zero pixels.
+
+A port that the table does not enable in a cycle is idle in it.
+In a slot's cycle 1 that leaves port 0 of the four other line-buffer macros idle, and port 1 of the five others, or of all six before the first centre pixel.
+No access is made for a transfer discarded before synchronisation, in an input gap, between stripes or during a pixel-domain reset, and the reset also cancels the accesses of the slots still in the pipeline.
+A stripe of S slots (``S = W*H + RADIUS*W + RADIUS``) therefore makes S writes and S reads on the line buffers' port 0, W*H reads on their port 1, and on each column-sum macro S reads on port 1 and S writes on port 0.
+
+Line-buffer macro k is the instance ``u_linebuf.u_lb<k>.u_macro`` and column-sum macro k the instance ``u_colsum.u_cs<k>.u_macro``.
+
 SRAM timing
 ~~~~~~~~~~~
 
