@@ -9,6 +9,11 @@ module pecten_pfc_tb;
   localparam real RESET_MINIMUM_NS = 160.0;
   localparam real REG_HALF_NS = 20.0;
   localparam int STATUS_SETTLE_CYCLES = 40;
+  localparam int WINDOW_ROWS = 2 * RADIUS + 1;
+  localparam int RING_ROWS = 12;
+  localparam int LINE_MACROS = 6;
+  localparam int COLUMN_MACROS = 4;
+  localparam int WRITE_BACK_CYCLE = 5;
 
   localparam logic [7:0] ADDR_CTRL = 8'h00;
   localparam logic [7:0] ADDR_STATUS = 8'h04;
@@ -259,7 +264,21 @@ module pecten_pfc_tb;
 
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
 
+  // a slot as the memories see it, at its input transfer or flush cycle
+  typedef struct {
+    longint cycle;
+    int     position;
+    int     width;
+    int     delay;
+  } memory_slot;
+
   settings_change changes[$];
+  memory_slot memory_slots[$];
+  int line_model[LINE_MACROS];
+  int column_model[COLUMN_MACROS];
+  bit memory_check;
+  longint memory_cycles;
+  longint memory_accesses;
   frame_state state;
   stripe_record records[$];
   stripe_record current;
@@ -306,6 +325,7 @@ module pecten_pfc_tb;
     set_state(STATE_SYNC);
     pending.delete();
     changes.delete();
+    memory_slots.delete();
     output_seen = 0;
     shadow_reset();
     pix_reset_count++;
@@ -348,15 +368,123 @@ module pecten_pfc_tb;
     end
     current.model.push(data[29:0], user);
     current.input_cycle.push_back(cycle);
+    memory_slots.push_back(memory_slot'{cycle, position, width, delay});
     if (position >= delay) pending.push_back(output_slot'{stripe, position - delay, cycle + LATENCY, 1'b0});
 
     if (position == size - 1) begin
       set_state(STATE_FLUSH);
       flush_end = cycle + delay;
-      for (int slot = 0; slot < delay; slot++)
+      for (int slot = 0; slot < delay; slot++) begin
         pending.push_back(output_slot'{stripe, size - delay + slot, cycle + 1 + slot + LATENCY, 1'b0});
+        memory_slots.push_back(memory_slot'{cycle + 1 + slot, size + slot, width, delay});
+      end
     end
   endtask
+
+  // SRAM ports, from what each macro model registered at the last rising edge
+  function automatic int macro_number(string name, string prefix);
+    for (int index = 0; index + prefix.len() < name.len(); index++) begin
+      if (name.substr(index, index + prefix.len() - 1) == prefix) begin
+        byte digit = name.getc(index + prefix.len());
+        if (digit >= "0" && digit <= "9") return int'(digit - "0");
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void find_memories();
+    int line_found = 0;
+    int column_found = 0;
+    foreach (line_model[macro]) line_model[macro] = -1;
+    foreach (column_model[macro]) column_model[macro] = -1;
+    foreach (sram_activity::names[index]) begin
+      int line = macro_number(sram_activity::names[index], "u_lb");
+      int column = macro_number(sram_activity::names[index], "u_cs");
+      if (line >= 0 && line < LINE_MACROS && line_model[line] < 0) begin
+        line_model[line] = index;
+        line_found++;
+      end else if (column >= 0 && column < COLUMN_MACROS && column_model[column] < 0) begin
+        column_model[column] = index;
+        column_found++;
+      end else begin
+        finish_fail($sformatf("SRAM model %s is no macro of the specification", sram_activity::names[index]));
+      end
+    end
+    if (line_found != LINE_MACROS || column_found != COLUMN_MACROS)
+      finish_fail($sformatf("%0d line-buffer and %0d column-sum SRAM models found", line_found, column_found));
+  endfunction
+
+  function automatic sram_activity::port_state port_access(bit write, int address);
+    return sram_activity::port_state'{1'b1, write, 16'(address)};
+  endfunction
+
+  function automatic string port_text(sram_activity::port_state state);
+    string access = "read";
+    if (state.enable === 1'b0) return "idle";
+    if (state.enable !== 1'b1) return $sformatf("enable %b", state.enable);
+    if (state.write === 1'b1) access = "write";
+    else if (state.write !== 1'b0) access = $sformatf("access with write enable %b", state.write);
+    return $sformatf("%s of %0d", access, state.address);
+  endfunction
+
+  function automatic void check_port(string label, sram_activity::port_state seen, sram_activity::port_state expected,
+                                     string reason);
+    bit good = expected.enable ? seen === expected : seen.enable === 1'b0;
+    if (expected.enable) memory_accesses++;
+    if (!good) bench_error($sformatf("%s: %s expected (%s), %s seen", label, port_text(expected), reason, port_text(seen)));
+  endfunction
+
+  task automatic check_memories();
+    sram_activity::port_state line0[LINE_MACROS];
+    sram_activity::port_state line1[LINE_MACROS];
+    sram_activity::port_state column0;
+    sram_activity::port_state column1;
+    string reason = "no slot";
+    string write_back_reason = "no slot";
+
+    while (memory_slots.size() > 0 && memory_slots[0].cycle < cycle - WRITE_BACK_CYCLE) void'(memory_slots.pop_front());
+    foreach (line0[macro]) line0[macro] = '0;
+    foreach (line1[macro]) line1[macro] = '0;
+    column0 = '0;
+    column1 = '0;
+
+    foreach (memory_slots[index]) begin
+      memory_slot slot = memory_slots[index];
+      int x = slot.position % slot.width;
+      int y = slot.position / slot.width;
+      if (slot.cycle >= cycle) break;
+      if (slot.cycle == cycle - 1) begin
+        int enter_ring = y % RING_ROWS;
+        int leave_ring = ((y - WINDOW_ROWS) % RING_ROWS + RING_ROWS) % RING_ROWS;
+        reason = $sformatf("slot at cycle %0d, row %0d column %0d", slot.cycle, y, x);
+        line0[enter_ring % LINE_MACROS] = port_access(1'b1, (enter_ring / LINE_MACROS) * 256 + x);
+        line0[leave_ring % LINE_MACROS] = port_access(1'b0, (leave_ring / LINE_MACROS) * 256 + x);
+        if (slot.position >= slot.delay) begin
+          int centre_ring = ((slot.position - slot.delay) / slot.width) % RING_ROWS;
+          int centre_column = (slot.position - slot.delay) % slot.width;
+          line1[centre_ring % LINE_MACROS] = port_access(1'b0, (centre_ring / LINE_MACROS) * 256 + centre_column);
+        end
+        column1 = port_access(1'b0, x);
+      end
+      if (slot.cycle == cycle - WRITE_BACK_CYCLE) begin
+        write_back_reason = $sformatf("slot at cycle %0d, column %0d", slot.cycle, x);
+        column0 = port_access(1'b1, x);
+      end
+    end
+
+    for (int macro = 0; macro < LINE_MACROS; macro++) begin
+      check_port($sformatf("line-buffer macro %0d port 0", macro), sram_activity::port0[line_model[macro]], line0[macro], reason);
+      check_port($sformatf("line-buffer macro %0d port 1", macro), sram_activity::port1[line_model[macro]], line1[macro], reason);
+    end
+    for (int macro = 0; macro < COLUMN_MACROS; macro++) begin
+      check_port($sformatf("column-sum macro %0d port 0", macro), sram_activity::port0[column_model[macro]], column0,
+                 write_back_reason);
+      check_port($sformatf("column-sum macro %0d port 1", macro), sram_activity::port1[column_model[macro]], column1, reason);
+    end
+    memory_cycles++;
+  endtask
+
+  always @(negedge pix_clk) if (memory_check) check_memories();
 
   task automatic check_output();
     output_slot slot;
@@ -1951,6 +2079,9 @@ module pecten_pfc_tb;
     ctrl_in_flight = 0;
     busy_event_cycle = 0;
     bound_errors = 0;
+    memory_check = 0;
+    memory_cycles = 0;
+    memory_accesses = 0;
     shadow_reset();
 
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1993,6 +2124,8 @@ module pecten_pfc_tb;
     join_none
 
     startup();
+    find_memories();
+    memory_check = 1;
     case (test_name)
       "workload": run_workload();
       "resets": run_resets();
@@ -2011,6 +2144,8 @@ module pecten_pfc_tb;
     check_stripes_complete();
     if (bound_errors != 0) bench_error($sformatf("%0d window bound violations in the model", bound_errors));
     if (beats_checked == 0) bench_error("no output beat was checked");
+    if (memory_accesses == 0) bench_error("no SRAM access was checked");
+    $display("SRAM ports checked in %0d cycles, %0d accesses", memory_cycles, memory_accesses);
     $display("%0d stripes, %0d output beats checked, %0d transfers discarded", records.size(), beats_checked, discarded);
     if (longest_transfer > 0)
       $display("register transfers took %0d to %0d reg_clk cycles", shortest_transfer, longest_transfer);

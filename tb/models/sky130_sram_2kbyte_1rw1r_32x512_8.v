@@ -1,3 +1,29 @@
+`ifndef SRAM_ACTIVITY_PACKAGE
+`define SRAM_ACTIVITY_PACKAGE
+// Every model records what its ports registered at the last rising edge, so that a bench can check
+// when each port is enabled without reaching into the design. Both model files carry this package.
+package sram_activity;
+
+    typedef struct packed {
+        logic        enable;
+        logic        write;
+        logic [15:0] address;
+    } port_state;
+
+    string     names[$];
+    port_state port0[$];
+    port_state port1[$];
+
+    function automatic int attach(string name);
+        names.push_back(name);
+        port0.push_back('0);
+        port1.push_back('0);
+        return names.size() - 1;
+    endfunction
+
+endpackage
+`endif
+
 module sky130_sram_2kbyte_1rw1r_32x512_8 (
 `ifdef USE_POWER_PINS
     vccd1,
@@ -51,6 +77,9 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     reg [DATA_WIDTH-1:0] dout1;
 
     integer byte_index;
+    integer activity;
+
+    initial activity = sram_activity::attach($sformatf("%m"));
 
     // input registers
     always @(posedge clk0) begin
@@ -59,11 +88,13 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
         wmask0_reg <= wmask0;
         addr0_reg  <= addr0;
         din0_reg   <= din0;
+        sram_activity::port0[activity] = {!csb0, !web0, 16'(addr0)};
     end
 
     always @(posedge clk1) begin
         csb1_reg  <= csb1;
         addr1_reg <= addr1;
+        sram_activity::port1[activity] = {!csb1, 1'b0, 16'(addr1)};
     end
 
     // port 0 write or read
