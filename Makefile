@@ -174,10 +174,11 @@ $(FINAL_GDS): $(STAMPS)/gds
 		--gds $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),--gds $(SRAM_KIT)/gds/$(sram).gds) \
 		--out $@ > $(FLOW_DIR)/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/gds.log; false)
 
-# CI: bench, coverage and mutants, then the flow through global placement with its checks
+# CI: bench, coverage and mutants, the register file's STATUS test, then the flow through global
+# placement with its checks
 ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
-	$(MAKE) ci-flow equiv early check-floorplan
+	$(MAKE) status-sim ci-flow equiv early check-floorplan
 
 # CI: through global placement, then the flow's own checks
 ci-flow: $(GLOBAL)
@@ -208,7 +209,7 @@ define sim_netlist
 		|| (tail -20 $(1)/netlist.log; false)
 endef
 
-.PHONY: scan-sim xprop-sim
+.PHONY: scan-sim xprop-sim status-sim
 scan-sim: $(SIM_DB) $(GLOBAL)
 	$(if $(SCAN_NETLIST),@mkdir -p $(SCAN_SIM_DIR),$(call sim_netlist,$(SCAN_SIM_DIR)))
 	python3 scripts/scan_sim.py --netlist $(or $(SCAN_NETLIST),$(SCAN_SIM_DIR)/netlist.v) \
@@ -218,6 +219,15 @@ scan-sim: $(SIM_DB) $(GLOBAL)
 xprop-sim: $(SIM_DB)
 	$(if $(XPROP_NETLIST),@mkdir -p $(XPROP_SIM_DIR),$(call sim_netlist,$(XPROP_SIM_DIR)))
 	$(FOUR_STATE_SIM) $(XPROP_SIM_DIR) tests/reset_xprop_tb.sv $(or $(XPROP_NETLIST),$(XPROP_SIM_DIR)/netlist.v) $(SIM_MODELS)
+
+# a STATUS error in, one before and one after the cycle of its clear, on the register file's RTL
+# (STATUS_REGS takes another copy, such as revision B's)
+STATUS_SIM_DIR := $(BUILD)/status_sim
+STATUS_REGS ?= rtl/pfc_regs.sv
+
+status-sim:
+	scripts/unit_sim.sh $(STATUS_SIM_DIR) tests/status_clear_tb.sv rtl/pfc_sync.sv rtl/pfc_clock_gate.sv $(STATUS_REGS) \
+		$(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v
 
 # clock trees of a layout (a database or DEF) in both modes at every corner
 CLOCK_DESIGN ?= $(PLACED)
