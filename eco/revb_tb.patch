@@ -1,7 +1,7 @@
 diff -ru a/tb/pecten_pfc_tb.sv b/tb/pecten_pfc_tb.sv
 --- a/tb/pecten_pfc_tb.sv
 +++ b/tb/pecten_pfc_tb.sv
-@@ -156,7 +156,7 @@
+@@ -161,7 +161,7 @@
        6: return 16'd32;
        7: return 16'd12;
        8: return 16'd16;
@@ -10,7 +10,7 @@ diff -ru a/tb/pecten_pfc_tb.sv b/tb/pecten_pfc_tb.sv
        default: return 16'h0000;
      endcase
    endfunction
-@@ -183,6 +183,7 @@
+@@ -188,6 +188,7 @@
        6: return data & 16'h03FF;
        7: return clamp_field(int'(data[4:0]), 0, 16);
        8: return data;
@@ -18,7 +18,7 @@ diff -ru a/tb/pecten_pfc_tb.sv b/tb/pecten_pfc_tb.sv
        default: return previous;
      endcase
    endfunction
-@@ -223,6 +224,7 @@
+@@ -228,6 +229,7 @@
      settings.chroma_thr = shadow[6][9:0];
      settings.strength = shadow[7][4:0];
      settings.eps = shadow[8];
@@ -26,7 +26,7 @@ diff -ru a/tb/pecten_pfc_tb.sv b/tb/pecten_pfc_tb.sv
      return settings;
    endfunction
  
-@@ -684,7 +686,7 @@
+@@ -812,7 +814,7 @@
    function automatic logic [15:0] expected_read(logic [7:0] address, longint start_cycle, output logic [15:0] mask);
      int index = register_index(address);
      mask = 16'hFFFF;
@@ -35,7 +35,7 @@ diff -ru a/tb/pecten_pfc_tb.sv b/tb/pecten_pfc_tb.sv
      if (index != 1) return shadow[index];
      if (row_error_unknown || row_event_cycle >= start_cycle - STATUS_SETTLE_CYCLES) mask[0] = 1'b0;
      if (sof_error_unknown || sof_event_cycle >= start_cycle - STATUS_SETTLE_CYCLES) mask[1] = 1'b0;
-@@ -815,7 +817,7 @@
+@@ -943,7 +945,7 @@
    endtask
  
    task automatic configure(int width, int height, pfc_settings settings);
@@ -44,7 +44,7 @@ diff -ru a/tb/pecten_pfc_tb.sv b/tb/pecten_pfc_tb.sv
      values[0] = {14'b0, settings.bypass, 1'b1};
      values[2] = 16'(width);
      values[3] = 16'(height);
-@@ -824,7 +826,8 @@
+@@ -952,7 +954,8 @@
      values[6] = 16'(settings.chroma_thr);
      values[7] = 16'(settings.strength);
      values[8] = settings.eps;
@@ -54,7 +54,7 @@ diff -ru a/tb/pecten_pfc_tb.sv b/tb/pecten_pfc_tb.sv
        if (index != 1 && shadow[index] != values[index]) write_register(8'(index * 4), values[index]);
      end
    endtask
-@@ -1252,7 +1255,7 @@
+@@ -1380,7 +1383,7 @@
      end else begin
        edges = int'($floor((master_ack_time - reg_phase) / (2.0 * REG_HALF_NS) + 0.5) -
                     $floor((release_time - reg_phase) / (2.0 * REG_HALF_NS)));
@@ -63,7 +63,7 @@ diff -ru a/tb/pecten_pfc_tb.sv b/tb/pecten_pfc_tb.sv
      end
    endtask
  
-@@ -1641,6 +1644,29 @@
+@@ -1769,6 +1772,29 @@
        if (model.qualified_count() == 0) bench_error("the flat green scene would not qualify even with VAR_THR 0");
      end
  
