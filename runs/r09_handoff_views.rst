@@ -1,7 +1,7 @@
 Run 09: hand-off views of both revisions and their check
 ========================================================
 
-Commits dad4a25 and ea6f668, on the routed layout of run r07 and the ECO layout of run r08: ``make handoff check-views``, ``make eco revb-equiv revb-handoff revb-check-views ECO_ADDED_LIMIT=160``, then ``make reva-scan-sim reva-xprop-sim reva-clock-report`` and the same three with the ``revb-`` prefix.
+Commits fab87f7 and 9b21c2e, on the routed layout of run r07 and the ECO layout of run r08: ``make handoff check-views``, ``make eco revb-equiv revb-handoff revb-check-views ECO_ADDED_LIMIT=160``, then ``make reva-scan-sim reva-xprop-sim reva-clock-report`` and the same three with the ``revb-`` prefix.
 The limit is raised for the same reason as in run r08.
 The whole sign-off runs were not part of this run.
 
@@ -17,7 +17,7 @@ The model's delay arcs are nominal and are derated by the chip as a cell, while 
 A residue of up to 28 ps at ss_100C_1v60 remained on the outputs, which was the pin's own capacitance of 1.2 fF, left out of the load at which the model was looked up.
 
 The SDC writer named the slow corner's library in every ``set_driving_cell``, and the first check read each SDC alone with all three corners loaded, which hid it.
-Read alone at tt_025C_1v80, such an SDC stops the session with an error, so the hand-off SDC now leaves the library out and the check reads it at each corner in a session of its own (commit ea6f668).
+Read alone at tt_025C_1v80, such an SDC stops the session with an error, so the hand-off SDC now leaves the library out and the check reads it at each corner in a session of its own (commit 9b21c2e).
 
 Figures
 -------

@@ -15,7 +15,8 @@ r05   first whole sign-off         sign-off          +0.928  0     +0.114  0    
 r06   own checks on bad inputs     n/a               n/a     n/a   n/a     n/a      n/a   n/a           1baaa49
 r07   SRAM feeds, sign-off         SIGNOFF PASS      +0.848  0     +0.105  0        0     284,070 um2   cb0fa58
 r08   revision B ECO, sign-off     SIGNOFF FAIL      +0.439  0     +0.105  0        0     285,780 um2   0177cb6
-r09   hand-off views, A and B      views checked     n/a     n/a   n/a     n/a      n/a   n/a           ea6f668
+r09   hand-off views, A and B      views checked     n/a     n/a   n/a     n/a      n/a   n/a           9b21c2e
+r10   SRAM ports, STATUS test      n/a               n/a     n/a   n/a     n/a      n/a   n/a           899f007
 ===== ============================ ================= ======= ===== ======= ======== ===== ============= ========
 
 The r04 slack is that of the regulariser stage alone.
