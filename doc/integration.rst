@@ -4,7 +4,7 @@ Pecten-PFC integration notes
 Pecten-PFC is delivered as one flat sky130hd hard macro, ``pecten_pfc``, for the slot between the demosaic stage (west) and colour correction (east).
 It comes in two revisions with the same outline, pins, power grid and clock entry.
 Revision A is signed off on the routed layout of run r07.
-Revision B is built from that layout by a scripted ECO (run r08), which adds the low-light term of the regulariser and the LOWLIGHT_GAIN register. Its layout is not final.
+Revision B is built from that layout by a scripted ECO, which adds the low-light term of the regulariser and the LOWLIGHT_GAIN register, and is signed off on the layout of run r11.
 
 Each figure below names the run, the make target or the file it was read from.
 The table of runs gives the commit of each run.
@@ -45,7 +45,7 @@ On the south edge the scan pins alternate, ``scan_in[k]`` directly west of ``sca
 The ports themselves, their directions and their use are given in the interface document (Ports).
 
 The map below is generated from the routed DEF of revision A by ``make doc/pin_map.rst``.
-``make revb-pins`` compares the outline and every pin shape of revision B's layout with it, and passed on the layout of run r08.
+``make revb-pins`` compares the outline and every pin shape of revision B's layout with it, and passed on the layouts of runs r08 and r11.
 
 .. include:: pin_map.rst
 
@@ -247,9 +247,9 @@ Software tells the revisions apart by reading REVISION, a read-only register at 
 With LOWLIGHT_GAIN at its reset value of 0 the low-light term is 0, so revision B then gives exactly the output of revision A.
 
 Revision B keeps revision A's outline, pins, power grid, clock pins and SRAM placement, because its ECO places and routes only new cells and rerouted nets on the routed layout of revision A.
-The ECO puts the term's logic beside the regulariser register, and the four LOWLIGHT_GAIN flops on a leaf of the register file's gated pix_clk.
-In the layout of run r08 those flops are chained after ``cfg_eps[0]`` in chain 2, which grows from 683 to 687 flops, as traced in that layout's DEF.
-Since the layout is not final, the cells that the ECO adds and its slack are not repeated here. The record of run r08 gives them.
+The ECO puts the term's logic beside the regulariser register, and the four LOWLIGHT_GAIN flops two each on two leaves of the register file's gated pix_clk, beside the leaf drivers.
+The flops are chained after ``cfg_eps[0]`` in chain 2, which grows from 683 to 687 flops (``make revb-scan-sim``).
+In run r11 the ECO adds 136 cells, moves none and resizes 18 in place, against the specification's budget of 150 added and 300 moved, and revision B signs off with setup +0.419 ns and hold +0.105 ns over every mode and corner.
 
 ``make runs/revb.png`` draws the routed layout of revision B with the cells that the ECO adds highlighted in cyan, and the area that holds most of them enlarged in a second picture.
 
@@ -261,7 +261,7 @@ Since the layout is not final, the cells that the ECO adds and its slack are not
    :width: 300
    :alt: the area of the ECO, enlarged
 
-Both pictures are of run r08's layout.
+Both pictures are of run r11's layout.
 The frame on the whole die is the enlarged area, and a cross marks each new cell that lies outside it.
 
 Estimates

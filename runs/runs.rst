@@ -22,4 +22,4 @@ r11   revision B within budget     SIGNOFF PASS      +0.419  0     +0.105  0    
 
 The r04 slack is that of the regulariser stage alone.
 The layout picture ``final.png`` is of run r07's routed design, drawn by ``make runs/final.png``.
-The pictures ``revb.png`` and ``revb_eco.png`` are of run r08's ECO layout, with the cells that the ECO adds in cyan, drawn by ``make runs/revb.png``.
+The pictures ``revb.png`` and ``revb_eco.png`` are of run r11's ECO layout, with the cells that the ECO adds in cyan, drawn by ``make runs/revb.png``.
