@@ -249,7 +249,7 @@ With LOWLIGHT_GAIN at its reset value of 0 the low-light term is 0, so revision 
 Revision B keeps revision A's outline, pins, power grid, clock pins and SRAM placement, because its ECO places and routes only new cells and rerouted nets on the routed layout of revision A.
 The ECO puts the term's logic beside the regulariser register, and the four LOWLIGHT_GAIN flops two each on two leaves of the register file's gated pix_clk, beside the leaf drivers.
 The flops are chained after ``cfg_eps[0]`` in chain 2, which grows from 683 to 687 flops (``make revb-scan-sim``).
-In run r11 the ECO adds 136 cells, moves none and resizes 18 in place, against the specification's budget of 150 added and 300 moved, and revision B signs off with setup +0.419 ns and hold +0.105 ns over every mode and corner.
+In run r11 the ECO adds 135 cells by sign-off's count (136 with the antenna diode of its routing), moves none and resizes 18 in place, against the specification's budget of 150 added and 300 moved, and revision B signs off with setup +0.419 ns and hold +0.105 ns over every mode and corner.
 
 ``make runs/revb.png`` draws the routed layout of revision B with the cells that the ECO adds highlighted in cyan, and the area that holds most of them enlarged in a second picture.
 

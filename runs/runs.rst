@@ -2,7 +2,7 @@ Runs
 ====
 
 Each run that decided something has a record beside this table.
-Slacks are in ns at ss_100C_1v60 for setup and ff_n40C_1v95 for hold, in the func mode, from the flow's own reports, except r05, r07, r11 and r12, whose figures are the sign-off command's worst over every mode and corner.
+Slacks are in ns at ss_100C_1v60 for setup and ff_n40C_1v95 for hold, in the func mode, from the flow's own reports, except r05, r07, r11, r12 and r13, whose figures are the sign-off command's worst over every mode and corner.
 
 ===== ============================ ================= ======= ===== ======= ======== ===== ============= ========
 run   what                         stage reached     WNS     TNS   hold    overflow DRC   std-cell area commit
@@ -20,6 +20,7 @@ r10   SRAM ports, STATUS test      n/a               n/a     n/a   n/a     n/a  
 r11   revision B within budget     SIGNOFF PASS      +0.419  0     +0.105  0        0     286,003 um2   f1bf1ea
 r12   make signoff, revision A     SIGNOFF PASS      +0.848  0     +0.105  0        0     284,070 um2   8c3c4f3
 r12   make signoff, revision B     SIGNOFF PASS      +0.419  0     +0.105  0        0     286,003 um2   8c3c4f3
+r13   release runs, A and B        SIGNOFF PASS      +0.419  0     +0.105  0        0     n/a           8c3c4f3
 ===== ============================ ================= ======= ===== ======= ======== ===== ============= ========
 
 The r04 slack is that of the regulariser stage alone.
