@@ -214,7 +214,11 @@ VSS   135 + 180 k, k = 0 to 8              695
 
 The feed points are written by the power-grid step to ``build/flow/power_sources.toml`` and committed as ``signoff/power_sources.toml``, and the sign-off checks that the two agree.
 They are the only sources of the IR-drop analysis, which gave 0.40% (7.1 mV) static drop on each rail in run r07 against a limit of 2%.
-The width of the met5 straps is the chip's choice. The analysis takes each feed as a point, and a via4 array must fit the 1.6 um width of the met4 strap.
+The analysis takes each feed as a point, so the straps' width is the chip's choice within these bounds.
+The block draws at most 140.1 mW (runs r07 and r12, an estimate at 5 mW per SRAM), which is 88 mA at 1.60 V.
+Taken in full by the nine VSS straps, each fed from one end, that is 9.8 mA a strap, against the technology's average current limit of 10.17 mA per um of met5 width, so the minimum met5 width of 1.6 um carries it with a margin of 1.7.
+Each feed point passes 0.13 mA on average (88 mA over 695 points), against 2.49 mA for one via4, so a single via4 at each crossing is enough for current, and the 1.6 um met4 strap takes one column of via4 (0.8 um cut with 0.19 um enclosure).
+The chip's own drop in its straps adds to the block's 0.40%, and the chip's share of the supply budget has to allow for both.
 
 The SRAM supply rings are joined to the block's own grid on met3 and met4, so the chip's met5 need not reach the macros.
 
