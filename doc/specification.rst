@@ -360,3 +360,28 @@ Each SRAM is taken to draw 5 mW.
 The SRAM supply rings lie on met3 and met4 inside an obstruction frame of the kit's abstracts, which would leave them reachable only from met5.
 The drawn layout has no metal under the frame along the north and south edges, so the flow's run-time abstract cuts the met4 obstruction back to the drawn metal there, and met4 stubs from the straps that end facing those edges join the met3 ring sides through vias.
 The rings are therefore fed by the block itself, on met3 and met4 only.
+
+Revision B
+----------
+
+Revision B is made on the routed database of revision A by a scripted ECO, within the requirements' budget of 150 added and 300 moved cells, with the SRAMs, pins and clock tree frozen and the new flops on existing clock leaves and scan chains.
+The budget is spent as follows:
+
+================================================================== =====
+part                                                               cells
+================================================================== =====
+partial products ``LOWLIGHT_GAIN[i] & SG[7+j]``                    40
+reduction of the products and EPS to two rows (full adders)        36
+sum of the two rows: half adders, majority and XOR3 gates, carry   41
+select, saturation
+LOWLIGHT_GAIN flops, each with its hold multiplexer                8
+decode of 0x24 and 0x28, write select, read-back of LOWLIGHT_GAIN  10
+and of REVISION bit 0
+antenna diode of the rerouted nets                                 1
+total                                                              136
+================================================================== =====
+
+The term has the whole of cycle 8.
+In the routed layout of revision A, SG's copy leaves its scan flops about 1.2 ns after the regulariser's clock edge and LOWLIGHT_GAIN about 1.6 ns after it, since the register file's gated clock arrives 0.45 ns later, so the term has about 9.4 ns at ss_100C_1v60 once the uncertainty of 0.35 ns and the regulariser's setup time are taken off.
+A ripple of full adders over the 14 columns above the partial products takes about 10 ns at that corner on its own, so the upper seven columns are added for either carry and selected, and the low ripple's carries come from majority gates.
+The term then needs about 9 ns after placement, and existing cells are only resized in place, where their larger size fits.
