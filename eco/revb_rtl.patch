@@ -9,7 +9,7 @@ diff -ru a/rtl/pecten_pfc.sv b/rtl/pecten_pfc.sv
  
      logic         err_row;
      logic         err_sof;
-@@ -119,7 +120,8 @@
+@@ -121,7 +122,8 @@
          .cfg_var_thr    (cfg_var_thr),
          .cfg_chroma_thr (cfg_chroma_thr),
          .cfg_strength   (cfg_strength),
@@ -19,7 +19,7 @@ diff -ru a/rtl/pecten_pfc.sv b/rtl/pecten_pfc.sv
      );
  
      // statistics front end
-@@ -209,6 +211,7 @@
+@@ -211,6 +213,7 @@
          .slot_s7     (slot_s7),
          .box_s7      (box_s7),
          .cfg_eps     (cfg_eps),

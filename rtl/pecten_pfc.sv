@@ -76,7 +76,9 @@ module pecten_pfc #(
 
     // test controls
     // The scan chains are stitched in layout, so scan_in is left unread here and scan_out is tied low.
-    assign cg_test = scan_en | test_mode;
+    // Every clock gate opens on scan_en alone: open in shift, under its own enable in capture, so that
+    // capture tests the enable logic behind each gate. test_mode only bypasses the reset synchronisers.
+    assign cg_test = scan_en;
 
     assign scan_out = 8'b0;
 
