@@ -23,6 +23,8 @@ RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.js
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_VIEWS := $(foreach sram,$(SRAMS),$(VIEWS_DIR)/$(sram).lib $(VIEWS_DIR)/$(sram).lef)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
+# sign-off modes, each with constraints/MODE.sdc
+MODES := func shift capture
 FLOW_SDC := constraints/flow.sdc
 FLOORPLAN_TCL := flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl
 PLACE_TCL := flow/setup.tcl flow/scan.tcl flow/place.tcl
@@ -120,7 +122,7 @@ $(STAMPS)/place: $(GLOBAL) FORCE
 
 $(PLACED): $(STAMPS)/place
 	PLACE_STEP=detail $(PNR) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || (tail -20 $(FLOW_DIR)/place.log; false)
-	@for mode in func shift; do \
+	@for mode in $(MODES); do \
 		REPORT_STAGE=place REPORT_MODE=$$mode $(PNR) flow/report.tcl > $(FLOW_DIR)/place_$$mode.log 2>&1 \
 			|| { tail -20 $(FLOW_DIR)/place_$$mode.log; exit 1; }; \
 		grep -A2 '^setup at ' $(FLOW_DIR)/place_$$mode.log; \
@@ -128,7 +130,7 @@ $(PLACED): $(STAMPS)/place
 
 # setup and hold of a stage in each mode at the given corners, a session each
 define stage_timing
-	@for mode in func shift; do for corner in $(2); do \
+	@for mode in $(MODES); do for corner in $(2); do \
 		log=$(FLOW_DIR)/$(1)_$${mode}_$$corner.log; \
 		REPORT_STAGE=$(1) REPORT_MODE=$$mode REPORT_CORNER=$$corner $(PNR) flow/timing.tcl > $$log 2>&1 \
 			|| { tail -20 $$log; exit 1; }; \
@@ -237,12 +239,12 @@ CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 .PHONY: clock-report
 clock-report: $(CLOCK_DESIGN)
 	@mkdir -p $(CLOCK_DIR)
-	@for corner in $(CLOCK_CORNERS); do for mode in func shift; do \
+	@for corner in $(CLOCK_CORNERS); do for mode in $(MODES); do \
 		log=$(CLOCK_DIR)/$${mode}_$$corner.log; \
 		CLOCK_DESIGN=$(CLOCK_DESIGN) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_OUT=$(CLOCK_DIR) \
 			$(PNR) flow/clock_report.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	done; done
-	@awk 'FNR > 1 || NR == 1' $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/func_$(corner).txt $(CLOCK_DIR)/shift_$(corner).txt) \
+	@awk 'FNR > 1 || NR == 1' $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(MODES),$(CLOCK_DIR)/$(mode)_$(corner).txt)) \
 		> $(CLOCK_DIR)/clocks.txt
 	@cat $(CLOCK_DIR)/clocks.txt
 
@@ -363,7 +365,7 @@ $(ECO_DB): $(STAMPS)/eco
 		ECO_ADDED_LIMIT=$(ECO_ADDED_LIMIT) $(PNR) eco/revb.tcl > $(ECO_DIR)/eco.log 2>&1 \
 		|| (tail -20 $(ECO_DIR)/eco.log; false)
 	@grep -E '^eco: ' $(ECO_DIR)/eco.log
-	@for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do for mode in func shift; do \
+	@for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do for mode in $(MODES); do \
 		log=$(ECO_DIR)/final_$${mode}_$$corner.log; \
 		FLOW_BUILD=$(ECO_DIR) REPORT_STAGE=final REPORT_MODE=$$mode REPORT_CORNER=$$corner $(PNR) flow/timing.tcl \
 			> $$log 2>&1 || { tail -20 $$log; exit 1; }; \

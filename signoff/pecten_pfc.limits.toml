@@ -40,6 +40,18 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.0]
 
+[[timing.clock]]
+name = "pix_clk"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.35]
+
+[[timing.clock]]
+name = "reg_clk"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.0]
+
 [[timing.port]]
 name = ["s_axis_tdata", "s_axis_tvalid", "s_axis_tuser", "s_axis_tlast"]
 modes = ["func"]

@@ -14,6 +14,10 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 # sram views
 # The run-time LEF copies add ANTENNAGATEAREA to every input pin, which the kit's abstracts lack.
 [[macro]]
@@ -31,9 +35,10 @@ name = ["u_linebuf.u_lb*.u_macro/addr0*", "u_linebuf.u_lb*.u_macro/addr1*", "u_l
         "u_colsum.u_cs*.u_macro/addr0*", "u_colsum.u_cs*.u_macro/addr1*", "u_colsum.u_cs*.u_macro/wmask0*"]
 reason = "the SRAM Liberty asks 0.04 ns on its address and mask pins, beyond its own tables and beyond any sky130hd cell at the slow corner"
 
-# port budgets in the other mode
+# port budgets in the other modes
 # Each mode's SDC constrains every port. The limits give the scan ports in shift and the
-# pixel and register ports in func, and these give the rest.
+# pixel and register ports in func, and these give the rest. In capture both clocks run at
+# 40 ns from the tester, and every port keeps the budget it has in shift.
 [[timing.port]]
 name = ["scan_in"]
 modes = ["func"]
@@ -70,6 +75,42 @@ modes = ["shift"]
 output_ns = [0.0, 16.0]
 load_ff = 20
 
+[[timing.port]]
+name = ["s_axis_tdata", "s_axis_tvalid", "s_axis_tuser", "s_axis_tlast"]
+modes = ["capture"]
+input_ns = [0.0, 4.7]
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = ["s_axis_tready", "m_axis_tdata", "m_axis_tvalid", "m_axis_tuser", "m_axis_tlast"]
+modes = ["capture"]
+output_ns = [0.0, 5.3]
+load_ff = 20
+
+[[timing.port]]
+name = ["reg_req", "reg_write", "reg_addr", "reg_wdata"]
+modes = ["capture"]
+input_ns = [0.0, 16.0]
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = ["reg_ack", "reg_rdata"]
+modes = ["capture"]
+output_ns = [0.0, 16.0]
+load_ff = 20
+
+[[timing.port]]
+name = ["scan_in"]
+modes = ["capture"]
+input_ns = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["capture"]
+output_ns = [0.0, 10.0]
+load_ff = 20
+
 # crossings
 [[crossing]]
 scheme = "reset"
@@ -80,8 +121,8 @@ reason = "asynchronous resets, released through their own two-flop synchronisers
 [[crossing]]
 scheme = "other"
 from = ["pix_rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "test mode bypasses the reset synchronisers, and both resets are held inactive in shift"
+modes = ["shift", "capture"]
+reason = "test mode bypasses the reset synchronisers, and both resets are held inactive in shift and capture"
 
 [[crossing]]
 scheme = "synchroniser"
