@@ -106,6 +106,29 @@ proc tap {root x y} {
     return $best
 }
 
+# rows of the start cells, where a larger size must fit
+set rows {}
+foreach inst [$block getInsts] {
+    if {[dict exists $start_places [$inst getName]]} {
+        dict lappend rows [lindex [$inst getLocation] 1] $inst
+    }
+}
+
+proc fits_in_place {inst {width ""}} {
+    lassign [$inst getLocation] x y
+    if {$width eq ""} {
+        set width [[$inst getMaster] getWidth]
+    }
+    set right [expr {$x + $width}]
+    foreach other [dict get $::rows $y] {
+        set other_x [lindex [$other getLocation] 0]
+        if {$other ne $inst && $x < $other_x + [[$other getMaster] getWidth] && $other_x < $right} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # edits
 set new_cells {}
 set touched {}
@@ -171,32 +194,44 @@ add_cell sky130_fd_sc_hd__nor4_1 [list A $address(3) B $address(4) C $address(6)
 set select_gain [new_net]
 add_cell sky130_fd_sc_hd__and4_2 [list A $high_gain B $low_zero C $address(2) D $address(5) X $select_gain]
 
-# The file's clock gate opens on a write and in reset, and its enable's logic takes the write as
-# an active-low input from a gate that reads transfer_write. The gain takes data on a write to
-# 0x24 only, as in the RTL, so that it holds in reset too.
+# The file's clock gate opens on a write and in reset, and its enable's logic takes the write
+# from a gate that reads transfer_write, directly or through one inverter. The gain takes data on
+# a write to 0x24 only, as in the RTL, so that it holds in reset too.
 set file_gate [$block findInst u_regs.u_file_gate.u_gate]
 if {$file_gate eq "NULL"} {
     error "eco: no clock gate u_regs.u_file_gate.u_gate"
 }
-set write_low ""
+set write_take ""
 set enable_driver [[net_driver_iterm [root_net [[$file_gate findITerm GATE] getNet]]] getInst]
 set write_register [register_q "u_regs.transfer_write"]
 foreach iterm [$enable_driver getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    set source [net_driver_iterm [root_net [$iterm getNet]]]
+    set net [root_net [$iterm getNet]]
+    set source [net_driver_iterm $net]
+    set inverted 0
+    if {$source ne "" && [regexp {__(inv|clkinv)_[0-9]+$} [[[$source getInst] getMaster] getName]]} {
+        set source [net_driver_iterm [root_net [[[$source getInst] findITerm A] getNet]]]
+        set inverted 1
+    }
     if {$source eq ""} continue
+    set base [master_base [[[$source getInst] getMaster] getName]]
     foreach input [[$source getInst] getITerms] {
         if {[$input isInputSignal] && [$input getNet] ne "NULL" && [root_net [$input getNet]] eq $write_register} {
-            set write_low [root_net [$iterm getNet]]
+            set write_take $net
+            set active_low [expr {[regexp {(ai|oi|nand[0-9]b?|nor[0-9]b?)$} $base] ^ $inverted}]
+            puts "eco: write take from [[$source getInst] getName] ($base), [expr {$inverted ? {through an inverter, } : {}}]active [expr {$active_low ? {low} : {high}}], on [$net getName]"
         }
     }
 }
-if {$write_low eq "" || ![regexp {(ai|oi|nand[0-9]b?|nor[0-9]b?)$} [master_base [[$enable_driver getMaster] getName]]]} {
-    error "eco: no active-low write found at the file clock gate's enable"
+if {$write_take eq "" || ![regexp {(ai|oi|nand[0-9]b?|nor[0-9]b?)$} [master_base [[$enable_driver getMaster] getName]]]} {
+    error "eco: no write take found at the file clock gate's enable"
 }
-puts "eco: write take, active low, on [$write_low getName]"
 set select_write [new_net]
-add_cell sky130_fd_sc_hd__and2b_2 [list A_N $write_low B $select_gain X $select_write]
+if {$active_low} {
+    add_cell sky130_fd_sc_hd__and2b_2 [list A_N $write_take B $select_gain X $select_write]
+} else {
+    add_cell sky130_fd_sc_hd__and2_2 [list A $write_take B $select_gain X $select_write]
+}
 
 # The gain flops go two each on the leaves of the file's gated clock that eco/clock_leaves.tcl
 # chose by their slew at tt, and sit beside the leaf's driver, so that no leaf gets a long branch.
@@ -252,72 +287,41 @@ foreach bit {0 1 2 3} {
 reconnect $successor $shift_in
 puts "eco: LOWLIGHT_GAIN chained after [$head getName], before [[$successor getInst] getName]"
 
-# Read data: read_hold[0] loads through an AND-OR whose select pair holds its own Q and whose
-# other pair takes the read value under the inverted select, the read enable. Bit 0 of the value
-# takes the gain at 0x24 and the revision's new low bit at 0x28, and bits 3:1 take the gain on
-# the flops' inputs under that enable.
-proc inverse_of {net other} {
-    set source [net_driver_iterm $net]
-    if {$source eq ""} {
-        return 0
-    }
-    set inverter [$source getInst]
-    expr {[master_base [[$inverter getMaster] getName]] in {sky130_fd_sc_hd__inv sky130_fd_sc_hd__clkinv}
-        && [root_net [[$inverter findITerm A] getNet]] eq $other}
-}
+# read data
+# Each read_hold flop loads its read value on a read take and holds otherwise, so a term that is
+# zero outside a read take can be ORed onto its input whatever logic synthesis built there. The
+# read take is decoded again from the bridge's registers, since its net is not found reliably in
+# the synthesized logic. Bit 0 takes the gain at 0x24 and the revision's new low bit at 0x28, and
+# bits 3:1 take the gain.
+set differs [new_net]
+add_cell sky130_fd_sc_hd__xor2_1 [list A [register_q "u_regs.u_request_sync.stage\\\[2\\\]"] \
+    B [register_q "u_regs.request_seen"] X $differs]
+set read_take [new_net]
+add_cell sky130_fd_sc_hd__and3b_1 [list A_N $write_register B $differs \
+    C [register_q "u_regs.u_reg_up_sync.stage\\\[1\\\]"] X $read_take]
 
-set hold [register "u_regs.read_hold\\\[0\\\]"]
-set gate [[net_driver_iterm [[$hold findITerm D] getNet]] getInst]
-if {[master_base [[$gate getMaster] getName]] ne "sky130_fd_sc_hd__a22o"} {
-    error "eco: read_hold\[0\] is loaded through [[$gate getMaster] getName]"
-}
-set own_q [root_net [[$hold findITerm Q] getNet]]
-set keep ""
-foreach {first second} {A1 A2 B1 B2} {
-    if {[root_net [[$gate findITerm $first] getNet]] eq $own_q} {
-        set keep [root_net [[$gate findITerm $second] getNet]]
-    } elseif {[root_net [[$gate findITerm $second] getNet]] eq $own_q} {
-        set keep [root_net [[$gate findITerm $first] getNet]]
-    } else {
-        set pair [list $first $second]
-    }
-}
-set enable ""
-foreach {enable_pin data_pin} [list {*}$pair {*}[lreverse $pair]] {
-    set candidate [[$gate findITerm $enable_pin] getNet]
-    if {$keep ne "" && ([inverse_of $candidate $keep] || [inverse_of $keep [root_net $candidate]])} {
-        set enable $candidate
-        break
-    }
-}
-if {$enable eq ""} {
-    error "eco: no read enable found at [$gate getName]"
-}
-puts "eco: read enable [$enable getName], read value 0 at [$gate getName] pin $data_pin"
-
-# The decode of 0x28 and its AND-OR stay among the address registers, whose outputs can't drive
-# long new wires, and the AND-OR drives the read gate instead.
+# The decode of 0x28 stays among the address registers, whose outputs can't drive long new wires.
 set high_revision [new_net]
 add_cell sky130_fd_sc_hd__nor4_1 [list A $address(2) B $address(4) C $address(6) D $address(7) Y $high_revision]
+set select_revision [new_net]
+add_cell sky130_fd_sc_hd__and4_1 [list A $high_revision B $low_zero C $address(3) D $address(5) X $select_revision]
+set value [new_net]
+add_cell sky130_fd_sc_hd__a21o_1 [list A1 $select_gain A2 $gain(0) B1 $select_revision X $value]
 
-set data_iterm [$gate findITerm $data_pin]
-set value [$data_iterm getNet]
-set term [new_net]
-set cell [add_cell sky130_fd_sc_hd__a21o_1 [list A1 $select_gain A2 $gain(0) B1 $value X $term]]
-anchor $cell $gate
-set patched [new_net]
-add_cell sky130_fd_sc_hd__a41o_2 [list A1 $high_revision A2 $low_zero A3 $address(3) A4 $address(5) B1 $term X $patched]
-reconnect $data_iterm $patched
-
-foreach bit {1 2 3} {
+foreach bit {0 1 2 3} {
     set flop [register "u_regs.read_hold\\\[$bit\\\]"]
     set d_pin [$flop findITerm D]
     set old [$d_pin getNet]
     set d [new_net]
-    set cell [add_cell sky130_fd_sc_hd__a31o_1 [list A1 $enable A2 $select_gain A3 $gain($bit) B1 $old X $d]]
+    if {$bit == 0} {
+        set cell [add_cell sky130_fd_sc_hd__a21o_1 [list A1 $read_take A2 $value B1 $old X $d]]
+    } else {
+        set cell [add_cell sky130_fd_sc_hd__a31o_1 [list A1 $read_take A2 $select_gain A3 $gain($bit) B1 $old X $d]]
+    }
     anchor $cell $flop
     reconnect $d_pin $d
 }
+puts "eco: read take on [$read_take getName], ORed onto read_hold bits 3 to 0"
 
 # regulariser term
 
@@ -334,8 +338,22 @@ for {set bit 0} {$bit < 16} {incr bit} {
     set regulariser($bit) [register "u_coef.regulariser_s9\\\[$bit\\\]"]
     dict set term_nets "eps\[$bit\]" [[$regulariser($bit) findITerm D] getNet]
 }
+# An SG register that is smaller than _4 and can't take that size in place drives the term
+# through a buffer beside it. Its new branch runs about 150 um to the partial products, which
+# the estimate before routing misses by up to 0.3 ns on the register's own critical path.
 for {set bit 0} {$bit < 10} {incr bit} {
-    dict set term_nets "sg\[$bit\]" [register_q "u_coef.sg_s8\\\[[expr {$bit + 7}]\\\]"]
+    set register [register "u_coef.sg_s8\\\[[expr {$bit + 7}]\\\]"]
+    set source [register_q "u_coef.sg_s8\\\[[expr {$bit + 7}]\\\]"]
+    regexp {^(.*_)([0-9]+)$} [[$register getMaster] getName] -> stem size
+    set larger [$db findMaster ${stem}4]
+    if {$size < 4 && $larger ne "NULL" && ![fits_in_place $register [$larger getWidth]]} {
+        set branch [new_net]
+        set cell [add_cell sky130_fd_sc_hd__buf_2 [list A $source X $branch]]
+        anchor $cell $register
+        set source $branch
+        puts "eco: SG\[[expr {$bit + 7}]\] drives the term through [$cell getName]"
+    }
+    dict set term_nets "sg\[$bit\]" $source
 }
 foreach bit {0 1 2 3} {
     dict set term_nets "gain\[$bit\]" $gain($bit)
@@ -451,6 +469,7 @@ estimate_parasitics -placement
 puts "eco: setup before repair [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns"
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.3}]
 repair_timing -setup -setup_margin $setup_margin -sequence {size swap} -skip_last_gasp
+
 estimate_parasitics -placement
 
 # Slew on a net that the ECO made or loaded is mended by a larger driver, one size a round. The
@@ -487,25 +506,6 @@ for {set round 0} {$round < 4} {incr round} {
 
 # A start cell keeps its place, so a larger size stands only where it fits there, among the
 # other start cells: else the next smaller one down to its own.
-set rows {}
-foreach inst [$block getInsts] {
-    if {[dict exists $start_places [$inst getName]]} {
-        dict lappend rows [lindex [$inst getLocation] 1] $inst
-    }
-}
-
-proc fits_in_place {inst} {
-    lassign [$inst getLocation] x y
-    set right [expr {$x + [[$inst getMaster] getWidth]}]
-    foreach other [dict get $::rows $y] {
-        set other_x [lindex [$other getLocation] 0]
-        if {$other ne $inst && $x < $other_x + [[$other getMaster] getWidth] && $other_x < $right} {
-            return 0
-        }
-    }
-    return 1
-}
-
 dict for {name master} $start_masters {
     set inst [$block findInst $name]
     if {[$inst getLocation] ne [dict get $start_places $name] || [$inst getOrient] ne [dict get $start_orients $name]} {
@@ -522,6 +522,7 @@ dict for {name master} $start_masters {
         }
     }
     if {![fits_in_place $inst]} {
+        puts "eco: $name kept at $master, since [[$inst getMaster] getName] does not fit in place"
         replace_cell $inst $master
     }
     if {[[$inst getMaster] getName] ne $master} {
