@@ -211,7 +211,7 @@ define sim_netlist
 		|| (tail -20 $(1)/netlist.log; false)
 endef
 
-.PHONY: scan-sim xprop-sim status-sim
+.PHONY: scan-sim xprop-sim status-sim status-port-sim
 scan-sim: $(SIM_DB) $(GLOBAL)
 	$(if $(SCAN_NETLIST),@mkdir -p $(SCAN_SIM_DIR),$(call sim_netlist,$(SCAN_SIM_DIR)))
 	python3 scripts/scan_sim.py --netlist $(or $(SCAN_NETLIST),$(SCAN_SIM_DIR)/netlist.v) \
@@ -229,6 +229,18 @@ STATUS_REGS ?= rtl/pfc_regs.sv
 
 status-sim:
 	scripts/unit_sim.sh $(STATUS_SIM_DIR) tests/status_clear_tb.sv rtl/pfc_sync.sv rtl/pfc_clock_gate.sv $(STATUS_REGS) \
+		$(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v
+
+# a STATUS error against its clear through the block's ports, the error swept over the clear's
+# landing range at 21 phases of the request (STATUS_PORT_RTL takes another copy, such as revision B's,
+# and STATUS_PORT_DEFINES the testbench's defines)
+STATUS_PORT_SIM_DIR := $(BUILD)/status_port_sim
+STATUS_PORT_RTL ?= $(RTL)
+STATUS_PORT_DEFINES ?=
+
+status-port-sim:
+	scripts/unit_sim.sh $(STATUS_PORT_SIM_DIR) tests/status_port_tb.sv $(addprefix +define+,$(STATUS_PORT_DEFINES)) \
+		$(STATUS_PORT_RTL) $(foreach sram,$(SRAMS),tb/models/$(sram).v) \
 		$(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v
 
 # clock trees of a layout (a database or DEF) in both modes at every corner
