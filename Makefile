@@ -180,7 +180,7 @@ $(FINAL_GDS): $(STAMPS)/gds
 # placement with its checks
 ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
-	$(MAKE) status-sim ci-flow equiv early check-floorplan
+	$(MAKE) status-sim status-port-sim ci-flow equiv early check-floorplan
 
 # CI: through global placement, then the flow's own checks
 ci-flow: $(GLOBAL)
