@@ -81,6 +81,7 @@ address name             bits      reset    description
 
 A write to STRIPE_WIDTH, FRAME_HEIGHT or STRENGTH outside its range stores the nearest value in range, and reads back that value. The whole 16-bit write value is compared, so 0x0210 written to STRIPE_WIDTH stores 256.
 A write of 1 to a STATUS error bit clears it, and an error in the same cycle as the clear leaves the bit set.
+A protocol error sets its STATUS bit in the pix_clk cycle after the input transfer that carries it, so that cycle is the one compared with the clear's.
 
 STRIPE_WIDTH, FRAME_HEIGHT and CTRL.ENABLE take effect at the first transfer of the next stripe.
 The thresholds, STRENGTH, EPS, LOWLIGHT_GAIN and CTRL.BYPASS take effect at once.
