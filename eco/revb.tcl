@@ -474,6 +474,7 @@ estimate_parasitics -placement
 
 # Slew on a net that the ECO made or loaded is mended by a larger driver, one size a round. The
 # estimate runs about 0.1 ns under the routed slew, hence the lower threshold.
+set slew_grown {}
 set sized_cells [concat [dict keys $loaded_drivers] [lmap inst $new_cells {$inst getName}]]
 for {set round 0} {$round < 4} {incr round} {
     set grown 0
@@ -493,6 +494,7 @@ for {set round 0} {$round < 4} {incr round} {
             foreach larger {1 2 4 6 8 12 16} {
                 if {$larger > $size && [$db findMaster $stem$larger] ne "NULL"} {
                     replace_cell $inst $stem$larger
+                    dict set slew_grown $name 1
                     puts "eco: $name from $master to $stem$larger for a slew of [format %.3f $worst] ns"
                     incr grown
                     break
@@ -513,7 +515,8 @@ dict for {name master} $start_masters {
         $inst setLocation {*}[dict get $start_places $name]
     }
     if {[[$inst getMaster] getName] eq $master} continue
-    regexp {^(.*_)([0-9]+)$} [[$inst getMaster] getName] -> stem size
+    set wanted [[$inst getMaster] getName]
+    regexp {^(.*_)([0-9]+)$} $wanted -> stem size
     regexp {_([0-9]+)$} $master -> start_size
     foreach smaller [lreverse {1 2 4 6 8 12 16}] {
         if {[fits_in_place $inst]} break
@@ -522,8 +525,31 @@ dict for {name master} $start_masters {
         }
     }
     if {![fits_in_place $inst]} {
-        puts "eco: $name kept at $master, since [[$inst getMaster] getName] does not fit in place"
         replace_cell $inst $master
+    }
+    if {[[$inst getMaster] getName] ne $wanted} {
+        puts "eco: $name kept at [[$inst getMaster] getName], since $wanted does not fit in place"
+    }
+
+    # A driver that the ECO's new loads pushed over the slew limit, and that can't grow in place,
+    # hands those loads to a buffer beside it, which then drives their new wire.
+    if {[dict exists $slew_grown $name] && [[$inst getMaster] getName] ne $wanted} {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            set moved_loads [lmap load [$net getITerms] {
+                expr {[$load isInputSignal] && [lsearch -exact $new_cells [$load getInst]] >= 0 ? $load : [continue]}
+            }]
+            if {![llength $moved_loads]} continue
+            set branch [new_net]
+            set cell [add_cell sky130_fd_sc_hd__buf_2 [list A $net X $branch]]
+            foreach load $moved_loads {
+                reconnect $load $branch
+            }
+            $cell setLocation {*}[$inst getLocation]
+            $cell setPlacementStatus PLACED
+            puts "eco: [llength $moved_loads] new loads of $name moved to [$cell getName]"
+        }
     }
     if {[[$inst getMaster] getName] ne $master} {
         puts "eco: $name resized in place from $master to [[$inst getMaster] getName]"
