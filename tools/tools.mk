@@ -18,3 +18,6 @@ EQUIV = tools/equiv.sh
 
 # four-state simulation of a netlist from an unknown start
 FOUR_STATE_SIM = tools/xprop_sim.sh
+
+# four-state simulation of a testbench on two netlists side by side, for the capture check
+CAPTURE_SIM = tools/capture_sim.sh
