@@ -501,6 +501,29 @@ revb-xprop-sim: $(ECO_DB)
 revb-clock-report: $(ECO_DB)
 	$(MAKE) --no-print-directory clock-report CLOCK_DESIGN=$(ECO_DB) CLOCK_DIR=$(BUILD)/checks_revb/clock_report
 
+# scan capture of a layout's netlist, each flop against the next state of its synthesis netlist in
+# functional mode, from the chains of a scan chain view (CAPTURE_NETLIST takes another netlist)
+CAPTURE_DIR ?= $(BUILD)/capture
+CAPTURE_NETLIST ?=
+CAPTURE_REFERENCE ?= $(NETLIST)
+CAPTURE_CHAINS ?= $(SCAN_SIM_DIR)/$(TOP)_chains.txt
+CAPTURE_PATTERNS ?= --pix-patterns 256 --reg-patterns 64
+
+.PHONY: capture-check reva-capture-check revb-capture-check
+capture-check: $(SIM_DB) $(CAPTURE_REFERENCE)
+	$(if $(CAPTURE_NETLIST),@mkdir -p $(CAPTURE_DIR),$(call sim_netlist,$(CAPTURE_DIR)))
+	python3 scripts/capture_check.py --netlist $(or $(CAPTURE_NETLIST),$(CAPTURE_DIR)/netlist.v) \
+		--reference $(CAPTURE_REFERENCE) --chains $(CAPTURE_CHAINS) --testbench tests/capture_tb.sv \
+		--models $(SIM_MODELS) --simulator $(CAPTURE_SIM) --out $(CAPTURE_DIR) $(CAPTURE_PATTERNS)
+
+reva-capture-check: $(ROUTED) $(NETLIST)
+	$(MAKE) --no-print-directory capture-check SIM_DB=$(ROUTED) CAPTURE_DIR=$(BUILD)/checks_reva/capture \
+		CAPTURE_CHAINS=$(BUILD)/checks_reva/scan_sim/$(TOP)_chains.txt
+
+revb-capture-check: $(ECO_DB) $(REVB_NETLIST)
+	$(MAKE) --no-print-directory capture-check SIM_DB=$(ECO_DB) CAPTURE_DIR=$(BUILD)/checks_revb/capture \
+		CAPTURE_REFERENCE=$(REVB_NETLIST) CAPTURE_CHAINS=$(BUILD)/checks_revb/scan_sim/$(TOP)_chains.txt
+
 # the whole sign-off run of each revision
 reva-signoff: $(FINAL_GDS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff_reva
