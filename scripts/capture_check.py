@@ -9,6 +9,8 @@ import sys
 import time
 
 CHAINS = 8
+OUTPUTS = ["s_axis_tready"] + [f"m_axis_tdata[{bit}]" for bit in range(31, -1, -1)] + \
+    ["m_axis_tvalid", "m_axis_tuser", "m_axis_tlast", "reg_ack"] + [f"reg_rdata[{bit}]" for bit in range(15, -1, -1)]
 CLOCKS = ("pix_clk", "reg_clk")
 RESET_SYNC = ("u_pix_reset_sync.stage*", "u_reg_reset_sync.stage*")
 SHOWN = 20
@@ -297,7 +299,8 @@ def main():
             waiting.append(records[-1])
         elif len(fields) == 2 and fields[0] == "captured" and waiting:
             waiting.pop(0)["captured"] = fields[1]
-        elif len(fields) == 2 and fields[0] in ("loaded", "held", "expected", "gates", "reference_gates") and records:
+        elif len(fields) == 2 and fields[0] in ("loaded", "held", "expected", "gates", "reference_gates", "outputs",
+                                                "reference_outputs") and records:
             records[-1][fields[0]] = fields[1]
         elif len(fields) == 2 and fields[0] == "done":
             done = int(fields[1])
@@ -309,7 +312,8 @@ def main():
         fail(f"{results_path} holds {counted} patterns, {wanted} were asked for")
     for record in records:
         sizes = {"loaded": len(names), "held": len(names), "expected": len(names), "captured": len(names),
-                 "gates": len(gate_names), "reference_gates": len(gate_names)}
+                 "gates": len(gate_names), "reference_gates": len(gate_names), "outputs": len(OUTPUTS),
+                 "reference_outputs": len(OUTPUTS)}
         for field, size in sizes.items():
             if len(record.get(field, "")) != size:
                 fail(f"pattern {record['pattern']} has no {field} of {size} values in {results_path}")
@@ -321,6 +325,7 @@ def main():
     unknown_expected = []
     moved = []
     gate_mismatches = []
+    output_mismatches = []
     unknown_gates = []
     opened = [0] * len(gate_names)
     closed = [0] * len(gate_names)
@@ -342,6 +347,9 @@ def main():
                 mismatches.append((pattern, name, expected[index], captured[index]))
             if clock_of_flop[name] != pulsed and captured[index] != loaded[index]:
                 moved.append((pattern, name, loaded[index], captured[index]))
+        for index, name in enumerate(OUTPUTS):
+            if record["outputs"][index] not in "01" or record["outputs"][index] != record["reference_outputs"][index]:
+                output_mismatches.append((pattern, name, record["reference_outputs"][index], record["outputs"][index]))
         for index, name in enumerate(gate_names):
             if gate_clocks[index] != pulsed:
                 continue
@@ -362,6 +370,7 @@ def main():
         f"capture: patterns, {arguments.pix_patterns} pulsing pix_clk and {arguments.reg_patterns} pulsing reg_clk, seed {arguments.seed}",
         f"capture: flops, {len(compared)} compared in each pattern, {len(masked_set)} masked, "
         f"{len(compared) * len(records)} comparisons",
+        f"capture: outputs, {len(OUTPUTS)} compared before each capture edge",
         f"capture: clock gates, {len(both)} of {len(gate_names)} seen both closed and open at their capture edge",
     ]
     groups = [
@@ -370,6 +379,7 @@ def main():
         ("unknown captured", "expected, captured", "unknown values captured", unknown_captured),
         ("unknown expected", "expected, captured", "unknown values in the reference", unknown_expected),
         ("held clock moved", "loaded, captured", "flops of the held clock changed", moved),
+        ("output differs", "reference, netlist", "outputs before capture unlike the reference", output_mismatches),
         ("gate differs", "reference, netlist", "gate states unlike the reference", gate_mismatches),
         ("gate unknown", "reference, netlist", "gate states unknown", unknown_gates),
     ]

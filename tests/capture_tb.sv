@@ -155,6 +155,8 @@ module capture_tb;
     logic [0:FLOPS-1] captured;
     logic [0:GATES-1] gates;
     logic [0:GATES-1] reference_gates;
+    logic [52:0]      outputs;
+    logic [52:0]      reference_outputs;
 
     function automatic bit gate_on_pulsed_clock(int gate, bit pulse_reg_clk);
         return GATE_REG_CLK[gate] == pulse_reg_clk;
@@ -227,6 +229,9 @@ module capture_tb;
             for (int flop = 0; flop < FLOPS; flop++) begin
                 held[flop] = netlist_flop(flop);
             end
+            outputs = {s_axis_tready, m_axis_tdata, m_axis_tvalid, m_axis_tuser, m_axis_tlast, reg_ack, reg_rdata};
+            reference_outputs = {reference_s_axis_tready, reference_m_axis_tdata, reference_m_axis_tvalid,
+                                 reference_m_axis_tuser, reference_m_axis_tlast, reference_reg_ack, reference_reg_rdata};
             if (pulse_reg_clk) begin
                 reg_clk = 1'b1;
                 reference_reg_clk = 1'b1;
@@ -256,6 +261,8 @@ module capture_tb;
             $fwrite(file, "expected %b\n", expected);
             $fwrite(file, "gates %b\n", gates);
             $fwrite(file, "reference_gates %b\n", reference_gates);
+            $fwrite(file, "outputs %b\n", outputs);
+            $fwrite(file, "reference_outputs %b\n", reference_outputs);
         end
 
         $fwrite(file, "done %0d\n", patterns);
