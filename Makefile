@@ -516,13 +516,14 @@ capture-check: $(SIM_DB) $(CAPTURE_REFERENCE)
 		--reference $(CAPTURE_REFERENCE) --chains $(CAPTURE_CHAINS) --testbench tests/capture_tb.sv \
 		--models $(SIM_MODELS) --simulator $(CAPTURE_SIM) --out $(CAPTURE_DIR) $(CAPTURE_PATTERNS)
 
+# Each revision reads the chain view kept with its hand-off views, which must be written first.
 reva-capture-check: $(ROUTED) $(NETLIST)
 	$(MAKE) --no-print-directory capture-check SIM_DB=$(ROUTED) CAPTURE_DIR=$(BUILD)/checks_reva/capture \
-		CAPTURE_CHAINS=$(BUILD)/checks_reva/scan_sim/$(TOP)_chains.txt
+		CAPTURE_CHAINS=$(HANDOFF_DIR)/$(TOP)_reva/$(TOP)_chains.txt
 
 revb-capture-check: $(ECO_DB) $(REVB_NETLIST)
 	$(MAKE) --no-print-directory capture-check SIM_DB=$(ECO_DB) CAPTURE_DIR=$(BUILD)/checks_revb/capture \
-		CAPTURE_REFERENCE=$(REVB_NETLIST) CAPTURE_CHAINS=$(BUILD)/checks_revb/scan_sim/$(TOP)_chains.txt
+		CAPTURE_REFERENCE=$(REVB_NETLIST) CAPTURE_CHAINS=$(HANDOFF_DIR)/$(TOP)_revb/$(TOP)_chains.txt
 
 # the whole sign-off run of each revision
 reva-signoff: $(FINAL_GDS)
