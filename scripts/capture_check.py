@@ -14,6 +14,7 @@ OUTPUTS = ["s_axis_tready"] + [f"m_axis_tdata[{bit}]" for bit in range(31, -1, -
 CLOCKS = ("pix_clk", "reg_clk")
 RESET_SYNC = ("u_pix_reset_sync.stage*", "u_reg_reset_sync.stage*")
 SHOWN = 20
+MEMORY_INPUTS = ("csb0", "web0", "wmask0", "addr0", "din0", "csb1", "addr1")
 
 CHAIN_LINE = re.compile(r"^chain (\d+) in (\S+) out (\S+) clock (\S+) edge (\S+) length (\d+)$")
 INSTANCE = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
@@ -268,7 +269,12 @@ def main():
     for top in ("dut", "reference"):
         for name in sorted(memories):
             lines += [f"    force {top}.{escaped(name)}.dout0 = 'x;", f"    force {top}.{escaped(name)}.dout1 = 'x;"]
-    lines += ["endtask", ""]
+    lines += ["endtask", "", "function automatic string sample_memory_inputs();", '    string text = "";']
+    for name in sorted(memories):
+        for port in MEMORY_INPUTS:
+            lines.append(f'    text = {{text, $sformatf("memory {name} {port} %b %b\\n", dut.{escaped(name)}.{port}, '
+                         f'reference.{escaped(name)}.{port})}};')
+    lines += ["    return text;", "endfunction", ""]
     with open(os.path.join(arguments.out, "capture_tables.svh"), "w") as output:
         output.write("\n".join(lines))
 
@@ -302,6 +308,8 @@ def main():
         elif len(fields) == 2 and fields[0] in ("loaded", "held", "expected", "gates", "reference_gates", "outputs",
                                                 "reference_outputs") and records:
             records[-1][fields[0]] = fields[1]
+        elif len(fields) == 5 and fields[0] == "memory" and records:
+            records[-1].setdefault("memory", []).append(fields[1:])
         elif len(fields) == 2 and fields[0] == "done":
             done = int(fields[1])
         else:
@@ -317,6 +325,9 @@ def main():
         for field, size in sizes.items():
             if len(record.get(field, "")) != size:
                 fail(f"pattern {record['pattern']} has no {field} of {size} values in {results_path}")
+        ports = [(name, port) for name, port, _, _ in record.get("memory", [])]
+        if ports != [(name, port) for name in sorted(memories) for port in MEMORY_INPUTS]:
+            fail(f"pattern {record['pattern']} lacks SRAM inputs in {results_path}")
 
     # comparison
     load_errors = []
@@ -326,6 +337,7 @@ def main():
     moved = []
     gate_mismatches = []
     output_mismatches = []
+    memory_mismatches = []
     unknown_gates = []
     opened = [0] * len(gate_names)
     closed = [0] * len(gate_names)
@@ -350,6 +362,11 @@ def main():
         for index, name in enumerate(OUTPUTS):
             if record["outputs"][index] not in "01" or record["outputs"][index] != record["reference_outputs"][index]:
                 output_mismatches.append((pattern, name, record["reference_outputs"][index], record["outputs"][index]))
+        for name, port, netlist_bits, reference_bits in record["memory"]:
+            for position, (value, wanted) in enumerate(zip(netlist_bits, reference_bits)):
+                if value not in "01" or value != wanted or len(netlist_bits) != len(reference_bits):
+                    bit = f"[{len(netlist_bits) - 1 - position}]" if len(netlist_bits) > 1 else ""
+                    memory_mismatches.append((pattern, f"{name}.{port}{bit}", wanted, value))
         for index, name in enumerate(gate_names):
             if gate_clocks[index] != pulsed:
                 continue
@@ -370,7 +387,8 @@ def main():
         f"capture: patterns, {arguments.pix_patterns} pulsing pix_clk and {arguments.reg_patterns} pulsing reg_clk, seed {arguments.seed}",
         f"capture: flops, {len(compared)} compared in each pattern, {len(masked_set)} masked, "
         f"{len(compared) * len(records)} comparisons",
-        f"capture: outputs, {len(OUTPUTS)} compared before each capture edge",
+        f"capture: outputs, {len(OUTPUTS)} compared before each capture edge, and the inputs of "
+        f"{len(memories)} SRAMs",
         f"capture: clock gates, {len(both)} of {len(gate_names)} seen both closed and open at their capture edge",
     ]
     groups = [
@@ -380,6 +398,8 @@ def main():
         ("unknown expected", "expected, captured", "unknown values in the reference", unknown_expected),
         ("held clock moved", "loaded, captured", "flops of the held clock changed", moved),
         ("output differs", "reference, netlist", "outputs before capture unlike the reference", output_mismatches),
+        ("SRAM input differs", "reference, netlist", "SRAM inputs before capture unlike the reference",
+         memory_mismatches),
         ("gate differs", "reference, netlist", "gate states unlike the reference", gate_mismatches),
         ("gate unknown", "reference, netlist", "gate states unknown", unknown_gates),
     ]

@@ -157,6 +157,7 @@ module capture_tb;
     logic [0:GATES-1] reference_gates;
     logic [52:0]      outputs;
     logic [52:0]      reference_outputs;
+    string            memory_inputs;
 
     function automatic bit gate_on_pulsed_clock(int gate, bit pulse_reg_clk);
         return GATE_REG_CLK[gate] == pulse_reg_clk;
@@ -232,6 +233,7 @@ module capture_tb;
             outputs = {s_axis_tready, m_axis_tdata, m_axis_tvalid, m_axis_tuser, m_axis_tlast, reg_ack, reg_rdata};
             reference_outputs = {reference_s_axis_tready, reference_m_axis_tdata, reference_m_axis_tvalid,
                                  reference_m_axis_tuser, reference_m_axis_tlast, reference_reg_ack, reference_reg_rdata};
+            memory_inputs = sample_memory_inputs();
             if (pulse_reg_clk) begin
                 reg_clk = 1'b1;
                 reference_reg_clk = 1'b1;
@@ -263,6 +265,7 @@ module capture_tb;
             $fwrite(file, "reference_gates %b\n", reference_gates);
             $fwrite(file, "outputs %b\n", outputs);
             $fwrite(file, "reference_outputs %b\n", reference_outputs);
+            $fwrite(file, "%s", memory_inputs);
         end
 
         $fwrite(file, "done %0d\n", patterns);
