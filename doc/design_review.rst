@@ -1,8 +1,8 @@
 Pecten-PFC design review
 ========================
 
-The architecture plan was reviewed against the requirements before design work began, by working concrete cases through it.
-A second review of the plan added cases 10 to 13.
+The architecture plan was reviewed against the requirements before design work began, by working concrete cases through it (DR-1 to DR-9).
+A second review of the plan added cases P-1 to P-4, and a review of the test architecture for release 1.1 added DR-10 to DR-14.
 Each row gives the failing case, its severity, the fix and the bench run or flow run that covers it.
 Bench runs are named by their ``+test`` argument.
 
@@ -15,68 +15,93 @@ Bench runs are named by their ``+test`` argument.
      - Severity
      - Fix
      - Covered by
-   * - 1
+   * - DR-1
      - The column-sum and line-buffer memories hold the previous stripe. With 805 rows per stripe the 12-row ring shifts by one row each stripe, so old rows are subtracted from the column sums and the error never washes out.
      - critical
      - Rows are counted from each stripe start. Row 0 ignores the column-sum read, the leaving term is zero below row N1, and the box sums restart at every row.
      - ``workload`` (stale memories from a junk stripe and a reset), ``geometry`` (frame heights that move the ring phase)
-   * - 2
+   * - DR-2
      - A flush of RADIUS rows leaves the last RADIUS pixels and the last TLAST of a stripe in the pipeline (1280 flush slots against a 1285-slot delay at W = 256).
      - critical
      - The flush is ``RADIUS*W + RADIUS`` slots.
      - ``geometry`` (output count and last TLAST at W = 16 and 256, stripe following at once and after idle)
-   * - 3
+   * - DR-3
      - A reset of one domain alone broke the register handshake: a lost acknowledge, a replayed STATUS clear, read data changing while captured.
      - critical
      - Each domain's reset state is synchronised into the other, the bridge is cleared on both sides while either domain is in reset, the acknowledge waits for the pixel domain, and the transfer and read-data registers have no reset.
      - ``resets``
-   * - 4
+   * - DR-4
      - The centre pixel was read from macro ``(y+1) mod 6`` at a row wrap, which is the macro being written, so columns W-5 to W-1 were wrong.
      - major
      - The centre is read on port 1 only, addressed from the output-side counters; the leaving pixel uses port 0 of the macro that is never written.
      - ``geometry`` (bright content in the last RADIUS columns)
-   * - 5
+   * - DR-5
      - EPS, VAR_THR and the revision B term were in units of N*N times the variance, so VAR_THR = 0xFFFF meant 4.5 codes squared and EPS could not regularise.
      - major
      - EPS, VAR_THR and the regulariser are shifted left by VSHIFT, so one unit is about one code squared.
      - ``thresholds`` (flat noisy patch held off by VAR_THR, step edge qualifies)
-   * - 6
+   * - DR-6
      - Revision B's term in series with the V adder needs a 4x10 product and its own adder, far more than the 1.5 ns reserve, and an ECO can't join a carry-save tree that synthesis built.
      - critical
      - The regulariser enters the V adder from its own register, loaded in cycle 8. Revision B changes only that register's input.
      - Revision B regulariser stage synthesised and placed at the slow corner: run r04, 1.47 ns to spare, listed open against 1.5 ns; the ECO itself meets setup with 0.26 ns (run r08)
-   * - 7
+   * - DR-7
      - The reciprocal refinement held two multiplies in series in one stage, 12 to 14 ns against about 9.8 ns.
      - major
      - Cycles 10 to 15 rebalanced so that no cycle holds more than one multiply.
      - Placed and routed timing at the slow corner: runs r02, r03 and r05
-   * - 8
+   * - DR-8
      - V and CR were carried at 35 and 36 bits, wider than the Cauchy-Schwarz bound allows.
      - minor
      - V is 33 bits unsigned and CR, CB 33 bits signed.
      - The reference model checks the bounds on every window of every run.
-   * - 9
+   * - DR-9
      - RADIUS 5 and 4 differ only in the delay line, about 0.6% of the cells.
      - minor
      - None to the architecture. Both counts are recorded and the nearer to the planned size is built.
      - First synthesis at both radii: run r01
-   * - 10
+   * - P-1
      - The variance test was made on the regularised V, so an EPS or low-light term at or above VAR_THR let every flat window qualify, and small coloured details were pulled toward the mean.
      - major
      - The variance test compares ``V0``, before the regulariser, with ``VAR_THR << VSHIFT``, in both revisions.
      - ``thresholds`` (flat window with EPS above VAR_THR does not qualify)
-   * - 11
+   * - P-2
      - A reset of one domain asynchronously cleared bridge flip-flops that drive live logic in the other, so the register file could see a runt enable.
      - major
      - A reset clears only its own domain. The other domain sees it through two flip-flops as a synchronous clear, and the toggles cross through three, so a cleared toggle is never taken for a new one.
      - ``resets`` (each reset alone in every phase of a transfer)
-   * - 12
+   * - P-3
      - TUSER is the start of a frame, not of a stripe, so a stripe engine that marks only the first stripe of a frame lost five stripes in six.
      - critical
      - A stripe starts at the first transfer after the previous flush. TUSER is needed only to synchronise after a reset, and otherwise travels with its pixel.
      - ``sync`` (frame of several stripes, TUSER only on the first)
-   * - 13
+   * - P-4
      - After a pixel reset in mid-stripe the block took the next transfer as pixel (0, 0) and later stalled the source within a stripe.
      - major
      - After a pixel reset the block discards transfers until one with TUSER. A row-length error only sets STATUS, since the framing follows the width and height registers.
      - ``sync`` (pixel reset in mid-stripe, then resynchronisation)
+   * - DR-10
+     - A clock gate whose test enable is ``scan_en | test_mode`` stays open in capture, so a stage loads new data where its enable would hold it, and a reference run with ``test_mode`` at 1 loads it too and matches.
+     - major
+     - Every gate's test enable is ``scan_en`` alone. The capture check's reference is the functional next state (``test_mode`` at 0, reset synchroniser flops released), it reports each gate seen closed and open, and the scan shift script checks that every gate's SCE is on the ``scan_en`` net.
+     - Capture check on both routed layouts, which failed on the release 1.0 netlists and on one gate's SCE moved back to ``test_mode`` (run r14)
+   * - DR-11
+     - In shift the SRAMs read and write at random addresses, so at the capture edge the read-data registers take memory content that a tester can't predict, and a check with fixed macro outputs passes them.
+     - major
+     - The capture check drives every SRAM output to X and fails when an X reaches a flop other than the read-data registers, which the scan view lists as masked. The logic that feeds only the SRAM inputs is listed as not observed by capture.
+     - Capture check, which failed with one read-data register dropped from the masked list (run r14)
+   * - DR-12
+     - With both clocks pulsed in one capture cycle, short reg_clk to pix_clk paths without a hold check can capture the new value at ff, and the acknowledge synchroniser can take a value launched in the same cycle.
+     - major
+     - Each capture cycle pulses exactly one clock and holds the other, as the specification states. The capture mode's only exceptions are the crossings, and the check runs patterns of each clock and requires the held domain's flops to keep their loaded value.
+     - Capture check with patterns of each clock on both layouts, and sign-off in the capture mode (run r14)
+   * - DR-13
+     - The ECO stitches the four LOWLIGHT_GAIN flops into a pix_clk chain by net edits, which don't update the DEF's scan records, so a view written from them gives that chain revision A's length.
+     - major
+     - Each revision's scan view is traced from scan-in to scan-out in its final netlist, and the shift and capture checks read their chains from it.
+     - Shift and capture checks of revision B driven from its view, and both checks failed on a view of the wrong length (run r14)
+   * - DR-14
+     - The term, four flops, their enable, the write decode, the read-back and the REVISION value come to 143 to 151 cells at the plan's upper figures, before repair.
+     - minor
+     - None to the plan. The re-applied ECO is held to the same 150 added cells and its count recorded.
+     - Revision B sign-off after the rebuild: 143 added cells against 135 in release 1.0 (run r14)

@@ -262,7 +262,7 @@ Clocks and resets
 ========== ======== ========================================================
 clock      period   use
 ========== ======== ========================================================
-pix_clk    11.76 ns datapath, SRAMs, register file (func); 40 ns in shift
+pix_clk    11.76 ns datapath, SRAMs, register file (func); 40 ns in shift and capture
 reg_clk    40 ns    register port, asynchronous to pix_clk
 ========== ======== ========================================================
 
@@ -298,13 +298,33 @@ Clock gating
 ~~~~~~~~~~~~
 
 Integrated clock gates with a test enable (``sky130_fd_sc_hd__sdlclkp``) gate the pipeline's data registers by stage, qualified by the slot valid, the horizontal delay line and the register file.
-The test enable is driven by ``scan_en`` or ``test_mode``, so every gate is open in shift.
+The test enable is driven by ``scan_en`` alone, so every gate is open in shift and follows its own enable in capture.
+Capture therefore tests the enable logic behind each gate.
+This change came after the RTL freeze of release 1.0, for the design review's finding DR-10, and the RTL of release 1.1 is frozen at commit e9b71c6.
 
 Test
 ~~~~
 
 Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``, each within one clock domain, so no lockup latch is needed.
-In shift mode ``scan_en`` and ``test_mode`` are both 1 and both clocks run at 25 MHz.
+Every flip-flop is on a chain.
+Chains 0 to 6 hold the pix_clk flip-flops and chain 7 the reg_clk flip-flops.
+
+======= =========== ============= ============================ ======================================
+mode    ``scan_en`` ``test_mode`` ``pix_rst_n``, ``reg_rst_n`` clocks
+======= =========== ============= ============================ ======================================
+func    0           0             from the system              pix_clk 11.76 ns, reg_clk 40 ns
+shift   1           1             1                            both at 40 ns
+capture 0           1             1                            one pulse of one clock, the other held
+======= =========== ============= ============================ ======================================
+
+``test_mode`` selects the reset bypass only, so in test both resets come straight from their ports and are held inactive.
+Each capture cycle pulses exactly one of the two clocks and holds the other.
+No path between the domains then launches and captures in one capture cycle, which is why the capture mode's only timing exceptions are the crossings between the clocks.
+A pattern that pulsed both clocks could race on the short reg_clk to pix_clk paths at ff, and could see the acknowledge synchroniser take a value launched in the same cycle.
+
+The SRAM read-data registers (``u_linebuf.leave_word_s3``, ``u_linebuf.centre_word_s3`` and ``u_colsum.read_s3``) capture memory content that shift has left unknown, so their captured values are masked.
+The logic that feeds only the SRAM inputs is not observed by capture.
+The chain order, the masked registers and the count of unobserved cells of each revision are given in its scan view.
 
 Sizing
 ------
@@ -367,21 +387,23 @@ Revision B
 Revision B is made on the routed database of revision A by a scripted ECO, within the requirements' budget of 150 added and 300 moved cells, with the SRAMs, pins and clock tree frozen and the new flops on existing clock leaves and scan chains.
 The budget is spent as follows:
 
-================================================================== =====
-part                                                               cells
-================================================================== =====
-partial products ``LOWLIGHT_GAIN[i] & SG[7+j]``                    40
-reduction of the products and EPS to two rows (full adders)        36
-sum of the two rows: half adders, majority and XOR3 gates, carry   41
-select, saturation
-LOWLIGHT_GAIN flops, each with its hold multiplexer                8
-decode of 0x24 and 0x28, write select, read-back of LOWLIGHT_GAIN  10
-and of REVISION bit 0
-antenna diode of the rerouted nets                                 1
-total                                                              136
-================================================================== =====
+================================================================================================== =====
+part                                                                                               cells
+================================================================================================== =====
+partial products ``LOWLIGHT_GAIN[i] & SG[7+j]``                                                    40
+reduction of the products and EPS to two rows (full adders)                                        36
+sum of the two rows: half adders, majority and XOR3 gates, carry select, saturation                41
+LOWLIGHT_GAIN flops, each with its hold multiplexer                                                8
+decode of 0x24 and 0x28, write select, read take, read-back of LOWLIGHT_GAIN and of REVISION bit 0 13
+buffers on the SG taps of registers that can't take a larger size in place                         4
+buffer taking the new load of a driver over the slew limit that can't grow in place               1
+================================================================================================== =====
+total                                                                                              143
+================================================================================================== =====
 
 The term has the whole of cycle 8.
 In the routed layout of revision A, SG's copy leaves its scan flops about 1.2 ns after the regulariser's clock edge and LOWLIGHT_GAIN about 1.6 ns after it, since the register file's gated clock arrives 0.45 ns later, so the term has about 9.4 ns at ss_100C_1v60 once the uncertainty of 0.35 ns and the regulariser's setup time are taken off.
 A ripple of full adders over the 14 columns above the partial products takes about 10 ns at that corner on its own, so the upper seven columns are added for either carry and selected, and the low ripple's carries come from majority gates.
 The term then needs about 9 ns after placement, and existing cells are only resized in place, where their larger size fits.
+An SG register smaller than the _4 size that can't take it in place drives the term through a buffer beside it, since the term's branch runs about 150 um to the partial products, and the estimate before routing misses its delay on the register's own critical path by up to 0.3 ns.
+Release 1.1 spends 143 of the 150 cells (release 1.0 spent 135), so seven remain for a later change.
