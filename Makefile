@@ -48,7 +48,8 @@ export FLOW_BUILD := $(FLOW_DIR)
 
 .PHONY: all views synth synth-r4 floorplan global place cts route gds handoff ci ci-flow signoff early check-floorplan pictures clean FORCE
 .PHONY: revb-rtl revb-tb revb-synth eco revb-equiv revb-signoff revb-handoff check-views revb-check-views
-.PHONY: reva-scan-sim reva-xprop-sim reva-clock-report revb-scan-sim revb-xprop-sim revb-clock-report reva-signoff
+.PHONY: reva-scan-view reva-scan-sim reva-xprop-sim reva-clock-report revb-scan-view revb-scan-sim revb-xprop-sim revb-clock-report
+.PHONY: reva-signoff
 .DELETE_ON_ERROR:
 
 all: place
@@ -200,10 +201,15 @@ SIM_DB ?= $(PLACED)
 SCAN_SIM_DIR ?= $(BUILD)/scan_sim
 SCAN_NETLIST ?=
 SCAN_ADDED ?=
+SCAN_PLAN ?= $(FLOW_DIR)/global.log
+SCAN_VIEW ?= $(SCAN_SIM_DIR)/$(TOP)_chains.txt
 XPROP_SIM_DIR ?= $(BUILD)/xprop_sim
 XPROP_NETLIST ?=
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SIM_MODELS := $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v $(foreach sram,$(SRAMS),tb/models/$(sram).v)
+
+# the flops that register SRAM read data, and only they, capture an SRAM output
+SCAN_READ_DATA := u_linebuf.leave_word_s3* u_linebuf.centre_word_s3* u_colsum.read_s3*
 
 define sim_netlist
 	@mkdir -p $(1)
@@ -211,12 +217,18 @@ define sim_netlist
 		|| (tail -20 $(1)/netlist.log; false)
 endef
 
-.PHONY: scan-sim xprop-sim status-sim status-port-sim
-scan-sim: $(SIM_DB) $(GLOBAL)
+# the scan chain view (SCAN_VIEW) of a layout's netlist, then the shift through the chains it gives
+# scan-sim reads the netlist and view that scan-view left, so run them in that order.
+.PHONY: scan-view scan-sim xprop-sim status-sim status-port-sim
+scan-view: $(SIM_DB)
 	$(if $(SCAN_NETLIST),@mkdir -p $(SCAN_SIM_DIR),$(call sim_netlist,$(SCAN_SIM_DIR)))
-	python3 scripts/scan_sim.py --netlist $(or $(SCAN_NETLIST),$(SCAN_SIM_DIR)/netlist.v) \
-		--plan $(FLOW_DIR)/global.log $(foreach added,$(SCAN_ADDED),--added '$(added)') --testbench tests/scan_shift_tb.sv \
-		--models $(SIM_MODELS) --out $(SCAN_SIM_DIR) --jobs $(THREADS)
+	python3 scripts/scan_view.py --netlist $(or $(SCAN_NETLIST),$(SCAN_SIM_DIR)/netlist.v) --models $(SIM_MODELS) \
+		--plan $(SCAN_PLAN) $(foreach added,$(SCAN_ADDED),--added '$(added)') \
+		$(foreach pattern,$(SCAN_READ_DATA),--read-data '$(pattern)') --out $(SCAN_VIEW)
+
+scan-sim:
+	python3 scripts/scan_sim.py --netlist $(or $(SCAN_NETLIST),$(SCAN_SIM_DIR)/netlist.v) --chains $(SCAN_VIEW) \
+		--testbench tests/scan_shift_tb.sv --models $(SIM_MODELS) --out $(SCAN_SIM_DIR) --jobs $(THREADS)
 
 xprop-sim: $(SIM_DB)
 	$(if $(XPROP_NETLIST),@mkdir -p $(XPROP_SIM_DIR),$(call sim_netlist,$(XPROP_SIM_DIR)))
@@ -479,11 +491,18 @@ revb-check-views: $(HANDOFF_DIR)/work_revb/flat.done
 	$(call check_views,revb)
 
 # the project's own scripts on each routed layout, each revision into its own folder
-# The ECO chains the four LOWLIGHT_GAIN flops into one pix_clk chain of revision B.
+# The ECO chains the four LOWLIGHT_GAIN flops into one pix_clk chain of revision B. Its net edits
+# do not reach the DEF's scan records, so each view is traced from the netlist of its database.
 REVB_SCAN_ADDED := u_regs.cfg_lowlight_gain*:4
+REVA_SCAN := SIM_DB=$(ROUTED) SCAN_SIM_DIR=$(BUILD)/checks_reva/scan_sim SCAN_VIEW=$(HANDOFF_DIR)/$(TOP)_reva/$(TOP)_chains.txt
+REVB_SCAN := SIM_DB=$(ECO_DB) SCAN_SIM_DIR=$(BUILD)/checks_revb/scan_sim SCAN_VIEW=$(HANDOFF_DIR)/$(TOP)_revb/$(TOP)_chains.txt \
+	SCAN_ADDED='$(REVB_SCAN_ADDED)'
 
-reva-scan-sim: $(ROUTED)
-	$(MAKE) --no-print-directory scan-sim SIM_DB=$(ROUTED) SCAN_SIM_DIR=$(BUILD)/checks_reva/scan_sim
+reva-scan-view: $(ROUTED)
+	$(MAKE) --no-print-directory scan-view $(REVA_SCAN)
+
+reva-scan-sim: reva-scan-view
+	$(MAKE) --no-print-directory scan-sim $(REVA_SCAN)
 
 reva-xprop-sim: $(ROUTED)
 	$(MAKE) --no-print-directory xprop-sim SIM_DB=$(ROUTED) XPROP_SIM_DIR=$(BUILD)/checks_reva/xprop_sim
@@ -491,9 +510,11 @@ reva-xprop-sim: $(ROUTED)
 reva-clock-report: $(ROUTED)
 	$(MAKE) --no-print-directory clock-report CLOCK_DESIGN=$(ROUTED) CLOCK_DIR=$(BUILD)/checks_reva/clock_report
 
-revb-scan-sim: $(ECO_DB)
-	$(MAKE) --no-print-directory scan-sim SIM_DB=$(ECO_DB) SCAN_SIM_DIR=$(BUILD)/checks_revb/scan_sim \
-		SCAN_ADDED='$(REVB_SCAN_ADDED)'
+revb-scan-view: $(ECO_DB)
+	$(MAKE) --no-print-directory scan-view $(REVB_SCAN)
+
+revb-scan-sim: revb-scan-view
+	$(MAKE) --no-print-directory scan-sim $(REVB_SCAN)
 
 revb-xprop-sim: $(ECO_DB)
 	$(MAKE) --no-print-directory xprop-sim SIM_DB=$(ECO_DB) XPROP_SIM_DIR=$(BUILD)/checks_revb/xprop_sim

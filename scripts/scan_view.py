@@ -15,6 +15,52 @@ SRAM_OUTPUTS = {"dout0", "dout1"}
 SRAM_CLOCKS = {"clk0", "clk1"}
 DATA_PINS = ("D", "DE")
 NON_SCAN = re.compile(r"^sky130_fd_sc_hd__(e?df\w*|dl[xr]\w*|dlclkp)_\d+$")
+HEADER = re.compile(r"^chain (\d+) in scan_in\[(\d+)\] out scan_out\[(\d+)\] clock (\w+) edge (\w+) length (\d+)$")
+
+
+def read_view(path):
+    """Chains, masked flops and the unobserved count of a view; raises ValueError on any line not understood."""
+    chains = {}
+    masked = []
+    unobserved = None
+    current = None
+    for number, line in enumerate(open(path), 1):
+        line = line.strip()
+        where = f"{path} line {number}"
+        if not line or line.startswith("#"):
+            continue
+        if current is not None:
+            if line == "end":
+                if len(current["flops"]) != current["length"]:
+                    raise ValueError(f"{where}: chain {current['chain']} has length {current['length']} "
+                                     f"and {len(current['flops'])} flop lines")
+                current = None
+            elif " " in line:
+                raise ValueError(f"{where}: not a flop name: {line}")
+            else:
+                current["flops"].append(line)
+            continue
+        header = HEADER.match(line)
+        if header:
+            chain, first, last = (int(value) for value in header.groups()[:3])
+            if first != chain or last != chain or chain in chains:
+                raise ValueError(f"{where}: chain {chain} is repeated or has the ports of another chain")
+            current = {"chain": chain, "clock": header.group(4), "edge": header.group(5),
+                       "length": int(header.group(6)), "flops": []}
+            chains[chain] = current
+        elif line.startswith("masked ") and len(line.split()) == 2:
+            masked.append(line.split()[1])
+        elif re.fullmatch(r"unobserved \d+", line) and unobserved is None:
+            unobserved = int(line.split()[1])
+        else:
+            raise ValueError(f"{where}: not understood: {line}")
+    if current is not None:
+        raise ValueError(f"{path}: chain {current['chain']} has no end line")
+    if sorted(chains) != list(range(CHAINS)):
+        raise ValueError(f"{path}: chains {sorted(chains)}, not 0 to {CHAINS - 1}")
+    if unobserved is None:
+        raise ValueError(f"{path}: no unobserved line")
+    return chains, masked, unobserved
 
 
 def cone_reaches_sram(net, design, directions, memo):

@@ -63,7 +63,6 @@ module scan_shift_tb;
     end
 
     int length [CHAINS];
-    int inversion [CHAINS];
     int longest;
     int cycles;
     bit sent [CHAINS][$];
@@ -75,7 +74,7 @@ module scan_shift_tb;
         for (int delay = 1; delay < cycles - MARGIN; delay++) begin
             bit agrees = 1'b1;
             for (int cycle = delay; cycle < cycles && agrees; cycle++) begin
-                agrees = seen[chain][cycle] == (sent[chain][cycle - delay] ^ inversion[chain][0]);
+                agrees = seen[chain][cycle] == sent[chain][cycle - delay];
             end
             if (agrees) begin
                 return delay;
@@ -97,10 +96,6 @@ module scan_shift_tb;
             name = $sformatf("length%0d=%%d", chain);
             if (!$value$plusargs(name, length[chain]) || length[chain] < 1) begin
                 $fatal(1, "scan: no length for chain %0d", chain);
-            end
-            name = $sformatf("inversion%0d=%%d", chain);
-            if (!$value$plusargs(name, inversion[chain])) begin
-                inversion[chain] = 0;
             end
             longest = length[chain] > longest ? length[chain] : longest;
         end
@@ -131,7 +126,7 @@ module scan_shift_tb;
             automatic int first = -1;
 
             for (int cycle = length[chain]; cycle < cycles; cycle++) begin
-                if (seen[chain][cycle] !== (sent[chain][cycle - length[chain]] ^ inversion[chain][0])) begin
+                if (seen[chain][cycle] !== sent[chain][cycle - length[chain]]) begin
                     errors++;
                     first = first < 0 ? cycle : first;
                 end
