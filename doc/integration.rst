@@ -179,10 +179,32 @@ chain clock    flops in revision A
 7     reg_clk  53
 ===== ======== ===================================================
 
-The lengths are those that the stitch step printed for revision A (``make global``), and ``make scan-sim`` shifted every chain intact through the routed netlist of run r07.
+The lengths are those that the stitch step printed for revision A (``make global``).
 To shift, ``scan_en`` and ``test_mode`` are both 1, both resets are high and both clocks run at 25 MHz.
-``test_mode`` opens every clock gate and bypasses the reset synchronisers.
+``scan_en`` is the test enable of every clock gate, so every gate is open while the chains shift, and ``test_mode`` bypasses the reset synchronisers.
 In functional use both pins are tied to 0.
+
+Each revision's hand-off views include the scan chain view ``pecten_pfc_chains.txt``, written by ``make reva-scan-view`` and ``make revb-scan-view``.
+It is traced from the netlist of the routed database rather than from the DEF, because the ECO of revision B chains its flops by net edits that the DEF's scan records do not show.
+For each chain it gives the scan ports, the clock, the active edge and the length, then the flops in shift order, the first fed by ``scan_in`` and the last driving ``scan_out``.
+No chain is inverted, and every flop takes the rising edge of its chain's clock.
+The view then lists the masked flops, those whose D input can see an SRAM output through logic, and counts the cells that are unobserved because their outputs reach only SRAM inputs.
+The views of run r12's layouts, those of release 1.0, give these figures.
+
+================================ ============ ============
+item                             revision A   revision B
+================================ ============ ============
+chains on pix_clk                7            7
+longest chain                    683          687
+masked flops                     480          480
+unobserved cells                 810          810
+================================ ============ ============
+
+The masked flops are exactly the SRAM read-data registers (``u_linebuf.leave_word_s3``, ``u_linebuf.centre_word_s3`` and ``u_colsum.read_s3``), and the view's writer fails if any other flop captures an SRAM output or if one of them does not.
+The unobserved cells are mostly the inverters and buffers that drive the SRAM addresses and write data, and the tie cells of the write masks.
+Cells that drive only SRAM clock pins are left out of the count.
+``make reva-scan-sim`` and ``make revb-scan-sim`` shift through the chains that the view gives, and check that every clock gate takes its test enable from ``scan_en`` through buffers, or inverters in pairs, and no other logic.
+The layouts of release 1.0 fail that check, since their gates take the OR of ``scan_en`` and ``test_mode``, although every chain shifts intact.
 
 ``scan_en`` and ``test_mode`` are timed as static signals in both modes, so they must change only while both clocks are stopped.
 Shift is the only test mode that the constraints time, and capture with ``test_mode`` at 1 has no mode of its own.
