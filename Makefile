@@ -538,12 +538,14 @@ capture-check: $(SIM_DB) $(CAPTURE_REFERENCE)
 		--models $(SIM_MODELS) --simulator $(CAPTURE_SIM) --out $(CAPTURE_DIR) $(CAPTURE_PATTERNS)
 
 # Each revision reads the chain view kept with its hand-off views, which must be written first.
-reva-capture-check: $(ROUTED) $(NETLIST)
+reva-capture-check: reva-scan-view $(NETLIST)
 	$(MAKE) --no-print-directory capture-check SIM_DB=$(ROUTED) CAPTURE_DIR=$(BUILD)/checks_reva/capture \
+		CAPTURE_NETLIST=$(BUILD)/checks_reva/scan_sim/netlist.v \
 		CAPTURE_CHAINS=$(HANDOFF_DIR)/$(TOP)_reva/$(TOP)_chains.txt
 
-revb-capture-check: $(ECO_DB) $(REVB_NETLIST)
+revb-capture-check: revb-scan-view $(REVB_NETLIST)
 	$(MAKE) --no-print-directory capture-check SIM_DB=$(ECO_DB) CAPTURE_DIR=$(BUILD)/checks_revb/capture \
+		CAPTURE_NETLIST=$(BUILD)/checks_revb/scan_sim/netlist.v \
 		CAPTURE_REFERENCE=$(REVB_NETLIST) CAPTURE_CHAINS=$(HANDOFF_DIR)/$(TOP)_revb/$(TOP)_chains.txt
 
 # the whole sign-off run of each revision
@@ -558,8 +560,8 @@ revb-signoff: $(ECO_GDS) $(REVB_NETLIST) $(REVB_BENCH)
 # listed as failed without being tried, since it would only build them again.
 SIGNOFF_PARTS := gds handoff:gds check-views:handoff \
 	eco:gds revb-equiv:eco revb-handoff:eco revb-check-views:revb-handoff \
-	reva-scan-sim:gds reva-xprop-sim:gds reva-clock-report:gds \
-	revb-scan-sim:eco revb-xprop-sim:eco revb-clock-report:eco \
+	reva-scan-sim:gds reva-capture-check:gds reva-xprop-sim:gds reva-clock-report:gds \
+	revb-scan-sim:eco revb-capture-check:eco revb-xprop-sim:eco revb-clock-report:eco \
 	reva-signoff:gds revb-signoff:eco
 
 signoff:
