@@ -11,6 +11,9 @@ PNR_VERSION = laypnr --version
 # plain OpenROAD, which reads DEF and draws pictures
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 
+# OpenSTA alone, which links a netlist against Liberty only
+STA = sta -no_init -no_splash -threads $(THREADS) -exit
+
 SIGNOFF = signoff
 
 # equivalence of a layout's netlist with the RTL
