@@ -423,12 +423,20 @@ runs/revb.png runs/revb_eco.png &: $(ECO_DB) $(ROUTED) flow/revb_picture.tcl
 .PHONY: revb-pins
 revb-pins: $(ECO_DB) $(ROUTED)
 	python3 scripts/pin_map.py --def $(FLOW_DIR)/final.def --same-as $(ECO_DIR)/final.def
-# views for the chip of each revision: GDS, abstract, Liberty and SPEF at each corner, netlist and
-# the constraints of each mode, in handoff/pecten_pfc_REVISION with their logs in handoff/work_REVISION
+# views for the chip of each revision: GDS, abstract, timing and LVS netlists, SPEF at each corner,
+# a Liberty model of each mode at each corner and the constraints of each mode, in
+# handoff/pecten_pfc_REVISION with their logs in handoff/work_REVISION
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-HANDOFF_MODES := func shift
-HANDOFF_VIEWS := $(TOP).gds $(TOP).lef $(TOP).v $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
+HANDOFF_MODES := $(MODES)
+HANDOFF_LAYOUT_VIEWS := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_lvs.v $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(mode)_$(corner).lib)) \
 	$(foreach mode,$(HANDOFF_MODES),$(TOP)_$(mode).sdc)
+# every view that the folder holds and the check expects, those of other steps included
+HANDOFF_VIEWS := $(HANDOFF_LAYOUT_VIEWS)
+
+HANDOFF_LIB_ss_100C_1v60 := $(SLOW_LIB)
+HANDOFF_LIB_tt_025C_1v80 := $(TYPICAL_LIB)
+HANDOFF_LIB_ff_n40C_1v95 := $(FAST_LIB)
 
 LAYOUT_DB_reva := $(ROUTED)
 LAYOUT_DEF_reva := $(FLOW_DIR)/final.def
@@ -445,14 +453,29 @@ revb-handoff: $(HANDOFF_DIR)/$(TOP)_revb/$(TOP).gds
 .PRECIOUS: $(STAMPS)/handoff-% $(STAMPS)/flat-%
 
 $(STAMPS)/handoff-%: $$(LAYOUT_DB_$$*) $$(LAYOUT_GDS_$$*) FORCE
-	$(call stamp,$(LAYOUT_DB_$*) $(LAYOUT_GDS_$*) $(CONSTRAINTS) flow/corners.tcl flow/handoff.tcl $(SRAM_VIEWS) \
-		$(TECH_LEF) $(CELL_LEF) $(SLOW_LIB) $(TYPICAL_LIB) $(FAST_LIB),$(shell $(PNR_VERSION)))
+	$(call stamp,$(LAYOUT_DB_$*) $(LAYOUT_GDS_$*) $(CONSTRAINTS) flow/corners.tcl flow/model_mode.tcl flow/handoff.tcl \
+		$(SRAM_VIEWS) $(TECH_LEF) $(CELL_LEF) $(SLOW_LIB) $(TYPICAL_LIB) $(FAST_LIB),$(shell $(PNR_VERSION)))
 
-# the corners first, since the constraints of each mode are written against their SPEF
+# The folder keeps the views of other steps that HANDOFF_VIEWS lists and loses any other file.
+# The corners come first, since the models and the constraints of each mode are written against
+# their SPEF.
 $(HANDOFF_DIR)/$(TOP)_%/$(TOP).gds: $(STAMPS)/handoff-%
-	rm -rf $(@D) $(HANDOFF_DIR)/work_$*
+	rm -rf $(HANDOFF_DIR)/work_$*
 	@mkdir -p $(@D) $(HANDOFF_DIR)/work_$*
-	@for part in abstract $(HANDOFF_CORNERS) $(HANDOFF_MODES); do \
+	@for file in $(@D)/*; do \
+		case " $(filter-out $(HANDOFF_LAYOUT_VIEWS),$(HANDOFF_VIEWS)) " in *" $${file##*/} "*) ;; *) rm -f $$file;; esac; \
+	done
+	@for part in abstract $(HANDOFF_CORNERS); do \
+		log=$(HANDOFF_DIR)/work_$*/$$part.log; \
+		HANDOFF_PART=$$part HANDOFF_DB=$(LAYOUT_DB_$*) HANDOFF_DIR=$(@D) HANDOFF_WORK=$(HANDOFF_DIR)/work_$* \
+			$(PNR) flow/handoff.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	done
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+		log=$(HANDOFF_DIR)/work_$*/model_$${mode}_$$corner.log; \
+		HANDOFF_PART=model HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_DB=$(LAYOUT_DB_$*) HANDOFF_DIR=$(@D) \
+			HANDOFF_WORK=$(HANDOFF_DIR)/work_$* $(PNR) flow/handoff.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	done; done
+	@for part in $(HANDOFF_MODES); do \
 		log=$(HANDOFF_DIR)/work_$*/$$part.log; \
 		HANDOFF_PART=$$part HANDOFF_DB=$(LAYOUT_DB_$*) HANDOFF_DIR=$(@D) HANDOFF_WORK=$(HANDOFF_DIR)/work_$* \
 			$(PNR) flow/handoff.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
@@ -460,18 +483,27 @@ $(HANDOFF_DIR)/$(TOP)_%/$(TOP).gds: $(STAMPS)/handoff-%
 	cp $(LAYOUT_GDS_$*) $@
 	@ls $(@D)
 
-# the views against their layout: the abstract against the routed DEF, each timing model against
-# flat timing at its corner, each mode's constraints read alone
+# the views against their layout: the abstract against the routed DEF, the timing netlist linked on
+# Liberty alone with each corner's SPEF, each timing model against flat timing in its mode at its
+# corner, each mode's constraints read alone
 $(STAMPS)/flat-%: $(HANDOFF_DIR)/$(TOP)_%/$(TOP).gds FORCE
-	$(call stamp,$(LAYOUT_DB_$*) $(addprefix $(HANDOFF_DIR)/$(TOP)_$*/,$(HANDOFF_VIEWS)) $(CONSTRAINTS) \
-		flow/corners.tcl flow/boundary.tcl flow/handoff_sdc.tcl $(SRAM_VIEWS) $(SLOW_LIB) $(TYPICAL_LIB) $(FAST_LIB),$(shell $(PNR_VERSION)))
+	$(call stamp,$(LAYOUT_DB_$*) $(addprefix $(HANDOFF_DIR)/$(TOP)_$*/,$(HANDOFF_LAYOUT_VIEWS)) $(CONSTRAINTS) flow/corners.tcl \
+		flow/model_mode.tcl flow/boundary.tcl flow/handoff_sdc.tcl flow/link.tcl $(SRAM_VIEWS) $(SLOW_LIB) $(TYPICAL_LIB) \
+		$(FAST_LIB),$(shell $(PNR_VERSION)) $(shell $(STA) -version 2>&1))
 
 $(HANDOFF_DIR)/work_%/flat.done: $(STAMPS)/flat-%
-	@for corner in $(HANDOFF_CORNERS); do \
-		log=$(@D)/boundary_$$corner.log; \
-		BOUNDARY_CORNER=$$corner BOUNDARY_DB=$(LAYOUT_DB_$*) BOUNDARY_VIEWS=$(HANDOFF_DIR)/$(TOP)_$* \
-			BOUNDARY_OUT=$(@D)/boundary_$$corner.txt $(PNR) flow/boundary.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	@rm -f $@
+	@for pair in $(foreach corner,$(HANDOFF_CORNERS),$(corner):$(HANDOFF_LIB_$(corner))); do \
+		corner=$${pair%%:*}; log=$(@D)/link_$$corner.log; \
+		LINK_CORNER=$$corner LINK_VIEWS=$(HANDOFF_DIR)/$(TOP)_$* LINK_LIBERTY="$${pair#*:} $(filter %.lib,$(SRAM_VIEWS))" \
+			$(STA) flow/link.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	done
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+		log=$(@D)/boundary_$${mode}_$$corner.log; \
+		BOUNDARY_MODE=$$mode BOUNDARY_CORNER=$$corner BOUNDARY_DB=$(LAYOUT_DB_$*) BOUNDARY_VIEWS=$(HANDOFF_DIR)/$(TOP)_$* \
+			BOUNDARY_OUT=$(@D)/boundary_$${mode}_$$corner.txt $(PNR) flow/boundary.tcl > $$log 2>&1 \
+			|| { tail -20 $$log; exit 1; }; \
+	done; done
 	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 		log=$(@D)/alone_$${mode}_$$corner.log; \
 		HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR)/$(TOP)_$* HANDOFF_WORK=$(@D) \
@@ -481,7 +513,8 @@ $(HANDOFF_DIR)/work_%/flat.done: $(STAMPS)/flat-%
 
 define check_views
 	python3 scripts/check_views.py --views $(HANDOFF_DIR)/$(TOP)_$(1) --work $(HANDOFF_DIR)/work_$(1) \
-		--def $(LAYOUT_DEF_$(1)) --gds $(LAYOUT_GDS_$(1))
+		--def $(LAYOUT_DEF_$(1)) --gds $(LAYOUT_GDS_$(1)) $(addprefix --view ,$(HANDOFF_VIEWS)) \
+		$(addprefix --mode ,$(HANDOFF_MODES)) $(addprefix --corner ,$(HANDOFF_CORNERS))
 endef
 
 check-views: $(HANDOFF_DIR)/work_reva/flat.done

@@ -7,7 +7,31 @@ import re
 import sys
 
 CORNERS = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
-MODES = ["func", "shift"]
+MODES = ["func", "shift", "capture"]
+CLOCKS = ["pix_clk", "reg_clk"]
+
+# port groups of the timing check, by name
+GROUPS = [
+    ("data", re.compile(r"(s_axis_|m_axis_|reg_(req|write|addr|wdata|ack|rdata))")),
+    ("scan", re.compile(r"scan_(in|out)\[")),
+    ("reset", re.compile(r"(pix|reg)_rst_n$")),
+    ("test", re.compile(r"(scan_en|test_mode)$")),
+]
+
+# Ports with no timed path in any mode; every other port but the clocks is timed in every mode.
+# The test controls are held by case analysis, and the two top bits of each stream are ignored on
+# the way in and tied to 0 on the way out (interface document, Ports).
+UNTIMED = {
+    "scan_en": "held by case analysis",
+    "test_mode": "held by case analysis",
+    "s_axis_tdata[30]": "ignored",
+    "s_axis_tdata[31]": "ignored",
+    "m_axis_tdata[30]": "tied to 0",
+    "m_axis_tdata[31]": "tied to 0",
+}
+
+# cells with no logic and no signal pin, left out of the timing netlist
+PHYSICAL_ONLY = re.compile(r"sky130_(fd|ef)_sc_hd__(fill|tap|tapvgnd|tapvgnd2|tapvpwrvgnd|decap|lpflow_decapkapwr)_\d+")
 
 # Largest difference between a timing model's arc and the flat timing of the same boundary path,
 # derived in the integration notes under "Accuracy of the timing models".
@@ -161,6 +185,9 @@ class Table:
         return lower + share1 * (upper - lower)
 
 
+CLOCK_ARCS = ("min_pulse_width", "minimum_period", "min_clock_tree_path", "max_clock_tree_path")
+
+
 def model_arcs(path, top):
     """{(kind, pin, clock, edge, side): Table} of the cell's boundary arcs, and {pin: capacitance}."""
     library = read_liberty(path)
@@ -176,8 +203,8 @@ def model_arcs(path, top):
         for timing in pin.find("timing"):
             kind = timing.attributes.get("timing_type", "combinational")
             clock = timing.attributes.get("related_pin")
-            if kind in ("setup_rising", "hold_rising"):
-                check = kind.split("_")[0]
+            if kind in ("setup_rising", "hold_rising", "recovery_rising", "removal_rising"):
+                check = "setup" if kind.startswith(("setup", "recovery")) else "hold"
                 side = "max" if check == "setup" else "min"
                 for edge in ("rise", "fall"):
                     tables = timing.find(f"{edge}_constraint")
@@ -190,17 +217,30 @@ def model_arcs(path, top):
                     tables = timing.find(f"cell_{edge}")
                     if tables:
                         arcs[("output", name, clock, edge, side)] = Table(tables[0], templates)
+            elif name in CLOCKS and kind in CLOCK_ARCS:
+                continue
+            else:
+                # an arc that flat timing never gives, so that it fails as a model arc with no flat match
+                arcs[(kind, name, clock, "any", "any")] = None
     return arcs, pins
 
 
 # flat timing, as flow/boundary.tcl writes it
 
-def read_boundary(path):
+def read_boundary(path, mode, corner):
     clocks = {}
     arcs = {}
+    untimed = set()
+    header = False
     for number, line in enumerate(open(path), 1):
         words = line.split()
-        if not words or words[0].startswith("#"):
+        if not words:
+            continue
+        if words[0] == "#":
+            if words[1:] == ["mode", mode, "corner", corner]:
+                header = True
+            elif len(words) < 2 or words[1] not in ("mode", "unclocked"):
+                raise CheckError(f"{path}:{number}: unparsed comment: {line.strip()}")
             continue
         if words[0] == "clock" and len(words) == 5 and words[2] == "slew":
             clocks[words[1]] = {"rise": float(words[3]), "fall": float(words[4])}
@@ -210,11 +250,22 @@ def read_boundary(path):
         elif words[0] == "output" and len(words) == 6:
             _, pin, edge, side, clock, value = words
             arcs[("output", pin, clock, edge, side)] = (float(value), None)
+        elif words[0] == "untimed" and len(words) == 2:
+            untimed.add(words[1])
         else:
             raise CheckError(f"{path}:{number}: unparsed line: {line.strip()}")
+    if not header:
+        raise CheckError(f"{path}: not flat timing of mode {mode} at {corner}")
     if not clocks or not arcs:
         raise CheckError(f"{path}: no clocks or no arcs")
-    return clocks, arcs
+    return clocks, arcs, untimed
+
+
+def group_of(pin):
+    for name, pattern in GROUPS:
+        if pattern.match(pin):
+            return name
+    raise CheckError(f"port {pin} is in no port group")
 
 
 def read_constraints(sdc):
@@ -235,19 +286,39 @@ def read_constraints(sdc):
     return loads, {"min": derates[("-cell_delay", "early")], "max": derates[("-cell_delay", "late")]}
 
 
-def check_timing(liberty, boundary, constraints, top, corner, report):
+def check_timing(liberty, boundary, constraints, top, mode, corner, signal_pins, report):
     loads, derates = constraints
     arcs, capacitances = model_arcs(liberty, top)
-    clocks, flat = read_boundary(boundary)
+    clocks, flat, untimed = read_boundary(boundary, mode, corner)
+    where = f"{mode} {corner}"
     failures = []
-    compared = 0
-    worst = (0.0, None)
+
+    # every port but the clocks in the flat timing, timed or not, and timed as its group is
+    timed = {key[1] for key in flat}
+    ports = signal_pins - set(CLOCKS)
+    if timed & untimed:
+        raise CheckError(f"{boundary}: ports both timed and untimed: {sorted(timed & untimed)[:6]}")
+    if timed | untimed != ports:
+        raise CheckError(f"{boundary}: flat timing and DEF pins differ: {sorted((timed | untimed) ^ ports)[:6]}")
+    for pin in sorted(untimed - set(UNTIMED)):
+        failures.append(f"{where}: {pin} has no timed path in flat timing")
+    for pin in sorted(timed & set(UNTIMED)):
+        failures.append(f"{where}: {pin} is timed in flat timing, though {UNTIMED[pin]}")
+    model_pins = {key[1] for key in arcs}
+    for pin in sorted(timed - model_pins):
+        failures.append(f"{where}: {pin} is timed in this mode but has no arc in the model")
+
+    compared = {name: 0 for name, _ in GROUPS}
+    worst = {name: (0.0, None) for name, _ in GROUPS}
+    outside = 0
     for key, (value, slew) in sorted(flat.items()):
         kind, pin, clock, edge, side = key
         if clock not in clocks:
             raise CheckError(f"{boundary}: no slew given for {clock}")
+        if pin not in model_pins:
+            continue
         if key not in arcs:
-            failures.append(f"{corner}: {kind} {pin} {edge} {side} from {clock} is in the flat timing, not in the model")
+            failures.append(f"{where}: {kind} {pin} {edge} {side} from {clock} is in the flat timing, not in the model")
             continue
         point = {"related_pin_transition": clocks[clock]["rise"], "input_net_transition": clocks[clock]["rise"]}
         if kind == "output":
@@ -261,20 +332,25 @@ def check_timing(liberty, boundary, constraints, top, corner, report):
             point["constrained_pin_transition"] = slew
             model = arcs[key].lookup(point)
         difference = model - value
-        compared += 1
-        if abs(difference) > abs(worst[0]):
-            worst = (difference, f"{kind} {pin} {edge} {side}")
+        group = group_of(pin)
+        compared[group] += 1
+        if abs(difference) > abs(worst[group][0]):
+            worst[group] = (difference, f"{kind} {pin} {edge} {side}")
         if abs(difference) > TOLERANCE_NS:
-            failures.append(f"{corner}: {kind} {pin} {edge} {side}: model {model:.4f} ns, flat {value:.4f} ns, "
+            outside += 1
+            failures.append(f"{where}: {kind} {pin} {edge} {side}: model {model:.4f} ns, flat {value:.4f} ns, "
                             f"off by {difference:+.4f} ns")
-    ports = {key[1] for key in flat}
     for key in sorted(arcs):
         if key[1] in ports and key not in flat:
-            failures.append(f"{corner}: {key[0]} {key[1]} {key[3]} {key[4]} from {key[2]} is in the model, "
+            failures.append(f"{where}: {key[0]} {key[1]} {key[3]} {key[4]} from {key[2]} is in the model, "
                             f"not in the flat timing")
-    report.append(f"timing {corner}: {compared} arcs of {len(ports)} ports compared, worst difference "
-                  f"{worst[0]:+.4f} ns ({worst[1]}), {len(failures)} outside {TOLERANCE_NS} ns")
-    return failures
+    counts = ", ".join(f"{name} {compared[name]}" for name, _ in GROUPS)
+    overall = max(worst.values(), key=lambda item: abs(item[0]))
+    report.append(f"timing {where}: arcs compared {counts}; {len(timed)} ports timed, {len(untimed)} untimed "
+                  f"({', '.join(sorted(untimed)) or 'none'}); worst difference {overall[0]:+.4f} ns ({overall[1]}), "
+                  f"{outside} outside {TOLERANCE_NS} ns")
+    held = sum(1 for key in arcs if key[1] in UNTIMED)
+    return failures, compared, worst, held
 
 
 # LEF and DEF
@@ -447,6 +523,75 @@ def netlist_ports(path, top):
     return ports
 
 
+def netlist_cells(path):
+    """{master: instances} of a netlist as the layout tool writes it, one instance a statement."""
+    counts = {}
+    instance = re.compile(r" ([A-Za-z_]\w*) +(?:\\\S+|[\w$\[\].]+) +\(")
+    with open(path) as handle:
+        for line in handle:
+            match = instance.match(line)
+            if match:
+                counts[match.group(1)] = counts.get(match.group(1), 0) + 1
+    if not counts:
+        raise CheckError(f"{path}: no instances")
+    return counts
+
+
+def listed_counts(path, pattern):
+    counts = {}
+    for line in open(path):
+        match = re.match(pattern, line)
+        if match:
+            counts[match.group(1)] = int(match.group(2))
+    if not counts:
+        raise CheckError(f"{path}: no instance counts")
+    return counts
+
+
+def check_netlists(view, work, top, signal_pins, corners, report):
+    failures = []
+    layout = listed_counts(work("abstract.log"), r"instances (\S+) (\d+)$")
+    lvs = netlist_cells(view(f"{top}_lvs.v"))
+    timing = netlist_cells(view(f"{top}.v"))
+    if lvs != layout:
+        differ = sorted(master for master in set(lvs) | set(layout) if lvs.get(master) != layout.get(master))
+        failures.append(f"LVS netlist and layout differ in the instances of {differ[:6]}")
+    physical = {master: count for master, count in layout.items() if PHYSICAL_ONLY.fullmatch(master)}
+    functional = {master: count for master, count in layout.items() if master not in physical}
+    if timing != functional:
+        differ = sorted(master for master in set(timing) | set(functional) if timing.get(master) != functional.get(master))
+        failures.append(f"timing netlist and the layout's functional cells differ in the instances of {differ[:6]}")
+
+    ports = netlist_ports(view(f"{top}.v"), top)
+    if ports != signal_pins:
+        failures.append(f"timing netlist ports and DEF signal pins differ: {sorted(ports ^ signal_pins)[:6]}")
+    lvs_ports = netlist_ports(view(f"{top}_lvs.v"), top)
+    if lvs_ports != signal_pins | {"VDD", "VSS"}:
+        failures.append(f"LVS netlist ports and DEF pins differ: {sorted(lvs_ports ^ (signal_pins | {'VDD', 'VSS'}))[:6]}")
+
+    # the timing netlist on Liberty alone, and each corner's SPEF onto it
+    for corner in corners:
+        log = work(f"link_{corner}.log")
+        text = open(log).read()
+        messages = re.findall(r"^(?:Warning|Error)[^\n]*", text, re.M)
+        failures += [f"timing netlist linked at {corner}: {message}" for message in messages[:6]]
+        if len(messages) > 6:
+            failures.append(f"timing netlist linked at {corner}: {len(messages) - 6} more messages")
+        linked = re.search(r"^link: (\d+) instances of (\d+) library cells$", text, re.M)
+        if not linked or not re.search(r"^link: SPEF read$", text, re.M):
+            raise CheckError(f"{log} does not show the netlist linked and the SPEF read")
+        if listed_counts(log, r"instances (\S+) (\d+)$") != timing:
+            failures.append(f"timing netlist linked at {corner}: instances by library cell differ from the netlist")
+
+    removed = ", ".join(f"{count} {master}" for master, count in sorted(physical.items()))
+    report.append(f"netlists: LVS {sum(lvs.values())} instances of {len(lvs)} cells as in the layout, "
+                  f"{len(lvs_ports)} ports; timing {sum(timing.values())} instances of {len(timing)} cells, "
+                  f"{len(ports)} ports, without {removed}")
+    report.append(f"netlists: timing netlist linked on Liberty alone with each corner's SPEF, "
+                  f"{sum(len(re.findall(r'^(?:Warning|Error)', open(work(f'link_{corner}.log')).read(), re.M)) for corner in corners)} messages")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True, help="hand-off folder")
@@ -454,10 +599,15 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="routed DEF")
     parser.add_argument("--gds", required=True, help="GDS of the routed layout")
     parser.add_argument("--top", default="pecten_pfc")
+    parser.add_argument("--view", action="append", default=[], help="a file the folder must hold, beside those checked here")
+    parser.add_argument("--mode", action="append", help="mode, as constraints/MODE.sdc")
+    parser.add_argument("--corner", action="append", help="corner, by Liberty name")
     arguments = parser.parse_args()
 
     top = arguments.top
     views = arguments.views
+    modes = arguments.mode or MODES
+    corners = arguments.corner or CORNERS
     report = []
     failures = []
 
@@ -469,9 +619,11 @@ def main():
 
     try:
         # every view present
-        expected = [f"{top}.gds", f"{top}.lef", f"{top}.v"]
-        expected += [f"{top}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
-        expected += [f"{top}_{mode}.sdc" for mode in MODES]
+        expected = [f"{top}.gds", f"{top}.lef", f"{top}.v", f"{top}_lvs.v"]
+        expected += [f"{top}_{corner}.spef" for corner in corners]
+        expected += [f"{top}_{mode}_{corner}.lib" for mode in modes for corner in corners]
+        expected += [f"{top}_{mode}.sdc" for mode in modes]
+        expected += [name for name in arguments.view if name not in expected]
         for name in expected:
             if not os.path.isfile(view(name)) or not os.path.getsize(view(name)):
                 failures.append(f"view {name} is missing or empty")
@@ -497,30 +649,45 @@ def main():
         failures += abstract_failures
         signal_pins = {name for name, pin in def_pins.items() if name not in ("VDD", "VSS")}
 
-        # netlist and Liberty ports
-        ports = netlist_ports(view(f"{top}.v"), top)
-        if ports != signal_pins:
-            failures.append(f"netlist ports and DEF pins differ: {sorted(ports ^ signal_pins)[:6]}")
-        report.append(f"netlist: {len(ports)} ports")
+        # both netlists against the layout and each other
+        failures += check_netlists(view, work, top, signal_pins, corners, report)
 
-        # timing models against flat timing
-        constraints = read_constraints(view(f"{top}_func.sdc"))
-        for corner in CORNERS:
-            liberty = view(f"{top}_{corner}.lib")
-            _, pins = model_arcs(liberty, top)
-            if set(pins) != signal_pins:
-                failures.append(f"{corner}: Liberty pins and DEF pins differ: {sorted(set(pins) ^ signal_pins)[:6]}")
-            failures += check_timing(liberty, work(f"boundary_{corner}.txt"), constraints, top, corner, report)
+        # timing models against flat timing, a model of each mode at each corner
+        totals = {name: 0 for name, _ in GROUPS}
+        worst = {name: (0.0, None) for name, _ in GROUPS}
+        held = 0
+        for mode in modes:
+            constraints = read_constraints(view(f"{top}_{mode}.sdc"))
+            for corner in corners:
+                liberty = view(f"{top}_{mode}_{corner}.lib")
+                _, pins = model_arcs(liberty, top)
+                if set(pins) != signal_pins:
+                    failures.append(f"{mode} {corner}: Liberty pins and DEF pins differ: "
+                                    f"{sorted(set(pins) ^ signal_pins)[:6]}")
+                found, compared, differences, model_held = check_timing(
+                    liberty, work(f"boundary_{mode}_{corner}.txt"), constraints, top, mode, corner, signal_pins, report)
+                failures += found
+                held += model_held
+                for name in totals:
+                    totals[name] += compared[name]
+                    if abs(differences[name][0]) > abs(worst[name][0]):
+                        worst[name] = (differences[name][0], f"{differences[name][1]}, {mode} {corner}")
+        report.append(f"timing: {sum(totals.values())} arcs compared in {len(modes)} modes at {len(corners)} corners")
+        for name, count in totals.items():
+            difference, arc = worst[name]
+            report.append(f"timing {name}: {count} arcs compared"
+                          + (f", worst difference {difference:+.4f} ns ({arc})" if count else ""))
+        report.append(f"timing: {held} arcs in the models on ports with no timed path ({', '.join(UNTIMED)})")
 
         # constraints read alone, one corner a session
-        for mode in MODES:
+        for mode in modes:
             rows = [line.split() for line in open(work(f"slack_{mode}.txt")) if line.strip()]
-            if sorted(row[0] for row in rows) != sorted(CORNERS) or any(len(row) != 3 for row in rows):
+            if sorted(row[0] for row in rows) != sorted(corners) or any(len(row) != 3 for row in rows):
                 raise CheckError(f"slack_{mode}.txt: not one line of setup and hold slack for each corner")
             written = {row[0]: (float(row[1]), float(row[2])) for row in rows}
             worst = 0.0
             messages = 0
-            for corner in CORNERS:
+            for corner in corners:
                 log = open(work(f"alone_{mode}_{corner}.log")).read()
                 read = re.search(rf"^read \S*{re.escape(f'{top}_{mode}.sdc')} .*$", log, re.M)
                 if not read or not re.search(rf"^slack {corner} ", log[read.end():], re.M):
