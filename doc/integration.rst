@@ -304,21 +304,93 @@ The clock insertion delays at the SRAM clock pins come from the clock tree's own
 Views
 -----
 
-``make handoff`` builds the views of each revision: GDS, LEF abstract, Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the final netlist, SPEF at each corner and the SDC of each mode.
+``make handoff`` builds the views of revision A from its routed layout, and ``make revb-handoff`` those of revision B from the ECO layout, each revision into a folder of its own.
+Each folder holds 19 files:
+
+================================== ============================================================================
+file                               contents
+================================== ============================================================================
+``pecten_pfc.gds``                 the routed layout merged with the layouts of the cells and SRAMs
+``pecten_pfc.lef``                 the abstract: outline, pins and obstructions
+``pecten_pfc.v``                   the timing netlist: every cell with a function, no supply connections
+``pecten_pfc_lvs.v``               the LVS netlist: every cell, with its supply connections
+``pecten_pfc_CORNER.spef``         the extracted parasitics at each of the three corners
+``pecten_pfc_MODE_CORNER.lib``     the timing model of func, shift and capture at each corner, nine in all
+``pecten_pfc_MODE.sdc``            the constraints of func, shift and capture, each written out flat
+================================== ============================================================================
+
+The timing netlist leaves out the fill cells (``fill_1`` to ``fill_8``) and the tap cells (``tapvpwrvgnd_1``), which have neither a signal pin nor a Liberty model, so it links on the Liberty models of the cells and SRAMs alone.
+It keeps the antenna diodes (``diode_2``), because the diodes have a Liberty model, load their nets, and appear in the SPEF by pin.
+A timing netlist without them gave about 250 warnings for diode pins that the SPEF names, at each corner.
+The LVS netlist keeps every cell, fill and taps included, with ``VPWR``, ``VGND``, ``VPB`` and ``VNB`` of each cell joined to ``VDD`` and ``VSS``.
+
+On the release 1.0 layouts the two netlists hold these instances:
+
+============ =============== =============== =========================
+revision     timing netlist  LVS netlist     left out of timing
+============ =============== =============== =========================
+A            25,749          443,306         417,557 fill and tap cells
+B            25,885          443,250         417,365 fill and tap cells
+============ =============== =============== =========================
+
+The timing models
+-----------------
+
+Each timing model is written from the routed layout in a session that loads one corner and one mode's constraints, without a driving cell on ``pix_clk`` and ``reg_clk``.
+The chip's own clock tree drives those ports, so a model written with the constraints' ``clkbuf_8`` would count that cell into every arc a second time.
+A model gives setup and hold at each input and clock-to-output at each output, as tables over the clock slew at the port and over the data slew or the output load.
+Its setup and hold include the block's on-chip variation of 5%, while its clock-to-output is nominal and is derated by the chip like a cell delay.
+It holds no clock uncertainty, since the chip sets its own.
+
+The ports fall into four groups, and each model carries the arcs of the ports timed in its mode:
+
+===================================================== ===================================================== =================
+ports                                                 arcs in the model                                     modes
+===================================================== ===================================================== =================
+``s_axis_*``, ``reg_req``, ``reg_write``,             setup and hold at the inputs, clock-to-output at the  func, shift,
+``reg_addr``, ``reg_wdata``, ``m_axis_*``,            outputs, against the port's own clock                 capture
+``s_axis_tready``, ``reg_ack``, ``reg_rdata``
+``scan_in``, ``scan_out``                             setup and hold at ``scan_in``, clock-to-output at     func, shift,
+                                                      ``scan_out``, against the chain's clock               capture
+``pix_rst_n``, ``reg_rst_n``                          setup of the release (rising edge) against the        func, shift,
+                                                      domain's clock; in shift and capture also of the      capture
+                                                      assertion of ``pix_rst_n``
+``scan_en``, ``test_mode``                            none                                                  none
+===================================================== ===================================================== =================
+
+The scan ports are timed in every mode, because each scan flop checks its scan input against its clock whatever ``scan_en`` selects.
+The models of the three modes give the same arcs at the data and scan ports, since a port's arc does not depend on the clock period.
+The two top bits of each stream, ``s_axis_tdata[31:30]`` and ``m_axis_tdata[31:30]``, are ignored or tied to 0 and have no arc.
+``scan_en`` and ``test_mode`` are held by case analysis in every mode, so no path from them is timed and no model carries an arc for them.
+
+The constraints bound the assertion of each reset by a maximum delay of 10 ns from the port, without clock latency.
+The model writer leaves that bound out and gives the reset ports setup arcs against their clocks, taken like any other input from the clock's latency at the registers and the library's recovery time.
+In func mode these are the synchronisers' recovery checks, whose release the synchronisers resolve themselves, and in shift and capture, where ``test_mode`` bypasses the synchronisers, they are those of every register of the domain.
+A chip that times the resets as asynchronous can ignore these arcs, and it keeps the 10 ns bound on the assertion in its own constraints.
+The hand-off SDC keeps the bound for a flat run of the block.
 
 Accuracy of the timing models
 -----------------------------
 
-Each Liberty model is written from the routed layout at one corner, in a session with only that corner loaded, under the functional constraints without a driving cell on ``pix_clk`` and ``reg_clk``.
-The chip's own clock tree drives those ports, so a model written with the constraints' ``clkbuf_8`` would count that cell into every arc a second time.
-The model gives setup and hold at each input and clock-to-output at each output, as tables over the clock slew at the port and over the data slew or the output load.
-Its setup and hold include the block's on-chip variation of 5%, while its clock-to-output is nominal and is derated by the chip like a cell delay.
-It holds no clock uncertainty, since the chip sets its own.
-
-``make check-views`` (``make revb-check-views`` for revision B) compares each model with flat timing of the same routed layout at the same corner, from the same SPEF and with the clock uncertainty taken off.
-It covers setup and hold at the ``s_axis_*`` and register-port inputs and clock-to-output at the ``m_axis_*``, ``s_axis_tready``, ``reg_ack`` and ``reg_rdata`` outputs, on both edges, which is 440 arcs of 110 ports at each corner.
-The model is looked up at the clock slew and data slew of the flat timing, and at the output load of 20 fF plus the pin's own capacitance of about 1.2 fF, which the chip's net carries as well.
+``make check-views`` (``make revb-check-views`` for revision B) compares each of the nine models with flat timing of the same routed layout, in the same mode at the same corner, from the same SPEF and with the clock uncertainty taken off.
+Flat timing of the resets is taken without their 10 ns bound, as the model writer takes it.
+Each model is looked up at the clock slew and data slew of the flat timing, and at the output load of 20 fF plus the pin's own capacitance of about 1.2 fF, which the chip's net carries as well.
 Clock-to-output is multiplied by the late derate (1.05) for the maximum and the early derate (0.95) for the minimum before it is compared.
+
+The check fails if a port is timed in flat timing but has no arc in the model of that mode, if an arc is in one and not in the other, if a port other than the six above has no timed path, or if any arc differs by more than 25 ps.
+At each corner it compared these arcs, the same on both revisions:
+
+========= ====== ====== ====== ==============
+mode      data   scan   reset  test controls
+========= ====== ====== ====== ==============
+func      440    64     2      0
+shift     440    64     3      0
+capture   440    64     3      0
+========= ====== ====== ====== ==============
+
+That is 4,560 arcs for each revision over the nine models.
+The largest differences on the release 1.0 layouts, in every mode, are 9.2 ps at ss_100C_1v60, 6.5 ps at tt_025C_1v80 and 2.2 ps at ff_n40C_1v95, all on clock-to-output of the data ports.
+Clock-to-output of the scan ports is within 8.6 ps, setup and hold within 1.6 ps, and the reset arcs within 0.1 ps.
 
 The remaining differences and their bounds:
 
@@ -339,9 +411,9 @@ rounding                   five decimals in both files                          
 
 The interpolation bound is estimated from each table's own second difference at the point looked up: 11.5 ps for clock-to-output and 4.2 ps for setup and hold at ss_100C_1v60, 6.1 ps at tt_025C_1v80 and 4.5 ps at ff_n40C_1v95.
 The tolerance of the check is twice the largest of these, rounded up to 25 ps.
-Measured on both revisions, the largest differences are 9.2 ps at ss_100C_1v60, 6.5 ps at tt_025C_1v80 and 2.2 ps at ff_n40C_1v95, all on clock-to-output, and setup and hold agree within 1.6 ps.
 Left out, the pin's capacitance would add up to 25 ps and the derate 5% of the arc, up to 0.36 ns at the slow corner.
 
 A model that is off by less than 25 ps passes, which is a quarter of the smallest hold slack (0.105 ns at ff_n40C_1v95).
-The scan ports, the resets and the test controls have arcs in the model but are not compared, because they are timed in shift mode or only bounded by a maximum delay.
-The model also leaves out the crossing exceptions of the register bridge, which lie inside the block and touch no boundary arc.
+The models leave out the crossing exceptions of the register bridge, which lie inside the block and touch no boundary arc.
+
+The check also compares the two netlists with the layout, master by master, and links the timing netlist in OpenSTA on the Liberty models alone, with each corner's SPEF read onto it, which must give no message.
