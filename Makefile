@@ -457,10 +457,10 @@ $(STAMPS)/handoff-%: $$(LAYOUT_DB_$$*) $$(LAYOUT_GDS_$$*) FORCE
 		$(SRAM_VIEWS) $(TECH_LEF) $(CELL_LEF) $(SLOW_LIB) $(TYPICAL_LIB) $(FAST_LIB),$(shell $(PNR_VERSION)))
 
 # The folder keeps the views of other steps that HANDOFF_VIEWS lists and loses any other file.
-# The corners come first, since the models and the constraints of each mode are written against
-# their SPEF.
+# The work folder stays, since make has already taken flat.done there as made when the views come
+# out the same. The corners come first, since the models and the constraints of each mode are
+# written against their SPEF.
 $(HANDOFF_DIR)/$(TOP)_%/$(TOP).gds: $(STAMPS)/handoff-%
-	rm -rf $(HANDOFF_DIR)/work_$*
 	@mkdir -p $(@D) $(HANDOFF_DIR)/work_$*
 	@for file in $(@D)/*; do \
 		case " $(filter-out $(HANDOFF_LAYOUT_VIEWS),$(HANDOFF_VIEWS)) " in *" $${file##*/} "*) ;; *) rm -f $$file;; esac; \
