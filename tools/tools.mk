@@ -13,6 +13,7 @@ OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 
 # OpenSTA alone, which links a netlist against Liberty only
 STA = sta -no_init -no_splash -threads $(THREADS) -exit
+STA_VERSION = sta -version
 
 SIGNOFF = signoff
 
