@@ -489,7 +489,7 @@ $(HANDOFF_DIR)/$(TOP)_%/$(TOP).gds: $(STAMPS)/handoff-%
 $(STAMPS)/flat-%: $(HANDOFF_DIR)/$(TOP)_%/$(TOP).gds FORCE
 	$(call stamp,$(LAYOUT_DB_$*) $(addprefix $(HANDOFF_DIR)/$(TOP)_$*/,$(HANDOFF_LAYOUT_VIEWS)) $(CONSTRAINTS) flow/corners.tcl \
 		flow/model_mode.tcl flow/boundary.tcl flow/handoff_sdc.tcl flow/link.tcl $(SRAM_VIEWS) $(SLOW_LIB) $(TYPICAL_LIB) \
-		$(FAST_LIB),$(shell $(PNR_VERSION)) $(shell $(STA) -version 2>&1))
+		$(FAST_LIB),$(shell $(PNR_VERSION)) $(shell $(STA_VERSION)))
 
 $(HANDOFF_DIR)/work_%/flat.done: $(STAMPS)/flat-%
 	@rm -f $@
