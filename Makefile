@@ -432,7 +432,7 @@ HANDOFF_LAYOUT_VIEWS := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_lvs.v $(foreach co
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(mode)_$(corner).lib)) \
 	$(foreach mode,$(HANDOFF_MODES),$(TOP)_$(mode).sdc)
 # every view that the folder holds and the check expects, those of other steps included
-HANDOFF_VIEWS := $(HANDOFF_LAYOUT_VIEWS)
+HANDOFF_VIEWS := $(HANDOFF_LAYOUT_VIEWS) $(TOP)_chains.txt
 
 HANDOFF_LIB_ss_100C_1v60 := $(SLOW_LIB)
 HANDOFF_LIB_tt_025C_1v80 := $(TYPICAL_LIB)
@@ -517,10 +517,10 @@ define check_views
 		$(addprefix --mode ,$(HANDOFF_MODES)) $(addprefix --corner ,$(HANDOFF_CORNERS))
 endef
 
-check-views: $(HANDOFF_DIR)/work_reva/flat.done
+check-views: $(HANDOFF_DIR)/work_reva/flat.done reva-scan-view
 	$(call check_views,reva)
 
-revb-check-views: $(HANDOFF_DIR)/work_revb/flat.done
+revb-check-views: $(HANDOFF_DIR)/work_revb/flat.done revb-scan-view
 	$(call check_views,revb)
 
 # the project's own scripts on each routed layout, each revision into its own folder
