@@ -397,7 +397,6 @@ LOWLIGHT_GAIN flops, each with its hold multiplexer                             
 decode of 0x24 and 0x28, write select, read take, read-back of LOWLIGHT_GAIN and of REVISION bit 0 13
 buffers on the SG taps of registers that can't take a larger size in place                         4
 buffer taking the new load of a driver over the slew limit that can't grow in place               1
-================================================================================================== =====
 total                                                                                              143
 ================================================================================================== =====
 
