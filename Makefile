@@ -181,7 +181,13 @@ $(FINAL_GDS): $(STAMPS)/gds
 # placement with its checks
 ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
-	$(MAKE) status-sim status-port-sim ci-flow equiv early check-floorplan
+	$(MAKE) status-sim status-port-sim ci-flow equiv early check-floorplan ci-capture
+
+# CI: the scan view and the capture check on the placed netlist
+.PHONY: ci-capture
+ci-capture: $(PLACED)
+	$(MAKE) --no-print-directory scan-view SIM_DB=$(PLACED)
+	$(MAKE) --no-print-directory capture-check SIM_DB=$(PLACED) CAPTURE_NETLIST=$(SCAN_SIM_DIR)/netlist.v
 
 # CI: through global placement, then the flow's own checks
 ci-flow: $(GLOBAL)
