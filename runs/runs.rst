@@ -2,7 +2,7 @@ Runs
 ====
 
 Each run that decided something has a record beside this table.
-Slacks are in ns at ss_100C_1v60 for setup and ff_n40C_1v95 for hold, in the func mode, from the flow's own reports, except r05, r07, r11, r12 and r13, whose figures are the sign-off command's worst over every mode and corner.
+Slacks are in ns at ss_100C_1v60 for setup and ff_n40C_1v95 for hold, in the func mode, from the flow's own reports, except r05, r07 and r11 to r14, whose figures are the sign-off command's worst over every mode and corner.
 
 ===== ============================ ================= ======= ===== ======= ======== ===== ============= ========
 run   what                         stage reached     WNS     TNS   hold    overflow DRC   std-cell area commit
@@ -21,8 +21,11 @@ r11   revision B within budget     SIGNOFF PASS      +0.419  0     +0.105  0    
 r12   make signoff, revision A     SIGNOFF PASS      +0.848  0     +0.105  0        0     284,070 um2   8c3c4f3
 r12   make signoff, revision B     SIGNOFF PASS      +0.419  0     +0.105  0        0     286,003 um2   8c3c4f3
 r13   release runs, A and B        SIGNOFF PASS      +0.419  0     +0.105  0        0     n/a           8c3c4f3
+r14   release 1.1 rebuild, A       SIGNOFF FAIL      +0.789  0     +0.121  0        0     279,940 um2   e9b71c6
+r14   release 1.1 ECO, B           SIGNOFF FAIL      +0.446  0     +0.122  0        0     281,890 um2   6b850bf
 ===== ============================ ================= ======= ===== ======= ======== ===== ============= ========
 
 The r04 slack is that of the regulariser stage alone.
-The layout picture ``final.png`` is of run r07's routed design, drawn by ``make runs/final.png``.
-The pictures ``revb.png`` and ``revb_eco.png`` are of run r11's ECO layout, with the cells that the ECO adds in cyan, drawn by ``make runs/revb.png``.
+The layout picture ``final.png`` is of run r14's routed design of revision A, drawn by ``make runs/final.png``.
+The pictures ``revb.png`` and ``revb_eco.png`` are of run r14's ECO layout, with the cells that the ECO adds in cyan, drawn by ``make runs/revb.png``.
+The two r14 sign-off runs failed only on checks that their fixes then passed (the capture mode's crossing bounds, and the record of the figures that the capture mode changes), as the record of run r14 gives.
