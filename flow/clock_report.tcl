@@ -156,7 +156,7 @@ foreach clock [all_clocks] {
         set worst_pin "-"
     }
 
-    set row [format "%-8s %-6s %-13s %-11s %-10s %6d %8.3f %8.3f %8.3f %8.3f %8s %8s %8s  %s" \
+    set row [format "%-8s %-7s %-13s %-11s %-10s %6d %8.3f %8.3f %8.3f %8.3f %8s %8s %8s  %s" \
         $name $mode $corner $timing $parasitics [llength $middle] $least $mean $most $spread \
         $setup_skew $hold_skew $worst_slew $worst_pin]
     puts "clock-report: $row"
@@ -165,7 +165,7 @@ foreach clock [all_clocks] {
 
 # Latencies are taken at register and macro clock pins, midway between early and late, and the
 # spread is their range. The skews are the timer's, with derates, uncertainty and clock gates.
-set header [format "%-8s %-6s %-13s %-11s %-10s %6s %8s %8s %8s %8s %8s %8s %8s  %s" \
+set header [format "%-8s %-7s %-13s %-11s %-10s %6s %8s %8s %8s %8s %8s %8s %8s  %s" \
     clock mode corner timing parasitics sinks lat_min lat_mean lat_max spread skew_su skew_hd slew_max slew_pin]
 set file [open $out/${mode}_$corner.txt w]
 puts $file $header
