@@ -3,8 +3,8 @@ Pecten-PFC integration notes
 
 Pecten-PFC is delivered as one flat sky130hd hard macro, ``pecten_pfc``, for the slot between the demosaic stage (west) and colour correction (east).
 It comes in two revisions with the same outline, pins, power grid and clock entry.
-Revision A is signed off on the routed layout of run r07.
-Revision B is built from that layout by a scripted ECO, which adds the low-light term of the regulariser and the LOWLIGHT_GAIN register, and is signed off on the layout of run r11.
+Revision A of release 1.1 is signed off on the routed layout of run r15.
+Revision B is built from that layout by a scripted ECO, which adds the low-light term of the regulariser and the LOWLIGHT_GAIN register, and is signed off in the same run.
 
 Each figure below names the run, the make target or the file it was read from.
 The table of runs gives the commit of each run.
@@ -15,15 +15,16 @@ Outline and layers
 ================================ ==============================================================
 item                             value
 ================================ ==============================================================
-die                              3465.18 x 1746.24 um, origin at the lower left
-core                             3444.94 x 1724.48 um at (10.12, 10.88)
+die                              3465.64 x 1746.24 um, origin at the lower left
+core                             3445.40 x 1724.48 um at (10.12, 10.88)
 signal routing                   met1 to met4, clock nets on met3 and met4
 supply                           met1 rails and met4 straps, the straps being the supply pins
 pins                             met3 on the west and east edges, met2 on the north and south
 met5                             no shape of the block, left to the chip
 ================================ ==============================================================
 
-The die and core are those of the floorplan (``make floorplan``) and of the routed DEF of run r07.
+The die and core are those of the floorplan (``make floorplan``) and of the routed DEF of run r15.
+The floorplan sizes the core for 45% utilisation of the synthesized area, so release 1.1's die is 0.46 um wider than release 1.0's.
 
 Pins
 ----
@@ -45,7 +46,7 @@ On the south edge the scan pins alternate, ``scan_in[k]`` directly west of ``sca
 The ports themselves, their directions and their use are given in the interface document (Ports).
 
 The map below is generated from the routed DEF of revision A by ``make doc/pin_map.rst``.
-``make revb-pins`` compares the outline and every pin shape of revision B's layout with it, and passed on the layouts of runs r08 and r11.
+``make revb-pins`` compares the outline and every pin shape of revision B's layout with it, and passed on the layouts of runs r08, r11 and r14.
 
 .. include:: pin_map.rst
 
@@ -61,7 +62,7 @@ The chip needs no constraint between them beyond treating them as asynchronous.
    * - clock
      - pin
      - period, func
-     - period, shift
+     - period, shift and capture
      - driver taken at the pin
    * - pix_clk
      - west edge, y = 896.58 um, met3
@@ -76,19 +77,19 @@ The chip needs no constraint between them beyond treating them as asynchronous.
 
 Each clock has one tree from its pin, built for skew with a bound of 150 ps.
 The SRAM clock pins hang on the pix_clk tree as branches of their own and arrive within the spread of the registers.
-The insertion delays below are those of the routed layout of revision A, from ``make clock-report CLOCK_DESIGN=build/flow/final.odb``, with extracted wiring and 5% on-chip variation.
+The insertion delays below are those of the routed layout of revision A in run r15, from ``make reva-clock-report``, with extracted wiring and 5% on-chip variation.
 Each is taken at the register and macro clock pins, midway between early and late arrival. The least and most are the earliest early and the latest late arrival, and the spread is the range of the midway values.
-The trees are the same in both modes.
+The trees are the same in every mode.
 
 ======== ============= ====== ========== ========== ========== ==========
 clock    corner        sinks  least (ns) mean (ns)  most (ns)  spread (ns)
 ======== ============= ====== ========== ========== ========== ==========
-pix_clk  ss_100C_1v60  4,799  3.810      4.288      4.581      0.352
-pix_clk  tt_025C_1v80  4,799  2.121      2.362      2.531      0.178
-pix_clk  ff_n40C_1v95  4,799  1.413      1.575      1.689      0.121
-reg_clk  ss_100C_1v60  53     0.648      0.688      0.727      0.010
-reg_clk  tt_025C_1v80  53     0.361      0.385      0.407      0.008
-reg_clk  ff_n40C_1v95  53     0.245      0.262      0.277      0.006
+pix_clk  ss_100C_1v60  4,799  3.875      4.269      4.573      0.276
+pix_clk  tt_025C_1v80  4,799  2.116      2.340      2.504      0.157
+pix_clk  ff_n40C_1v95  4,799  1.402      1.559      1.665      0.110
+reg_clk  ss_100C_1v60  53     0.670      0.709      0.748      0.007
+reg_clk  tt_025C_1v80  53     0.378      0.400      0.423      0.005
+reg_clk  ff_n40C_1v95  53     0.259      0.274      0.290      0.004
 ======== ============= ====== ========== ========== ========== ==========
 
 The port budgets below count from the mean arrival at the registers, so the chip needs no allowance for the insertion delay at the data ports.
@@ -97,7 +98,7 @@ To use the budgets as given, the chip's tree must bring the clock to the block's
 Port timing
 -----------
 
-The block is closed in two modes, func (``constraints/func.sdc``) and shift (``constraints/shift.sdc``).
+The block is closed in three modes, func (``constraints/func.sdc``), shift (``constraints/shift.sdc``) and capture (``constraints/capture.sdc``).
 Each budget is the time taken outside the block, from the mean clock arrival at the block's registers.
 Every minimum input and output delay is 0 ns.
 
@@ -108,38 +109,47 @@ Every minimum input and output delay is 0 ns.
      - clock
      - func, max (ns)
      - shift, max (ns)
+     - capture, max (ns)
    * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tuser``, ``s_axis_tlast``
      - pix_clk
+     - 4.7 in
      - 4.7 in
      - 4.7 in
    * - ``s_axis_tready``, ``m_axis_*``
      - pix_clk
      - 5.3 out
      - 5.3 out
+     - 5.3 out
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - reg_clk
+     - 16 in
      - 16 in
      - 16 in
    * - ``reg_ack``, ``reg_rdata``
      - reg_clk
      - 16 out
      - 16 out
+     - 16 out
    * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - pix_clk
      - 2.94 in and out
      - 10 in and out
+     - 10 in and out
    * - ``scan_in[7]``, ``scan_out[7]``
      - reg_clk
+     - 10 in and out
      - 10 in and out
      - 10 in and out
    * - ``pix_rst_n``, ``reg_rst_n``
      - own domain
      - 10 to any register, assertion only
      - 10 to any register, assertion only
+     - 10 to any register, assertion only
    * - ``scan_en``, ``test_mode``
      - none
-     - held at 0
-     - held at 1
+     - both held at 0
+     - both held at 1
+     - ``scan_en`` held at 0, ``test_mode`` at 1
 
 The scan budgets are a quarter of the chain's clock period.
 The resets are asynchronous, so only their assertion is bounded, and neither has a hold check.
@@ -147,8 +157,8 @@ Inputs are taken as driven by ``sky130_fd_sc_hd__buf_2``, clocks by ``sky130_fd_
 Setup uncertainty is 0.35 ns on pix_clk and 1.0 ns on reg_clk, hold uncertainty 0.05 ns on both, with a 5% on-chip derate on cells and wires and 10% on the SRAM macros.
 The transition limit is 0.75 ns on every net.
 
-Revision A meets these budgets at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 in both modes.
-Its sign-off run r07 gives +0.848 ns worst setup slack, +0.105 ns worst hold slack and 0.151 ns port skew.
+Revision A meets these budgets at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 in all three modes.
+Its sign-off run r15 gives +0.789 ns worst setup slack, +0.121 ns worst hold slack and 0.136 ns port skew.
 
 Resets
 ------
@@ -158,7 +168,7 @@ Each is active low, asserted asynchronously and released through the block's own
 Each must stay low for at least four cycles of the slower of the two clocks (160 ns with reg_clk at 25 MHz), and both clocks must run during a reset.
 A reset of one domain alone is allowed, and what it does to the other is given in the interface document (Resets).
 
-Test mode bypasses both reset synchronisers, and the resets are held high while scan chains shift.
+Test mode bypasses both reset synchronisers, and the resets are held high in shift and capture.
 
 Test
 ----
@@ -180,16 +190,36 @@ chain clock    flops in revision A
 ===== ======== ===================================================
 
 The lengths are those that the stitch step printed for revision A (``make global``).
-To shift, ``scan_en`` and ``test_mode`` are both 1, both resets are high and both clocks run at 25 MHz.
-``scan_en`` is the test enable of every clock gate, so every gate is open while the chains shift, and ``test_mode`` bypasses the reset synchronisers.
+Revision B's chain 2 holds its four LOWLIGHT_GAIN flops as well and is 687 flops long.
+
+A tester drives the block in two test modes:
+
+======= =========== ============= ============================ ========================================
+mode    ``scan_en`` ``test_mode`` ``pix_rst_n``, ``reg_rst_n`` clocks
+======= =========== ============= ============================ ========================================
+shift   1           1             1                            both at 25 MHz
+capture 0           1             1                            one pulse of one clock, the other held low
+======= =========== ============= ============================ ========================================
+
+``scan_en`` is the test enable of every clock gate, so every gate is open while the chains shift and follows its own enable in capture.
+``test_mode`` only bypasses the reset synchronisers, so in test both resets come straight from their ports.
 In functional use both pins are tied to 0.
+
+Each capture cycle pulses exactly one of the two clocks and holds the other.
+Patterns of the two clocks are therefore separate, and a pix_clk pattern leaves every reg_clk flop at its loaded value and the reverse.
+Pulsing both clocks in one capture cycle is not allowed: short reg_clk to pix_clk paths have no hold check, and the acknowledge synchroniser could take a value launched in the same cycle.
+
+The SRAM read-data registers capture memory content that shift has left unknown, so their captured values must be masked.
+They are ``u_linebuf.leave_word_s3`` (180 flops), ``u_linebuf.centre_word_s3`` (186) and ``u_colsum.read_s3`` (114), 480 flops in all, and the scan view lists them by instance.
+The logic that feeds only the SRAM inputs, 745 cells in both revisions of release 1.1, is not observed by capture.
+It is mostly the inverters and buffers that drive the SRAM addresses and write data, and the tie cells of the write masks.
 
 Each revision's hand-off views include the scan chain view ``pecten_pfc_chains.txt``, written by ``make reva-scan-view`` and ``make revb-scan-view``.
 It is traced from the netlist of the routed database rather than from the DEF, because the ECO of revision B chains its flops by net edits that the DEF's scan records do not show.
 For each chain it gives the scan ports, the clock, the active edge and the length, then the flops in shift order, the first fed by ``scan_in`` and the last driving ``scan_out``.
 No chain is inverted, and every flop takes the rising edge of its chain's clock.
 The view then lists the masked flops, those whose D input can see an SRAM output through logic, and counts the cells that are unobserved because their outputs reach only SRAM inputs.
-The views of run r12's layouts, those of release 1.0, give these figures.
+The views of run r14's layouts, those of release 1.1, give these figures.
 
 ================================ ============ ============
 item                             revision A   revision B
@@ -197,17 +227,17 @@ item                             revision A   revision B
 chains on pix_clk                7            7
 longest chain                    683          687
 masked flops                     480          480
-unobserved cells                 810          810
+unobserved cells                 745          745
 ================================ ============ ============
 
 The masked flops are exactly the SRAM read-data registers (``u_linebuf.leave_word_s3``, ``u_linebuf.centre_word_s3`` and ``u_colsum.read_s3``), and the view's writer fails if any other flop captures an SRAM output or if one of them does not.
-The unobserved cells are mostly the inverters and buffers that drive the SRAM addresses and write data, and the tie cells of the write masks.
-Cells that drive only SRAM clock pins are left out of the count.
+Cells that drive only SRAM clock pins (53) are left out of the count.
 ``make reva-scan-sim`` and ``make revb-scan-sim`` shift through the chains that the view gives, and check that every clock gate takes its test enable from ``scan_en`` through buffers, or inverters in pairs, and no other logic.
 The layouts of release 1.0 fail that check, since their gates take the OR of ``scan_en`` and ``test_mode``, although every chain shifts intact.
+``make reva-capture-check`` and ``make revb-capture-check`` load random states through the chains of the view, pulse one capture cycle of one clock, unload, and compare every flop with the functional next state of the synthesis netlist from the same state, with the SRAM outputs unknown and the masked flops left out.
+Both revisions of run r14 pass with 320 patterns (256 of pix_clk, 64 of reg_clk), and each of the 41 clock gates was seen closed and open.
 
-``scan_en`` and ``test_mode`` are timed as static signals in both modes, so they must change only while both clocks are stopped.
-Shift is the only test mode that the constraints time, and capture with ``test_mode`` at 1 has no mode of its own.
+``scan_en`` and ``test_mode`` are held by case analysis in each of the three modes (func, shift and capture), so they must change only while both clocks are stopped.
 
 Power
 -----
@@ -235,19 +265,19 @@ VSS   135 + 180 k, k = 0 to 8              695
 ===== ==================================== ================
 
 The feed points are written by the power-grid step to ``build/flow/power_sources.toml`` and committed as ``signoff/power_sources.toml``, and the sign-off checks that the two agree.
-They are the only sources of the IR-drop analysis, which gave 0.40% (7.1 mV) static drop on each rail in run r07 against a limit of 2%.
+They are the only sources of the IR-drop analysis, which gave at most 0.27% (4.9 mV) static drop on each rail in run r15 against a limit of 2%.
 The analysis takes each feed as a point, so the straps' width is the chip's choice within these bounds.
-The block draws at most 140.1 mW (runs r07 and r12, an estimate at 5 mW per SRAM), which is 88 mA at 1.60 V.
-Taken in full by the nine VSS straps, each fed from one end, that is 9.8 mA a strap, against the technology's average current limit of 10.17 mA per um of met5 width, so the minimum met5 width of 1.6 um carries it with a margin of 1.7.
-Each feed point passes 0.13 mA on average (88 mA over 695 points), against 2.49 mA for one via4, so a single via4 at each crossing is enough for current, and the 1.6 um met4 strap takes one column of via4 (0.8 um cut with 0.19 um enclosure).
-The chip's own drop in its straps adds to the block's 0.40%, and the chip's share of the supply budget has to allow for both.
+The block draws at most 139.5 mW (run r15, an estimate at 5 mW per SRAM), which is 87 mA at 1.60 V.
+Taken in full by the nine VSS straps, each fed from one end, that is 9.7 mA a strap, against the technology's average current limit of 10.17 mA per um of met5 width, so the minimum met5 width of 1.6 um carries it with a margin of 1.7.
+Each feed point passes 0.13 mA on average (87 mA over 695 points), against 2.49 mA for one via4, so a single via4 at each crossing is enough for current, and the 1.6 um met4 strap takes one column of via4 (0.8 um cut with 0.19 um enclosure).
+The chip's own drop in its straps adds to the block's 0.27%, and the chip's share of the supply budget has to allow for both.
 
 The SRAM supply rings are joined to the block's own grid on met3 and met4, so the chip's met5 need not reach the macros.
 
 Keep-outs
 ---------
 
-The block routes signals on met1 to met4 over its whole area and uses no met5 or via4 (routed DEF of run r07).
+The block routes signals on met1 to met4 over its whole area and uses no met5 or via4 (routed DEF of run r15).
 The chip can therefore run met5 anywhere over the block, the SRAMs included, whose layouts in the kit hold nothing above met4.
 The chip must not route or place anything on met1 to met4 inside the die, and must not drop via4 anywhere but onto the block's met4 supply straps of the same net.
 Signal pins are reached from outside the die edge on their own layer.
@@ -275,7 +305,7 @@ With LOWLIGHT_GAIN at its reset value of 0 the low-light term is 0, so revision 
 Revision B keeps revision A's outline, pins, power grid, clock pins and SRAM placement, because its ECO places and routes only new cells and rerouted nets on the routed layout of revision A.
 The ECO puts the term's logic beside the regulariser register, and the four LOWLIGHT_GAIN flops two each on two leaves of the register file's gated pix_clk, beside the leaf drivers.
 The flops are chained after ``cfg_eps[0]`` in chain 2, which grows from 683 to 687 flops (``make revb-scan-sim``).
-In run r11 the ECO adds 135 cells by sign-off's count (136 with the antenna diode of its routing), moves none and resizes 18 in place, against the specification's budget of 150 added and 300 moved, and revision B signs off with setup +0.419 ns and hold +0.105 ns over every mode and corner.
+In run r15 the ECO adds 143 cells (135 in release 1.0), moves none and resizes 16 in place, against the specification's budget of 150 added and 300 moved, and revision B signs off with setup +0.446 ns and hold +0.122 ns over every mode and corner.
 
 ``make runs/revb.png`` draws the routed layout of revision B with the cells that the ECO adds highlighted in cyan, and the area that holds most of them enlarged in a second picture.
 
@@ -287,7 +317,7 @@ In run r11 the ECO adds 135 cells by sign-off's count (136 with the antenna diod
    :width: 300
    :alt: the area of the ECO, enlarged
 
-Both pictures are of run r11's layout.
+Both pictures are of run r14's layout, which run r15 rebuilt the same.
 The frame on the whole die is the enlarged area, and a cross marks each new cell that lies outside it.
 
 Estimates
@@ -305,7 +335,7 @@ Views
 -----
 
 ``make handoff`` builds the views of revision A from its routed layout, and ``make revb-handoff`` those of revision B from the ECO layout, each revision into a folder of its own.
-Each folder holds 19 files:
+Each folder holds 20 files:
 
 ================================== ============================================================================
 file                               contents
@@ -317,6 +347,7 @@ file                               contents
 ``pecten_pfc_CORNER.spef``         the extracted parasitics at each of the three corners
 ``pecten_pfc_MODE_CORNER.lib``     the timing model of func, shift and capture at each corner, nine in all
 ``pecten_pfc_MODE.sdc``            the constraints of func, shift and capture, each written out flat
+``pecten_pfc_chains.txt``          the scan chain view, with the masked flops and the count of unobserved cells
 ================================== ============================================================================
 
 The timing netlist leaves out the fill cells (``fill_1`` to ``fill_8``) and the tap cells (``tapvpwrvgnd_1``), which have neither a signal pin nor a Liberty model, so it links on the Liberty models of the cells and SRAMs alone.
@@ -324,13 +355,13 @@ It keeps the antenna diodes (``diode_2``), because the diodes have a Liberty mod
 A timing netlist without them gave about 250 warnings for diode pins that the SPEF names, at each corner.
 The LVS netlist keeps every cell, fill and taps included, with ``VPWR``, ``VGND``, ``VPB`` and ``VNB`` of each cell joined to ``VDD`` and ``VSS``.
 
-On the release 1.0 layouts the two netlists hold these instances:
+On the layouts of run r14 (release 1.1) the two netlists hold these instances:
 
 ============ =============== =============== =========================
 revision     timing netlist  LVS netlist     left out of timing
 ============ =============== =============== =========================
-A            25,749          443,306         417,557 fill and tap cells
-B            25,885          443,250         417,365 fill and tap cells
+A            25,282          443,510         418,228 fill and tap cells
+B            25,425          443,491         418,066 fill and tap cells
 ============ =============== =============== =========================
 
 The timing models
@@ -389,8 +420,8 @@ capture   440    64     3      0
 ========= ====== ====== ====== ==============
 
 That is 4,560 arcs for each revision over the nine models.
-The largest differences on the release 1.0 layouts, in every mode, are 9.2 ps at ss_100C_1v60, 6.5 ps at tt_025C_1v80 and 2.2 ps at ff_n40C_1v95, all on clock-to-output of the data ports.
-Clock-to-output of the scan ports is within 8.6 ps, setup and hold within 1.6 ps, and the reset arcs within 0.1 ps.
+The largest differences on the layouts of run r14, in every mode, are 9.4 ps at ss_100C_1v60, 3.6 ps at tt_025C_1v80 and 2.3 ps at ff_n40C_1v95, all on clock-to-output of the data ports.
+Clock-to-output of the scan ports is within 8.1 ps and the reset arcs within 0.1 ps.
 
 The remaining differences and their bounds:
 
@@ -413,7 +444,7 @@ The interpolation bound is estimated from each table's own second difference at 
 The tolerance of the check is twice the largest of these, rounded up to 25 ps.
 Left out, the pin's capacitance would add up to 25 ps and the derate 5% of the arc, up to 0.36 ns at the slow corner.
 
-A model that is off by less than 25 ps passes, which is a quarter of the smallest hold slack (0.105 ns at ff_n40C_1v95).
+A model that is off by less than 25 ps passes, which is about a fifth of the smallest hold slack (0.121 ns at ff_n40C_1v95, run r14).
 The models leave out the crossing exceptions of the register bridge, which lie inside the block and touch no boundary arc.
 
 The check also compares the two netlists with the layout, master by master, and links the timing netlist in OpenSTA on the Liberty models alone, with each corner's SPEF read onto it, which must give no message.

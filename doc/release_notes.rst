@@ -1,5 +1,112 @@
-Pecten-PFC release 1.0
-======================
+========================
+Pecten-PFC release notes
+========================
+
+Release 1.1
+===========
+
+Release 1.1 completes the test architecture of both revisions, with the function unchanged.
+Every clock gate now takes its test enable from ``scan_en`` alone, so the gates are open in shift and follow their own enables in capture, and ``test_mode`` only bypasses the reset synchronisers.
+Capture is a sign-off mode of its own, a capture check runs on each routed layout, and each revision ships its scan chain view.
+Revision A was rebuilt from the changed RTL (frozen at commit e9b71c6) through the whole flow, and revision B's ECO was applied again on the new routed database.
+
+Both revisions are built and signed off at commit d3fee06 by one ``make signoff`` from a fresh clone (run r15), and pass ``signoff run --release`` (run r16).
+Later commits change documents and run records only.
+
+Changes
+-------
+
+- The clock gates' SCE is the ``scan_en`` port, through its buffer tree (design review DR-10).
+- Mode ``capture``: ``scan_en`` at 0, ``test_mode`` at 1, both clocks at 40 ns, every port with its capture budget, and the crossings as the only exceptions (DR-12).
+  Each capture cycle pulses exactly one of the two clocks and holds the other.
+- The capture check (``make reva-capture-check`` and ``make revb-capture-check``) loads random states through every chain, pulses one capture cycle of one clock, unloads, and compares every flop with the synthesis netlist's functional next state, with the SRAM outputs unknown and the 480 SRAM read-data registers masked (DR-10, DR-11).
+- The scan chain view ``pecten_pfc_chains.txt`` of each revision is traced from scan-in to scan-out in its routed netlist, and the shift and capture checks read their chains from it (DR-13).
+  The shift check also requires every clock gate's SCE to be the ``scan_en`` net.
+- Two netlists per revision: ``pecten_pfc.v`` for timing, without fill and tap cells, which links on the Liberty models alone, and ``pecten_pfc_lvs.v`` with every cell.
+- Nine timing models per revision, one for each of func, shift and capture at each corner, and the capture SDC.
+  The views check compares every port's arcs in each mode where the port is timed, the scan and reset ports included.
+- A bench run through the block's ports sweeps a protocol error against a STATUS clear written on the register port (``make status-port-sim``).
+- Revision B's ECO finds the register file's logic in the new synthesis and adds 143 cells against 135 in release 1.0 (DR-14).
+
+What ships
+----------
+
+``make signoff`` builds the views of each revision, revision A into ``build/handoff/pecten_pfc_reva`` and revision B into ``build/handoff/pecten_pfc_revb``, 20 files each.
+
+======================================= =========================================================================
+file                                    contents
+======================================= =========================================================================
+``pecten_pfc.gds``                      the routed layout merged with the cells' and SRAMs' layouts
+``pecten_pfc.lef``                      the abstract: outline, 138 pins on met2 to met4, obstructions
+``pecten_pfc.v``                        the timing netlist, without fill and tap cells
+``pecten_pfc_lvs.v``                    the LVS netlist, every cell with its supply connections
+``pecten_pfc_MODE_CORNER.lib``          the timing model of func, shift and capture at each corner, each written
+                                        with only that corner loaded
+``pecten_pfc_CORNER.spef``              the extracted parasitics at each corner
+``pecten_pfc_MODE.sdc``                 the constraints of func, shift and capture, flat
+``pecten_pfc_chains.txt``               the scan chains in order with their ports, clock, edge and length, the
+                                        masked registers and the count of unobserved cells
+======================================= =========================================================================
+
+The integration notes give the pin map, the power hook-up, the clocks, the test protocol and the accuracy of the timing models.
+
+Verdicts
+--------
+
+========================================== ============================== ==============================
+check                                      revision A                     revision B
+========================================== ============================== ==============================
+whole sign-off run, ``make signoff``       SIGNOFF PASS (run r15)         SIGNOFF PASS (run r15)
+``signoff run --release``                  SIGNOFF PASS (run r16)         SIGNOFF PASS (run r16)
+scan view, SCE check and shift             pass                           pass
+capture check                              pass                           pass
+four-state reset simulation                pass                           pass
+clock report                               written                        written
+views against the layout                   pass                           pass
+equivalence of the layout with the RTL     proved by sign-off             proved by sign-off and
+                                                                          ``make revb-equiv``
+========================================== ============================== ==============================
+
+Figures
+-------
+
+Sign-off figures are the worst over every corner of the mode, from run r15; release 1.0's are from run r12.
+
+================================== ========================= ========================= ========================= =========================
+figure                             revision A, 1.0           revision A, 1.1           revision B, 1.0           revision B, 1.1
+================================== ========================= ========================= ========================= =========================
+setup, func                        +0.848 ns                 +0.789 ns                 +0.419 ns                 +0.446 ns
+setup, shift                       +2.734 ns                 +2.034 ns                 +2.729 ns                 +2.026 ns
+setup, capture                     not a mode                +2.034 ns                 not a mode                +2.026 ns
+hold, every mode                   +0.105 ns                 +0.121 ns                 +0.105 ns                 +0.122 ns
+cells at synthesis                 18,297                    18,436                    18,541                    18,552
+ECO cells added, moved, resized    n/a                       n/a                       135, 0, 18                143, 0, 16
+chain lengths                      682 to 683, reg_clk 53    the same                  chain 2 687               chain 2 687
+capture patterns, gates seen       n/a                       320, 41 of 41             n/a                       320, 41 of 41
+die                                3465.18 x 1746.24 um      3465.64 x 1746.24 um      the same as A             the same as A
+power                              140.1 mW (estimate)       139.5 mW (estimate)       140.1 mW (estimate)       139.5 mW (estimate)
+================================== ========================= ========================= ========================= =========================
+
+Hold is the same in every mode, at ff_n40C_1v95, and setup in shift and capture is that of the scan ports' budgets.
+The die is 0.46 um wider than release 1.0's, since the floorplan follows the synthesized area.
+
+Open items
+----------
+
+Nothing is open in ``signoff/pending``.
+These are not covered, or rest on estimates:
+
+- Every figure that depends on the SRAMs' timing or power is an estimate, since the kit gives the SRAMs a typical Liberty model only; timing at ss and ff derates it.
+- DRC treats the SRAMs as the kit's black boxes and checks no density, so the chip's DRC must cover both over the block.
+- Metastability is not simulated; the synchronisers are checked for structure only.
+- The RTL check rests about 500 of 15,100 compare points on 20,000 random cycles; the equivalence check with the revision B RTL is a full proof.
+- The capture check simulates without delays and shares the kit's combinational and clock-gate models with the netlist it checks; the SRAMs' read path is not observed in capture.
+- The logic that feeds only the SRAM inputs, 745 cells, is not observed by capture.
+- The block-level STATUS test rests on the documented latency of a protocol error (the cycle after its transfer), and its phase sweep moves nothing inside a zero-delay simulation, so the clear landed in the same pix_clk cycle at every phase.
+- ECO budget: 143 of 150 cells are used, so seven remain for a later change.
+
+Release 1.0
+===========
 
 Release 1.0 delivers the Pecten-PFC purple-fringe corrector as a flat sky130hd hard macro, ``pecten_pfc``, in two revisions.
 Revision A is the base design.
