@@ -326,6 +326,10 @@ The SRAM read-data registers (``u_linebuf.leave_word_s3``, ``u_linebuf.centre_wo
 The logic that feeds only the SRAM inputs is not observed by capture.
 The chain order, the masked registers and the count of unobserved cells of each revision are given in its scan view.
 
+The layout is repaired for the three modes at once against one set of constraints (``constraints/flow.sdc``).
+It leaves ``scan_en`` and ``test_mode`` free instead of holding them, so the shift paths, the reset bypass and every clock gate under its own enable are timed together, with pix_clk at its functional period, which is tighter than the 40 ns of shift and capture.
+Sign-off then holds the two pins by case analysis in each mode, and hold in capture at ff_n40C_1v95 is the same as in func.
+
 Sizing
 ------
 
