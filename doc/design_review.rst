@@ -84,7 +84,7 @@ Bench runs are named by their ``+test`` argument.
      - A clock gate whose test enable is ``scan_en | test_mode`` stays open in capture, so a stage loads new data where its enable would hold it, and a reference run with ``test_mode`` at 1 loads it too and matches.
      - major
      - Every gate's test enable is ``scan_en`` alone. The capture check's reference is the functional next state (``test_mode`` at 0, reset synchroniser flops released), it reports each gate seen closed and open, and the scan shift script checks that every gate's SCE is on the ``scan_en`` net.
-     - Capture check on both routed layouts, which failed on the release 1.0 netlists and on one gate's SCE moved back to ``test_mode`` (run r14)
+     - Capture check on both routed layouts (runs r14 and r15), which failed on the release 1.0 netlists and on one gate's SCE moved back to ``test_mode`` (run r14)
    * - DR-11
      - In shift the SRAMs read and write at random addresses, so at the capture edge the read-data registers take memory content that a tester can't predict, and a check with fixed macro outputs passes them.
      - major
@@ -94,7 +94,7 @@ Bench runs are named by their ``+test`` argument.
      - With both clocks pulsed in one capture cycle, short reg_clk to pix_clk paths without a hold check can capture the new value at ff, and the acknowledge synchroniser can take a value launched in the same cycle.
      - major
      - Each capture cycle pulses exactly one clock and holds the other, as the specification states. The capture mode's only exceptions are the crossings, and the check runs patterns of each clock and requires the held domain's flops to keep their loaded value.
-     - Capture check with patterns of each clock on both layouts, and sign-off in the capture mode (run r14)
+     - Capture check with patterns of each clock on both layouts, and sign-off in the capture mode (runs r14 and r15)
    * - DR-13
      - The ECO stitches the four LOWLIGHT_GAIN flops into a pix_clk chain by net edits, which don't update the DEF's scan records, so a view written from them gives that chain revision A's length.
      - major
@@ -104,4 +104,4 @@ Bench runs are named by their ``+test`` argument.
      - The term, four flops, their enable, the write decode, the read-back and the REVISION value come to 143 to 151 cells at the plan's upper figures, before repair.
      - minor
      - None to the plan. The re-applied ECO is held to the same 150 added cells and its count recorded.
-     - Revision B sign-off after the rebuild: 143 added cells against 135 in release 1.0 (run r14)
+     - Revision B sign-off after the rebuild: 143 added cells against 135 in release 1.0 (runs r14 and r15)
