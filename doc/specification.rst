@@ -347,8 +347,8 @@ The floorplan follows the data flow from the west edge, where pixels enter, to t
 ============================ =============================================================
 item                         value
 ============================ =============================================================
-die                          3465.18 x 1746.24 um (6,051,036 um2)
-core                         3444.94 x 1724.48 um, 10.12 um in from the die edge in x
+die                          3465.64 x 1746.24 um (6,051,840 um2), release 1.1
+core                         3445.40 x 1724.48 um, 10.12 um in from the die edge in x
 utilisation                  45.0% at the floorplan (cells and macros over the core)
 line-buffer macros           three along the north edge (R0) and three along the south
                              edge (MX), in the western two thirds
@@ -359,6 +359,8 @@ macro halo                   10 um
 channel between macros       60 um, under a soft placement blockage
 strip outside each macro row 48 um of standard-cell rows between the macros and the core edge
 ============================ =============================================================
+
+The core is sized for 45% utilisation of the synthesized area, so it follows the netlist: release 1.0's die was 3465.18 um wide.
 
 The core area is the synthesised cell area plus the macro area (2.47 mm2), divided by 0.45, in a 2:1 outline.
 Each macro is turned so that its port-0 edge, with the write data, the leaving-pixel read and the control pins, faces the spine.
