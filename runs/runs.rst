@@ -2,7 +2,7 @@ Runs
 ====
 
 Each run that decided something has a record beside this table.
-Slacks are in ns at ss_100C_1v60 for setup and ff_n40C_1v95 for hold, in the func mode, from the flow's own reports, except r05, r07 and r11 to r15, whose figures are the sign-off command's worst over every mode and corner.
+Slacks are in ns at ss_100C_1v60 for setup and ff_n40C_1v95 for hold, in the func mode, from the flow's own reports, except r05, r07 and r11 to r16, whose figures are the sign-off command's worst over every mode and corner.
 
 ===== ============================ ================= ======= ===== ======= ======== ===== ============= ========
 run   what                         stage reached     WNS     TNS   hold    overflow DRC   std-cell area commit
@@ -25,6 +25,7 @@ r14   release 1.1 rebuild, A       SIGNOFF FAIL      +0.789  0     +0.121  0    
 r14   release 1.1 ECO, B           SIGNOFF FAIL      +0.446  0     +0.122  0        0     281,890 um2   6b850bf
 r15   make signoff, revision A     SIGNOFF PASS      +0.789  0     +0.121  0        0     279,940 um2   d3fee06
 r15   make signoff, revision B     SIGNOFF PASS      +0.446  0     +0.122  0        0     281,890 um2   d3fee06
+r16   release runs, A and B        SIGNOFF PASS      +0.446  0     +0.121  0        0     n/a           d3fee06
 ===== ============================ ================= ======= ===== ======= ======== ===== ============= ========
 
 The r04 slack is that of the regulariser stage alone.

@@ -1,31 +1,31 @@
 name,figure,value
 pecten_pfc,bench_latency_cycles,20
 pecten_pfc,bench_stripe_rate_pct,100
-pecten_pfc,cell_area_um2,284070
-pecten_pfc,core_area_um2,5.94073e+06
-pecten_pfc,die_area_um2,6.05104e+06
+pecten_pfc,cell_area_um2,279937
+pecten_pfc,core_area_um2,5.94152e+06
+pecten_pfc,die_area_um2,6.05184e+06
 pecten_pfc,excepted_endpoints,1586
 pecten_pfc,exceptions,20
-pecten_pfc,hold_slack_ns,0.10484
+pecten_pfc,hold_slack_ns,0.120775
 pecten_pfc,max_delays_ns,10
 pecten_pfc,period_ns,11.76
-pecten_pfc,power_mw,140.077
-pecten_pfc,setup_slack_ns,0.848381
-pecten_pfc,synth_cells,18297
+pecten_pfc,power_mw,139.467
+pecten_pfc,setup_slack_ns,0.788559
+pecten_pfc,synth_cells,18436
 pecten_pfc,timed_endpoints,31470
-pecten_pfc,wire_length_um,1.9021e+06
+pecten_pfc,wire_length_um,1.8999e+06
 pecten_pfc_revb,bench_latency_cycles,20
 pecten_pfc_revb,bench_stripe_rate_pct,100
-pecten_pfc_revb,cell_area_um2,286003
-pecten_pfc_revb,core_area_um2,5.94073e+06
-pecten_pfc_revb,die_area_um2,6.05104e+06
+pecten_pfc_revb,cell_area_um2,281887
+pecten_pfc_revb,core_area_um2,5.94152e+06
+pecten_pfc_revb,die_area_um2,6.05184e+06
 pecten_pfc_revb,excepted_endpoints,1626
 pecten_pfc_revb,exceptions,20
-pecten_pfc_revb,hold_slack_ns,0.10484
+pecten_pfc_revb,hold_slack_ns,0.12245
 pecten_pfc_revb,max_delays_ns,10
 pecten_pfc_revb,period_ns,11.76
-pecten_pfc_revb,power_mw,140.102
-pecten_pfc_revb,setup_slack_ns,0.419387
-pecten_pfc_revb,synth_cells,18541
+pecten_pfc_revb,power_mw,139.498
+pecten_pfc_revb,setup_slack_ns,0.446436
+pecten_pfc_revb,synth_cells,18552
 pecten_pfc_revb,timed_endpoints,31506
-pecten_pfc_revb,wire_length_um,1.91583e+06
+pecten_pfc_revb,wire_length_um,1.9143e+06
