@@ -7,7 +7,7 @@ set mode $::env(CLOCK_MODE)
 set corner $::env(CLOCK_CORNER)
 set out $::env(CLOCK_OUT)
 set tree_setting [expr {[info exists ::env(CLOCK_TREE)] ? $::env(CLOCK_TREE) : "auto"}]
-set ::env(FLOW_SDC) [file join [file dirname [info script]] .. constraints $mode.sdc]
+set ::env(FLOW_SDC) [mode_constraints $mode]
 file mkdir $out
 
 # a database, or a DEF on the LEFs of corners.tcl

@@ -4,6 +4,8 @@ set build $::env(FLOW_BUILD)
 set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
 
 set_thread_count $::env(THREADS)
+source [file join [file dirname [info script]] constraints.tcl]
+source [file join [file dirname [info script]] settings.tcl]
 
 # technology and cells
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
@@ -42,7 +44,6 @@ proc setup_design {} {
 
 # The functional constraints without the clock ports' driving cell, for the timing views and their
 # check. A model would count that cell into every arc, on top of the chip's own clock buffers.
-set constraints_dir [file normalize [file join [file dirname [info script]] .. constraints]]
 
 proc setup_model_design {} {
     rename ::set_driving_cell ::set_driving_cell_on_ports
@@ -54,7 +55,7 @@ proc setup_model_design {} {
             set_driving_cell_on_ports {*}[lrange $args 0 end-1] $kept
         }
     }
-    set ::env(FLOW_SDC) $::constraints_dir/func.sdc
+    set ::env(FLOW_SDC) [mode_constraints func]
     setup_design
     rename ::set_driving_cell ""
     rename ::set_driving_cell_on_ports ::set_driving_cell

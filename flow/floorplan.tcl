@@ -78,6 +78,13 @@ set core_width [expr {max($core_target / $core_height, $line_group + $column_gro
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_x0 [expr {ceil($margin / $site_width) * $site_width}]
 set core_y0 [expr {ceil($margin / $row_height) * $row_height}]
+# A speed grade keeps the outline of the released products, given as settings::core.
+if {[info exists settings::core]} {
+    lassign $settings::core core_x0 core_y0 core_x1 core_y1
+    set core_width [expr {$core_x1 - $core_x0}]
+    set core_height [expr {$core_y1 - $core_y0}]
+    puts [format "floorplan: the core of the settings, %.0f um2" [expr {$core_width * $core_height}]]
+}
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 set die_x1 [expr {$core_x1 + $core_x0}]

@@ -50,7 +50,7 @@ if {$part in $modes} {
     foreach corner $corners {
         read_spef -corner $corner $views/${top}_$corner.spef
     }
-    set ::env(FLOW_SDC) [file join [file dirname [info script]] .. constraints $part.sdc]
+    set ::env(FLOW_SDC) [mode_constraints $part]
     set ::clock_tree_built 1
     setup_design
     set_propagated_clock [all_clocks]

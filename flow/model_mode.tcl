@@ -3,10 +3,7 @@
 # setup_design is redirected here to the mode's own file, so that the clock ports are treated
 # alike in every mode.
 proc setup_model_mode {mode} {
-    set file $::constraints_dir/$mode.sdc
-    if {![file exists $file]} {
-        error "no constraints for mode $mode: $file"
-    }
+    set file [mode_constraints $mode]
     rename ::setup_design ::setup_design_of_flow
     proc ::setup_design {} "set ::env(FLOW_SDC) [list $file]; setup_design_of_flow"
     setup_model_design

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 # timing of a saved stage in one mode of the sign-off constraints
 set stage $::env(REPORT_STAGE)
 set mode $::env(REPORT_MODE)
-set ::env(FLOW_SDC) [file join [file dirname [info script]] .. constraints $mode.sdc]
+set ::env(FLOW_SDC) [mode_constraints $mode]
 
 read_db $build/$stage.odb
 setup_design

@@ -4,6 +4,8 @@ set build $::env(FLOW_BUILD)
 set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
 
 set_thread_count $::env(THREADS)
+source [file join [file dirname [info script]] constraints.tcl]
+source [file join [file dirname [info script]] settings.tcl]
 
 # technology and cells
 read_lef $platform/lef/sky130_fd_sc_hd.tlef

@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] corners.tcl]
 set stage $::env(REPORT_STAGE)
 set mode $::env(REPORT_MODE)
 set corner $::env(REPORT_CORNER)
-set ::env(FLOW_SDC) [file join [file dirname [info script]] .. constraints $mode.sdc]
+set ::env(FLOW_SDC) [mode_constraints $mode]
 
 read_db $build/$stage.odb
 
