@@ -2,9 +2,13 @@
 
 module status_port_tb;
 
-    localparam real PIX_HALF_PERIOD = 5.88;
+`ifndef PIX_PERIOD_NS
+`define PIX_PERIOD_NS 11.76
+`endif
+
+    localparam real PIX_PERIOD = `PIX_PERIOD_NS;
     localparam real REG_HALF_PERIOD = 20.0;
-    localparam real PIX_PERIOD = 2.0 * PIX_HALF_PERIOD;
+    localparam real PIX_HALF_PERIOD = PIX_PERIOD / 2.0;
     localparam real REG_PERIOD = 2.0 * REG_HALF_PERIOD;
     localparam real FIRST_PIX_EDGE = PIX_HALF_PERIOD;
     localparam int  WIDTH = 256;
@@ -13,15 +17,20 @@ module status_port_tb;
     localparam logic [7:0] ADDR_REVISION = 8'h28;
     localparam logic [15:0] BUSY = 16'h0100;
 
-    // Trials start 35 reg_clk cycles apart, which moves the request edge 0.56 ns against pix_clk.
-    // 21 trials are 735 reg_clk cycles, exactly 2500 pix_clk cycles, and bring back the same phase.
+    // Trials start 35 reg_clk cycles apart, and the request edge moves a 21st of a pix_clk period
+    // from one trial to the next, 0.56 ns at 11.76 ns. Where 35 reg_clk cycles alone don't give that
+    // step, as at 10 ns where they are exactly 140 pix_clk cycles, one reg_clk low phase between
+    // trials is stretched by the difference.
     localparam int TRIAL_REG_CYCLES = 35;
     localparam int PHASES = 21;
+    localparam longint PIX_PERIOD_PS = longint'(PIX_PERIOD * 1000.0);
+    localparam longint TRIAL_PS = TRIAL_REG_CYCLES * longint'(REG_PERIOD * 1000.0);
     // A write is done in the pixel domain before its acknowledge, which comes at most 8 reg_clk
-    // cycles (27.2 pix_clk cycles) after the request edge, so errors from 4 cycles before that edge
-    // to 31 after it cover every place the clear can land, with room on both sides.
+    // cycles (27.2 pix_clk cycles at 11.76 ns) after the request edge, so errors from 4 cycles
+    // before that edge to 3 past the acknowledge cover every place the clear can land, with room
+    // on both sides.
     localparam int FIRST_OFFSET = -4;
-    localparam int LAST_OFFSET = 31;
+    localparam int LAST_OFFSET = int'($ceil(8.0 * REG_PERIOD / PIX_PERIOD)) + 3;
     localparam int TRIALS = PHASES * (LAST_OFFSET - FIRST_OFFSET + 1);
 
     logic        pix_clk = 1'b0;
@@ -72,8 +81,19 @@ module status_port_tb;
     );
 
     // clocks
-    // reg_clk rises first at 3.02 ns, so its edges keep at least 20 ps from every pix_clk edge
+    // reg_clk rises first at 3.02 ns, and its edges have to keep at least 20 ps from every pix_clk
+    // edge, since a synchroniser clocked in the step its input changes samples a race. The stretches
+    // are rounded to 1 ps and each reg_clk edge is checked.
     localparam real REG_START = 3.02;
+
+    // set on a falling edge, taken at the end of that low phase
+    longint reg_stretch_ps = 0;
+    int     failures = 0;
+
+    function automatic void fail(string message);
+        failures++;
+        $display("status_port: ERROR at %0.3f ns: %s", $realtime, message);
+    endfunction
 
     initial forever #(PIX_HALF_PERIOD) pix_clk = ~pix_clk;
 
@@ -81,15 +101,26 @@ module status_port_tb;
         #(REG_START);
         forever begin
             reg_clk = ~reg_clk;
+            if (!edge_clear($realtime)) fail("reg_clk edge within 20 ps of a pix_clk edge");
             #(REG_HALF_PERIOD);
+            if (!reg_clk && reg_stretch_ps != 0) begin
+                #(real'(reg_stretch_ps) / 1000.0);
+                reg_stretch_ps = 0;
+            end
         end
     end
 
-    int failures = 0;
+    // pix_clk edges fall on every multiple of its half period
+    function automatic bit edge_clear(real moment);
+        longint since = longint'(moment * 1000.0) % (PIX_PERIOD_PS / 2);
+        return since >= 20 && PIX_PERIOD_PS / 2 - since >= 20;
+    endfunction
 
-    function automatic void fail(string message);
-        failures++;
-        $display("status_port: ERROR at %0.3f ns: %s", $realtime, message);
+    // stretch before a trial, the step to its phase less what 35 reg_clk cycles move
+    function automatic longint trial_stretch_ps(int trial);
+        longint step = (longint'(trial) * PIX_PERIOD_PS + PHASES / 2) / PHASES
+                       - (longint'(trial - 1) * PIX_PERIOD_PS + PHASES / 2) / PHASES;
+        return ((step - TRIAL_PS) % PIX_PERIOD_PS + PIX_PERIOD_PS) % PIX_PERIOD_PS;
     endfunction
 
     // pix_clk cycle n runs from rising edge n to rising edge n+1
@@ -182,6 +213,8 @@ module status_port_tb;
         reg_addr = address;
         reg_wdata = data;
         @(posedge reg_clk);
+        if ($realtime > request_edge + 0.0005 || $realtime < request_edge - 0.0005)
+            fail($sformatf("the request edge came at %0.3f ns, not at %0.3f ns", $realtime, request_edge));
         do begin
             @(negedge reg_clk);
             waited++;
@@ -215,6 +248,21 @@ module status_port_tb;
     int    kept[2][3];
     int    near[int][2];
     int    landing[int];
+    bit    phase_seen[longint];
+
+    // widest step between request edge phases, around the pix_clk period
+    function automatic longint widest_phase_gap();
+        longint first = -1;
+        longint previous = -1;
+        longint widest = 0;
+        foreach (phase_seen[phase]) begin
+            if (first < 0) first = phase;
+            else if (phase - previous > widest) widest = phase - previous;
+            previous = phase;
+        end
+        if (first < 0) return PIX_PERIOD_PS;
+        return (first + PIX_PERIOD_PS - previous > widest) ? first + PIX_PERIOD_PS - previous : widest;
+    endfunction
 
     task automatic run_trial(int trial, real request_edge);
         int          bit_index = trial % 2;
@@ -224,6 +272,7 @@ module status_port_tb;
         longint      error_cycle = request_cycle + offset;
         longint      clear;
         longint      distance;
+        longint      phase_ps = longint'((request_edge - cycle_end(request_cycle - 1)) * 1000.0);
         int          kind;
         bit          expect_kept;
         logic [15:0] data;
@@ -267,9 +316,9 @@ module status_port_tb;
         count[bit_index][kind]++;
         kept[bit_index][kind] += int'(data[bit_index]);
         if (distance >= -2 && distance <= 2) near[int'(distance)][data[bit_index]]++;
+        phase_seen[phase_ps] = 1'b1;
         $display("trial %0d: %s error transferred in cycle %0d, request edge %0.2f ns after a pix_clk edge, clear in cycle %0d (request + %0d): %s, STATUS reads %h",
-                 trial, bit_name[bit_index], error_cycle, request_edge - cycle_end(request_cycle - 1), clear,
-                 clear - request_cycle, class_name[kind], data);
+                 trial, bit_name[bit_index], error_cycle, real'(phase_ps) / 1000.0, clear, clear - request_cycle, class_name[kind], data);
         if (data !== expected)
             fail($sformatf("trial %0d: %s error transferred in cycle %0d, %0d cycles from the clear in cycle %0d (%s): STATUS reads %h, expected %h",
                            trial, bit_name[bit_index], error_cycle, distance, clear, class_name[kind], data, expected));
@@ -277,6 +326,7 @@ module status_port_tb;
 
     initial begin
         real         request_edge;
+        longint      stretch;
         real         unused;
         logic [15:0] data;
 
@@ -298,6 +348,11 @@ module status_port_tb;
         for (int trial = 0; trial < TRIALS; trial++) begin
             run_trial(trial, request_edge);
             request_edge += real'(TRIAL_REG_CYCLES) * REG_PERIOD;
+            stretch = trial_stretch_ps(trial + 1);
+            if (stretch != 0) begin
+                reg_stretch_ps = stretch;
+                request_edge += real'(stretch) / 1000.0;
+            end
         end
 
         // summary
@@ -320,12 +375,15 @@ module status_port_tb;
         end
         $display("status_port: %0d output beats checked for TLAST and TUSER", beats);
         if (beats == 0) fail("no output beat");
+        if (phase_seen.num() < PHASES || widest_phase_gap() > 2 * PIX_PERIOD_PS / PHASES)
+            fail($sformatf("the request edge took %0d phases against pix_clk, %0d ps apart at most",
+                           phase_seen.num(), widest_phase_gap()));
 
         if (failures != 0) begin
             $display("status_port: FAIL, %0d errors", failures);
             $error("status_port: FAIL");
         end else begin
-            $display("status_port: pass, %0d trials over %0d request phases", TRIALS, PHASES);
+            $display("status_port: pass, %0d trials over %0d request phases", TRIALS, phase_seen.num());
         end
         $finish;
     end
