@@ -23,13 +23,18 @@ RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.js
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_VIEWS := $(foreach sram,$(SRAMS),$(VIEWS_DIR)/$(sram).lib $(VIEWS_DIR)/$(sram).lef)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
+# the folder of each mode's constraints, empty for the project's constraints folder (a speed grade
+# gives its own folder)
+CONSTRAINTS_DIR ?=
+# a speed grade's flow settings, read after the project's own (flow/settings.tcl)
+FLOW_SETTINGS ?=
 # sign-off modes, each with constraints/MODE.sdc
 MODES := func shift capture
 FLOW_SDC := constraints/flow.sdc
-FLOORPLAN_TCL := flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl
-PLACE_TCL := flow/setup.tcl flow/scan.tcl flow/place.tcl
-CTS_TCL := flow/corners.tcl flow/cts.tcl flow/timing.tcl
-ROUTE_TCL := flow/corners.tcl flow/route.tcl flow/timing.tcl
+FLOORPLAN_TCL := flow/setup.tcl flow/constraints.tcl flow/settings.tcl $(FLOW_SETTINGS) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl
+PLACE_TCL := flow/setup.tcl flow/constraints.tcl flow/settings.tcl $(FLOW_SETTINGS) flow/scan.tcl flow/place.tcl
+CTS_TCL := flow/corners.tcl flow/constraints.tcl flow/settings.tcl $(FLOW_SETTINGS) flow/cts.tcl flow/timing.tcl
+ROUTE_TCL := flow/corners.tcl flow/constraints.tcl flow/settings.tcl $(FLOW_SETTINGS) flow/route.tcl flow/timing.tcl
 
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOORPLAN := $(FLOW_DIR)/floorplan.odb
@@ -41,15 +46,17 @@ FINAL_GDS := $(FLOW_DIR)/final.gds
 HANDOFF_DIR := $(BUILD)/handoff
 
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+# the name of the layout that the flow builds, in the names of its hand-off and check folders
+LAYOUT_NAME ?= reva
 
-export THREADS PLATFORM_DIR VIEWS_DIR FLOW_SDC SLOW_LIB TYPICAL_LIB FAST_LIB
+export THREADS PLATFORM_DIR VIEWS_DIR FLOW_SDC CONSTRAINTS_DIR FLOW_SETTINGS SLOW_LIB TYPICAL_LIB FAST_LIB
 export DONT_USE_CELLS := $(DONT_USE_CELLS)
 export FLOW_BUILD := $(FLOW_DIR)
 
 .PHONY: all views synth synth-r4 floorplan global place cts route gds handoff ci ci-flow signoff early check-floorplan pictures clean FORCE
 .PHONY: revb-rtl revb-tb revb-synth eco revb-equiv revb-signoff revb-handoff check-views revb-check-views
 .PHONY: reva-scan-view reva-scan-sim reva-xprop-sim reva-clock-report revb-scan-view revb-scan-sim revb-xprop-sim revb-clock-report
-.PHONY: reva-signoff
+.PHONY: reva-signoff reva-check-floorplan reva-sram-read layout-scan-view layout-scan-sim layout-xprop-sim layout-clock-report layout-capture-check layout-signoff
 .DELETE_ON_ERROR:
 
 all: place
@@ -252,7 +259,7 @@ status-sim:
 # a STATUS error against its clear through the block's ports, the error swept over the clear's
 # landing range at 21 phases of the request (STATUS_PORT_RTL takes another copy, such as revision B's,
 # and STATUS_PORT_DEFINES the testbench's defines)
-STATUS_PORT_SIM_DIR := $(BUILD)/status_port_sim
+STATUS_PORT_SIM_DIR ?= $(BUILD)/status_port_sim
 STATUS_PORT_RTL ?= $(RTL)
 STATUS_PORT_DEFINES ?=
 
@@ -277,6 +284,19 @@ clock-report: $(CLOCK_DESIGN)
 	@awk 'FNR > 1 || NR == 1' $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(MODES),$(CLOCK_DIR)/$(mode)_$(corner).txt)) \
 		> $(CLOCK_DIR)/clocks.txt
 	@cat $(CLOCK_DIR)/clocks.txt
+
+# the worst setup path to each endpoint of a saved stage (ENDPOINTS_STAGE: place, cts or final) under
+# ENDPOINTS_SLACK ns, in func at the slow corner, and their histogram by unit and pipeline stage
+ENDPOINTS_STAGE ?= place
+ENDPOINTS_SLACK ?= 1.0
+
+.PHONY: path-histogram
+path-histogram: $(FLOW_DIR)/$(ENDPOINTS_STAGE).odb
+	ENDPOINTS_STAGE=$(ENDPOINTS_STAGE) ENDPOINTS_MODE=func ENDPOINTS_CORNER=ss_100C_1v60 ENDPOINTS_SLACK=$(ENDPOINTS_SLACK) \
+		ENDPOINTS_OUT=$(FLOW_DIR)/endpoints_$(ENDPOINTS_STAGE).txt $(PNR) flow/endpoints.tcl \
+		> $(FLOW_DIR)/endpoints_$(ENDPOINTS_STAGE).log 2>&1 || (tail -20 $(FLOW_DIR)/endpoints_$(ENDPOINTS_STAGE).log; false)
+	python3 scripts/path_histogram.py $(FLOW_DIR)/endpoints_$(ENDPOINTS_STAGE).txt > $(FLOW_DIR)/histogram_$(ENDPOINTS_STAGE).txt
+	@cat $(FLOW_DIR)/histogram_$(ENDPOINTS_STAGE).txt
 
 # constraints and taps of the placed layout, by signoff
 early: $(PLACED)
@@ -444,14 +464,14 @@ HANDOFF_LIB_ss_100C_1v60 := $(SLOW_LIB)
 HANDOFF_LIB_tt_025C_1v80 := $(TYPICAL_LIB)
 HANDOFF_LIB_ff_n40C_1v95 := $(FAST_LIB)
 
-LAYOUT_DB_reva := $(ROUTED)
-LAYOUT_DEF_reva := $(FLOW_DIR)/final.def
-LAYOUT_GDS_reva := $(FINAL_GDS)
+LAYOUT_DB_$(LAYOUT_NAME) := $(ROUTED)
+LAYOUT_DEF_$(LAYOUT_NAME) := $(FLOW_DIR)/final.def
+LAYOUT_GDS_$(LAYOUT_NAME) := $(FINAL_GDS)
 LAYOUT_DB_revb := $(ECO_DB)
 LAYOUT_DEF_revb := $(ECO_DIR)/final.def
 LAYOUT_GDS_revb := $(ECO_GDS)
 
-handoff: $(HANDOFF_DIR)/$(TOP)_reva/$(TOP).gds
+handoff: $(HANDOFF_DIR)/$(TOP)_$(LAYOUT_NAME)/$(TOP).gds
 
 revb-handoff: $(HANDOFF_DIR)/$(TOP)_revb/$(TOP).gds
 
@@ -523,8 +543,8 @@ define check_views
 		$(addprefix --mode ,$(HANDOFF_MODES)) $(addprefix --corner ,$(HANDOFF_CORNERS))
 endef
 
-check-views: $(HANDOFF_DIR)/work_reva/flat.done reva-scan-view
-	$(call check_views,reva)
+check-views: $(HANDOFF_DIR)/work_$(LAYOUT_NAME)/flat.done layout-scan-view
+	$(call check_views,$(LAYOUT_NAME))
 
 revb-check-views: $(HANDOFF_DIR)/work_revb/flat.done revb-scan-view
 	$(call check_views,revb)
@@ -533,21 +553,21 @@ revb-check-views: $(HANDOFF_DIR)/work_revb/flat.done revb-scan-view
 # The ECO chains the four LOWLIGHT_GAIN flops into one pix_clk chain of revision B. Its net edits
 # do not reach the DEF's scan records, so each view is traced from the netlist of its database.
 REVB_SCAN_ADDED := u_regs.cfg_lowlight_gain*:4
-REVA_SCAN := SIM_DB=$(ROUTED) SCAN_SIM_DIR=$(BUILD)/checks_reva/scan_sim SCAN_VIEW=$(HANDOFF_DIR)/$(TOP)_reva/$(TOP)_chains.txt
+LAYOUT_SCAN := SIM_DB=$(ROUTED) SCAN_SIM_DIR=$(BUILD)/checks_$(LAYOUT_NAME)/scan_sim SCAN_VIEW=$(HANDOFF_DIR)/$(TOP)_$(LAYOUT_NAME)/$(TOP)_chains.txt
 REVB_SCAN := SIM_DB=$(ECO_DB) SCAN_SIM_DIR=$(BUILD)/checks_revb/scan_sim SCAN_VIEW=$(HANDOFF_DIR)/$(TOP)_revb/$(TOP)_chains.txt \
 	SCAN_ADDED='$(REVB_SCAN_ADDED)'
 
-reva-scan-view: $(ROUTED)
-	$(MAKE) --no-print-directory scan-view $(REVA_SCAN)
+layout-scan-view: $(ROUTED)
+	$(MAKE) --no-print-directory scan-view $(LAYOUT_SCAN)
 
-reva-scan-sim: reva-scan-view
-	$(MAKE) --no-print-directory scan-sim $(REVA_SCAN)
+layout-scan-sim: layout-scan-view
+	$(MAKE) --no-print-directory scan-sim $(LAYOUT_SCAN)
 
-reva-xprop-sim: $(ROUTED)
-	$(MAKE) --no-print-directory xprop-sim SIM_DB=$(ROUTED) XPROP_SIM_DIR=$(BUILD)/checks_reva/xprop_sim
+layout-xprop-sim: $(ROUTED)
+	$(MAKE) --no-print-directory xprop-sim SIM_DB=$(ROUTED) XPROP_SIM_DIR=$(BUILD)/checks_$(LAYOUT_NAME)/xprop_sim
 
-reva-clock-report: $(ROUTED)
-	$(MAKE) --no-print-directory clock-report CLOCK_DESIGN=$(ROUTED) CLOCK_DIR=$(BUILD)/checks_reva/clock_report
+layout-clock-report: $(ROUTED)
+	$(MAKE) --no-print-directory clock-report CLOCK_DESIGN=$(ROUTED) CLOCK_DIR=$(BUILD)/checks_$(LAYOUT_NAME)/clock_report
 
 revb-scan-view: $(ECO_DB)
 	$(MAKE) --no-print-directory scan-view $(REVB_SCAN)
@@ -569,7 +589,7 @@ CAPTURE_REFERENCE ?= $(NETLIST)
 CAPTURE_CHAINS ?= $(SCAN_SIM_DIR)/$(TOP)_chains.txt
 CAPTURE_PATTERNS ?= --pix-patterns 256 --reg-patterns 64
 
-.PHONY: capture-check reva-capture-check revb-capture-check
+.PHONY: capture-check layout-capture-check revb-capture-check
 capture-check: $(SIM_DB) $(CAPTURE_REFERENCE)
 	$(if $(CAPTURE_NETLIST),@mkdir -p $(CAPTURE_DIR),$(call sim_netlist,$(CAPTURE_DIR)))
 	python3 scripts/capture_check.py --netlist $(or $(CAPTURE_NETLIST),$(CAPTURE_DIR)/netlist.v) \
@@ -577,10 +597,10 @@ capture-check: $(SIM_DB) $(CAPTURE_REFERENCE)
 		--models $(SIM_MODELS) --simulator $(CAPTURE_SIM) --out $(CAPTURE_DIR) $(CAPTURE_PATTERNS)
 
 # Each revision reads the chain view kept with its hand-off views, which must be written first.
-reva-capture-check: reva-scan-view $(NETLIST)
-	$(MAKE) --no-print-directory capture-check SIM_DB=$(ROUTED) CAPTURE_DIR=$(BUILD)/checks_reva/capture \
-		CAPTURE_NETLIST=$(BUILD)/checks_reva/scan_sim/netlist.v \
-		CAPTURE_CHAINS=$(HANDOFF_DIR)/$(TOP)_reva/$(TOP)_chains.txt
+layout-capture-check: layout-scan-view $(NETLIST)
+	$(MAKE) --no-print-directory capture-check SIM_DB=$(ROUTED) CAPTURE_DIR=$(BUILD)/checks_$(LAYOUT_NAME)/capture \
+		CAPTURE_NETLIST=$(BUILD)/checks_$(LAYOUT_NAME)/scan_sim/netlist.v \
+		CAPTURE_CHAINS=$(HANDOFF_DIR)/$(TOP)_$(LAYOUT_NAME)/$(TOP)_chains.txt
 
 revb-capture-check: revb-scan-view $(REVB_NETLIST)
 	$(MAKE) --no-print-directory capture-check SIM_DB=$(ECO_DB) CAPTURE_DIR=$(BUILD)/checks_revb/capture \
@@ -588,20 +608,110 @@ revb-capture-check: revb-scan-view $(REVB_NETLIST)
 		CAPTURE_REFERENCE=$(REVB_NETLIST) CAPTURE_CHAINS=$(HANDOFF_DIR)/$(TOP)_revb/$(TOP)_chains.txt
 
 # the whole sign-off run of each revision
-reva-signoff: $(FINAL_GDS)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff_reva
+layout-signoff: $(FINAL_GDS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff_$(LAYOUT_NAME)
 
 revb-signoff: $(ECO_GDS) $(REVB_NETLIST) $(REVB_BENCH)
 	$(SIGNOFF) run $(REVB_SIGNOFF_CONFIG) --out $(BUILD)/signoff_revb
 
-# Both revisions from the RTL, then both whole sign-off runs, one after the other. Every part runs
-# and a failure stops none of the others. A part whose inputs failed (named after its colons) is
+# the routed layout against the floorplan and scan plan
+.PHONY: layout-check-floorplan
+layout-check-floorplan: $(ROUTED)
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FLOW_DIR)/final.def
+
+# the SRAM read paths of the routed layout at each corner, half a pix_clk period each (estimates,
+# since the macros have a typical Liberty only)
+.PHONY: layout-sram-read
+layout-sram-read: $(ROUTED)
+	@mkdir -p $(BUILD)/checks_$(LAYOUT_NAME)/sram_read
+	@for corner in $(CLOCK_CORNERS); do \
+		log=$(BUILD)/checks_$(LAYOUT_NAME)/sram_read/$$corner.log; \
+		SRAM_CORNER=$$corner SRAM_DB=$(ROUTED) SRAM_SPEF=$(FLOW_DIR)/reports/final_$$corner.spef \
+			SRAM_OUT=$(BUILD)/checks_$(LAYOUT_NAME)/sram_read/$$corner.txt $(PNR) flow/sram_read.tcl > $$log 2>&1 \
+			|| { tail -20 $$log; exit 1; }; \
+		grep '^sram: ' $$log; \
+	done
+
+# Revision A's checks are those of the layout that the flow builds.
+reva-scan-view: layout-scan-view
+reva-scan-sim: layout-scan-sim
+reva-xprop-sim: layout-xprop-sim
+reva-clock-report: layout-clock-report
+reva-capture-check: layout-capture-check
+reva-signoff: layout-signoff
+reva-check-floorplan: layout-check-floorplan
+reva-sram-read: layout-sram-read
+
+# The 100 MHz speed grade: the whole flow again, in a build folder of its own, from a copy of
+# revision B's RTL with the grade's own patch, under the grade's constraints and flow settings.
+# grade-TARGET makes TARGET of that build (grade-place, grade-gds, grade-handoff, ...), and the
+# grade's checks are grade-scan-sim, grade-capture-check, grade-xprop-sim, grade-clock-report and
+# grade-signoff.
+GRADE := $(TOP)_100mhz
+GRADE_SOURCES := grade_100mhz
+GRADE_DESIGN := $(GRADE_SOURCES)/design.json
+GRADE_BUILD := $(BUILD)/$(GRADE)
+GRADE_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(GRADE_DESIGN)'))['files']))")
+# the grade's own RTL patch, applied after revision B's when the folder holds one
+GRADE_PATCH ?= $(wildcard $(GRADE_SOURCES)/rtl.patch)
+GRADE_SETTINGS := $(GRADE_SOURCES)/flow.tcl
+GRADE_CONSTRAINTS := $(wildcard $(GRADE_SOURCES)/*.sdc)
+
+GRADE_MAKE = $(MAKE) --no-print-directory GRADE_BUILD_OF=$(GRADE) BUILD=$(GRADE_BUILD) LAYOUT_NAME=100mhz RTL="$(GRADE_RTL)" \
+	FLOW_SDC=$(GRADE_SOURCES)/flow.sdc CONSTRAINTS_DIR=$(GRADE_SOURCES) \
+	CONSTRAINTS="$(CONSTRAINTS) $(GRADE_CONSTRAINTS)" FLOW_SETTINGS=$(GRADE_SETTINGS) \
+	SIGNOFF_CONFIG=signoff/$(GRADE).toml
+
+# The grade's own build (GRADE_MAKE) leaves these rules out, since its RTL is made here.
+ifndef GRADE_BUILD_OF
+.PHONY: grade-rtl
+grade-rtl: $(GRADE_RTL)
+
+# revision B's RTL, then the grade's patch, in a copy
+$(STAMPS)/grade-rtl: FORCE
+	$(call stamp,$(RTL) eco/revb_rtl.patch $(GRADE_PATCH),)
+
+$(GRADE_RTL) &: $(STAMPS)/grade-rtl
+	rm -rf $(GRADE_BUILD)/rtl
+	@mkdir -p $(GRADE_BUILD)
+	cp -r rtl $(GRADE_BUILD)/rtl
+	cd $(GRADE_BUILD) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/revb_rtl.patch
+	$(if $(GRADE_PATCH),cd $(GRADE_BUILD) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$(GRADE_PATCH))
+
+# the checks of the grade's layout by their names in its build
+GRADE_INNER_scan-view := layout-scan-view
+GRADE_INNER_scan-sim := layout-scan-sim
+GRADE_INNER_xprop-sim := layout-xprop-sim
+GRADE_INNER_clock-report := layout-clock-report
+GRADE_INNER_capture-check := layout-capture-check
+GRADE_INNER_signoff := layout-signoff
+GRADE_INNER_sram-read := layout-sram-read
+GRADE_INNER_check-floorplan := layout-check-floorplan
+
+# The grade's sign-off runs its function on revision B's bench.
+grade-signoff: $(REVB_BENCH)
+
+grade-%: $(GRADE_RTL) FORCE
+	$(GRADE_MAKE) $(or $(GRADE_INNER_$*),$*)
+
+# a STATUS error against its clear through the ports of the grade's RTL, with pix_clk at 10 ns
+.PHONY: grade-status-port-sim
+grade-status-port-sim: $(GRADE_RTL)
+	$(MAKE) --no-print-directory status-port-sim STATUS_PORT_RTL="$(GRADE_RTL)" \
+		STATUS_PORT_SIM_DIR=$(GRADE_BUILD)/status_port_sim STATUS_PORT_DEFINES="PIX_PERIOD_NS=10.0"
+endif
+
+# Both revisions and the 100 MHz grade from the RTL, then their whole sign-off runs, one after the
+# other. Every part runs and a failure stops none of the others. A part whose inputs failed (named after its colons) is
 # listed as failed without being tried, since it would only build them again.
 SIGNOFF_PARTS := gds handoff:gds check-views:handoff \
 	eco:gds revb-equiv:eco revb-handoff:eco revb-check-views:revb-handoff \
 	reva-scan-sim:gds reva-capture-check:gds reva-xprop-sim:gds reva-clock-report:gds \
 	revb-scan-sim:eco revb-capture-check:eco revb-xprop-sim:eco revb-clock-report:eco \
-	reva-signoff:gds revb-signoff:eco
+	reva-check-floorplan:gds reva-sram-read:gds reva-signoff:gds revb-signoff:eco \
+	grade-gds grade-equiv:grade-gds grade-handoff:grade-gds grade-check-views:grade-handoff \
+	grade-scan-sim:grade-gds grade-capture-check:grade-gds grade-xprop-sim:grade-gds grade-clock-report:grade-gds \
+	grade-check-floorplan:grade-gds grade-sram-read:grade-gds grade-status-port-sim grade-signoff:grade-gds
 
 signoff:
 	@failed=""; \
@@ -622,6 +732,6 @@ signoff:
 
 clean:
 	rm -rf $(VIEWS_DIR) $(SYNTH_DIR) $(SYNTH_R4_DIR) $(FLOW_DIR) $(HANDOFF_DIR) $(STAMPS) $(REVB_DIR) $(ECO_DIR) \
-		$(BUILD)/checks_reva $(BUILD)/checks_revb
+		$(BUILD)/checks_$(LAYOUT_NAME) $(BUILD)/checks_revb $(GRADE_BUILD)
 
 FORCE:

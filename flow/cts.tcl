@@ -61,7 +61,7 @@ report_worst_slack -min -digits 3
 
 # setup at the slow corner and hold at the fast one, both loaded
 # Hold is repaired to 0.15 ns, which left none missed at the fast corner on extracted wires.
-repair_timing -setup -setup_margin $settings::setup_margin
+repair_timing -setup
 repair_timing -hold -hold_margin 0.15
 detailed_placement
 check_placement -verbose

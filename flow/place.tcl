@@ -39,7 +39,7 @@ if {$step eq "global"} {
     write_def $build/repair.def
 
     # setup repair at the slow corner
-    repair_timing -setup -setup_margin $settings::setup_margin
+    repair_timing -setup
     detailed_placement
     check_placement -verbose
     estimate_parasitics -placement

@@ -35,7 +35,7 @@ report_stage "global route"
 # repair on the routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $settings::setup_margin
+repair_timing -setup
 repair_timing -hold -hold_margin 0.15
 detailed_placement
 global_route -end_incremental

@@ -101,11 +101,17 @@ class Layout:
         self.special_layers = set(re.findall(r"(?:ROUTED|NEW) (\S+) \d+", section(text, "SPECIALNETS")))
         self.nets = {}
         self.wire_layers = set()
+        self.via_layers = {}
         for statement in statements(section(text, "NETS")):
             name = unescape(re.match(r"- (\S+)", statement).group(1))
             connections = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", statement.split("+")[0])]
             self.nets[name] = connections
-            self.wire_layers.update(re.findall(r"(?:ROUTED|NEW) (\S+)", statement))
+            # A segment with one point is a via, and one from li1 lands on a cell pin.
+            for layer, rest in re.findall(r"(?:ROUTED|NEW) (\S+)((?:(?!\bNEW\b)[^;])*)", statement):
+                if len(re.findall(r"\(", rest)) >= 2 or "RECT" in rest:
+                    self.wire_layers.add(layer)
+                else:
+                    self.via_layers[layer] = self.via_layers.get(layer, 0) + 1
 
         self.pin_net = {}
         for net, connections in self.nets.items():
@@ -314,7 +320,10 @@ def main():
                 problems.append(f"pin {name} on {layer}")
     for layer in sorted((layout.special_layers | layout.wire_layers) - set(ROUTING_LAYERS)):
         problems.append(f"wires on {layer}")
-    check.result("routing layers", problems)
+    for layer in sorted(set(layout.via_layers) - set(ROUTING_LAYERS) - {"li1"}):
+        problems.append(f"vias from {layer}")
+    pin_vias = layout.via_layers.get("li1", 0)
+    check.result("routing layers", problems, f" ({pin_vias} vias from cell pins on li1)" if pin_vias else "")
 
     # scan chains
     problems = []
