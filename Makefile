@@ -42,7 +42,12 @@ GLOBAL := $(FLOW_DIR)/global.odb
 PLACED := $(FLOW_DIR)/place.odb
 CTS := $(FLOW_DIR)/cts.odb
 ROUTED := $(FLOW_DIR)/final.odb
-FINAL_GDS := $(FLOW_DIR)/final.gds
+# the final layout: the routed one, or that of the repair stage (REPAIR = 1, a speed grade's)
+REPAIR ?=
+FINAL_DIR := $(if $(filter 1,$(REPAIR)),$(BUILD)/repair,$(FLOW_DIR))
+FINAL_DB := $(FINAL_DIR)/final.odb
+FINAL_DEF := $(FINAL_DIR)/final.def
+FINAL_GDS := $(FINAL_DIR)/final.gds
 HANDOFF_DIR := $(BUILD)/handoff
 
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
@@ -175,20 +180,45 @@ gds: $(FINAL_GDS)
 GDS_INPUTS := flow/gds.py $(PLATFORM_DIR)/sky130hd.lyt $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds \
 	$(foreach sram,$(SRAMS),$(SRAM_KIT)/gds/$(sram).gds)
 
-$(STAMPS)/gds: $(ROUTED) FORCE
-	$(call stamp,$(FLOW_DIR)/final.def $(GDS_INPUTS) $(TECH_LEF) $(CELL_LEF) $(filter %.lef,$(SRAM_VIEWS)),)
+$(STAMPS)/gds: $(FINAL_DB) FORCE
+	$(call stamp,$(FINAL_DEF) $(GDS_INPUTS) $(TECH_LEF) $(CELL_LEF) $(filter %.lef,$(SRAM_VIEWS)),)
 
 $(FINAL_GDS): $(STAMPS)/gds
-	python3 flow/gds.py --def $(FLOW_DIR)/final.def --top $(TOP) --lyt $(PLATFORM_DIR)/sky130hd.lyt \
+	python3 flow/gds.py --def $(FINAL_DEF) --top $(TOP) --lyt $(PLATFORM_DIR)/sky130hd.lyt \
 		--lef $(TECH_LEF) --lef $(CELL_LEF) $(addprefix --lef ,$(filter %.lef,$(SRAM_VIEWS))) \
 		--gds $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),--gds $(SRAM_KIT)/gds/$(sram).gds) \
-		--out $@ > $(FLOW_DIR)/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/gds.log; false)
+		--out $@ > $(FINAL_DIR)/gds.log 2>&1 || (tail -20 $(FINAL_DIR)/gds.log; false)
+
+# the last setup and hold misses of the routed layout, mended on its database (REPAIR = 1), then the
+# repaired layout's timing
+REPAIR_SPEF := $(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(FLOW_DIR)/reports/final_$(corner).spef)
+
+.PHONY: repair
+repair: $(FINAL_DB)
+
+ifeq ($(REPAIR),1)
+$(STAMPS)/repair: $(ROUTED) FORCE
+	$(call stamp,$(ROUTED) $(REPAIR_SPEF) $(CONSTRAINTS) flow/repair.tcl $(CTS_TCL) $(SRAM_VIEWS) $(SLOW_LIB) $(FAST_LIB),$(shell $(PNR_VERSION)))
+
+$(FINAL_DB): $(STAMPS)/repair
+	@mkdir -p $(@D)
+	REPAIR_OUT=$(FINAL_DIR) $(PNR) flow/repair.tcl > $(FINAL_DIR)/repair.log 2>&1 || (tail -20 $(FINAL_DIR)/repair.log; false)
+	@grep '^repair: ' $(FINAL_DIR)/repair.log
+	@for mode in $(MODES); do for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+		log=$(FINAL_DIR)/final_$${mode}_$$corner.log; \
+		FLOW_BUILD=$(FINAL_DIR) REPORT_STAGE=final REPORT_MODE=$$mode REPORT_CORNER=$$corner $(PNR) flow/timing.tcl \
+			> $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+		awk -v mode=$$mode -v corner=$$corner '/^worst slack max/ {ws = $$4} /^tns max/ {ts = $$3} \
+			/^worst slack min/ {wh = $$4} /^tns min/ {th = $$3} \
+			END {printf "repaired %s %s: setup %s (tns %s), hold %s (tns %s)\n", mode, corner, ws, ts, wh, th}' $$log; \
+	done; done
+endif
 
 # CI: bench, coverage and mutants, the register file's STATUS test, then the flow through global
 # placement with its checks
 ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
-	$(MAKE) status-sim status-port-sim ci-flow equiv early check-floorplan ci-capture
+	$(MAKE) status-sim status-port-sim ci-flow equiv early check-floorplan ci-capture ci-grade
 
 # CI: the scan view and the capture check on the placed netlist
 .PHONY: ci-capture
@@ -464,8 +494,8 @@ HANDOFF_LIB_ss_100C_1v60 := $(SLOW_LIB)
 HANDOFF_LIB_tt_025C_1v80 := $(TYPICAL_LIB)
 HANDOFF_LIB_ff_n40C_1v95 := $(FAST_LIB)
 
-LAYOUT_DB_$(LAYOUT_NAME) := $(ROUTED)
-LAYOUT_DEF_$(LAYOUT_NAME) := $(FLOW_DIR)/final.def
+LAYOUT_DB_$(LAYOUT_NAME) := $(FINAL_DB)
+LAYOUT_DEF_$(LAYOUT_NAME) := $(FINAL_DEF)
 LAYOUT_GDS_$(LAYOUT_NAME) := $(FINAL_GDS)
 LAYOUT_DB_revb := $(ECO_DB)
 LAYOUT_DEF_revb := $(ECO_DIR)/final.def
@@ -553,21 +583,21 @@ revb-check-views: $(HANDOFF_DIR)/work_revb/flat.done revb-scan-view
 # The ECO chains the four LOWLIGHT_GAIN flops into one pix_clk chain of revision B. Its net edits
 # do not reach the DEF's scan records, so each view is traced from the netlist of its database.
 REVB_SCAN_ADDED := u_regs.cfg_lowlight_gain*:4
-LAYOUT_SCAN := SIM_DB=$(ROUTED) SCAN_SIM_DIR=$(BUILD)/checks_$(LAYOUT_NAME)/scan_sim SCAN_VIEW=$(HANDOFF_DIR)/$(TOP)_$(LAYOUT_NAME)/$(TOP)_chains.txt
+LAYOUT_SCAN := SIM_DB=$(FINAL_DB) SCAN_SIM_DIR=$(BUILD)/checks_$(LAYOUT_NAME)/scan_sim SCAN_VIEW=$(HANDOFF_DIR)/$(TOP)_$(LAYOUT_NAME)/$(TOP)_chains.txt
 REVB_SCAN := SIM_DB=$(ECO_DB) SCAN_SIM_DIR=$(BUILD)/checks_revb/scan_sim SCAN_VIEW=$(HANDOFF_DIR)/$(TOP)_revb/$(TOP)_chains.txt \
 	SCAN_ADDED='$(REVB_SCAN_ADDED)'
 
-layout-scan-view: $(ROUTED)
+layout-scan-view: $(FINAL_DB)
 	$(MAKE) --no-print-directory scan-view $(LAYOUT_SCAN)
 
 layout-scan-sim: layout-scan-view
 	$(MAKE) --no-print-directory scan-sim $(LAYOUT_SCAN)
 
-layout-xprop-sim: $(ROUTED)
-	$(MAKE) --no-print-directory xprop-sim SIM_DB=$(ROUTED) XPROP_SIM_DIR=$(BUILD)/checks_$(LAYOUT_NAME)/xprop_sim
+layout-xprop-sim: $(FINAL_DB)
+	$(MAKE) --no-print-directory xprop-sim SIM_DB=$(FINAL_DB) XPROP_SIM_DIR=$(BUILD)/checks_$(LAYOUT_NAME)/xprop_sim
 
-layout-clock-report: $(ROUTED)
-	$(MAKE) --no-print-directory clock-report CLOCK_DESIGN=$(ROUTED) CLOCK_DIR=$(BUILD)/checks_$(LAYOUT_NAME)/clock_report
+layout-clock-report: $(FINAL_DB)
+	$(MAKE) --no-print-directory clock-report CLOCK_DESIGN=$(FINAL_DB) CLOCK_DIR=$(BUILD)/checks_$(LAYOUT_NAME)/clock_report
 
 revb-scan-view: $(ECO_DB)
 	$(MAKE) --no-print-directory scan-view $(REVB_SCAN)
@@ -598,7 +628,7 @@ capture-check: $(SIM_DB) $(CAPTURE_REFERENCE)
 
 # Each revision reads the chain view kept with its hand-off views, which must be written first.
 layout-capture-check: layout-scan-view $(NETLIST)
-	$(MAKE) --no-print-directory capture-check SIM_DB=$(ROUTED) CAPTURE_DIR=$(BUILD)/checks_$(LAYOUT_NAME)/capture \
+	$(MAKE) --no-print-directory capture-check SIM_DB=$(FINAL_DB) CAPTURE_DIR=$(BUILD)/checks_$(LAYOUT_NAME)/capture \
 		CAPTURE_NETLIST=$(BUILD)/checks_$(LAYOUT_NAME)/scan_sim/netlist.v \
 		CAPTURE_CHAINS=$(HANDOFF_DIR)/$(TOP)_$(LAYOUT_NAME)/$(TOP)_chains.txt
 
@@ -616,17 +646,17 @@ revb-signoff: $(ECO_GDS) $(REVB_NETLIST) $(REVB_BENCH)
 
 # the routed layout against the floorplan and scan plan
 .PHONY: layout-check-floorplan
-layout-check-floorplan: $(ROUTED)
-	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FLOW_DIR)/final.def
+layout-check-floorplan: $(FINAL_DB)
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL_DEF)
 
 # the SRAM read paths of the routed layout at each corner, half a pix_clk period each (estimates,
 # since the macros have a typical Liberty only)
 .PHONY: layout-sram-read
-layout-sram-read: $(ROUTED)
+layout-sram-read: $(FINAL_DB)
 	@mkdir -p $(BUILD)/checks_$(LAYOUT_NAME)/sram_read
 	@for corner in $(CLOCK_CORNERS); do \
 		log=$(BUILD)/checks_$(LAYOUT_NAME)/sram_read/$$corner.log; \
-		SRAM_CORNER=$$corner SRAM_DB=$(ROUTED) SRAM_SPEF=$(FLOW_DIR)/reports/final_$$corner.spef \
+		SRAM_CORNER=$$corner SRAM_DB=$(FINAL_DB) SRAM_SPEF=$(FINAL_DIR)/reports/final_$$corner.spef \
 			SRAM_OUT=$(BUILD)/checks_$(LAYOUT_NAME)/sram_read/$$corner.txt $(PNR) flow/sram_read.tcl > $$log 2>&1 \
 			|| { tail -20 $$log; exit 1; }; \
 		grep '^sram: ' $$log; \
@@ -657,7 +687,7 @@ GRADE_PATCH ?= $(wildcard $(GRADE_SOURCES)/rtl.patch)
 GRADE_SETTINGS := $(GRADE_SOURCES)/flow.tcl
 GRADE_CONSTRAINTS := $(wildcard $(GRADE_SOURCES)/*.sdc)
 
-GRADE_MAKE = $(MAKE) --no-print-directory GRADE_BUILD_OF=$(GRADE) BUILD=$(GRADE_BUILD) LAYOUT_NAME=100mhz RTL="$(GRADE_RTL)" \
+GRADE_MAKE = $(MAKE) --no-print-directory GRADE_BUILD_OF=$(GRADE) BUILD=$(GRADE_BUILD) LAYOUT_NAME=100mhz REPAIR=1 RTL="$(GRADE_RTL)" \
 	FLOW_SDC=$(GRADE_SOURCES)/flow.sdc CONSTRAINTS_DIR=$(GRADE_SOURCES) \
 	CONSTRAINTS="$(CONSTRAINTS) $(GRADE_CONSTRAINTS)" FLOW_SETTINGS=$(GRADE_SETTINGS) \
 	SIGNOFF_CONFIG=signoff/$(GRADE).toml
@@ -687,6 +717,14 @@ GRADE_INNER_capture-check := layout-capture-check
 GRADE_INNER_signoff := layout-signoff
 GRADE_INNER_sram-read := layout-sram-read
 GRADE_INNER_check-floorplan := layout-check-floorplan
+
+# CI: the lock, design, bench, coverage and mutants of the grade's configuration, and its STATUS
+# test through the ports at 10 ns
+.PHONY: ci-grade
+ci-grade: $(GRADE_RTL) $(REVB_BENCH)
+	$(GRADE_MAKE) views
+	$(SIGNOFF) run signoff/$(GRADE).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci_grade
+	$(MAKE) --no-print-directory grade-status-port-sim
 
 # The grade's sign-off runs its function on revision B's bench.
 grade-signoff: $(REVB_BENCH)

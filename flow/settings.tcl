@@ -1,6 +1,10 @@
 # Flow settings of a speed grade, given as FLOW_SETTINGS, which sets only what differs from the
 # 85 MHz products (settings::core, the outline of a given core).
-namespace eval settings {}
+namespace eval settings {
+    # slack that the repair stage on the routed database aims for
+    variable repair_setup_margin 0.0
+    variable repair_hold_margin 0.0
+}
 
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
     source $::env(FLOW_SETTINGS)

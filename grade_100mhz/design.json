@@ -74,7 +74,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/func.sdc"
+      "grade_100mhz/func.sdc"
     ]
   },
   "goal": {

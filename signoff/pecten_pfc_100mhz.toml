@@ -5,8 +5,8 @@ design = "grade_100mhz/design.json"
 
 [files]
 synth = "build/pecten_pfc_100mhz/synth/pecten_pfc.v"
-def = "build/pecten_pfc_100mhz/flow/final.def"
-gds = "build/pecten_pfc_100mhz/flow/final.gds"
+def = "build/pecten_pfc_100mhz/repair/final.def"
+gds = "build/pecten_pfc_100mhz/repair/final.gds"
 
 [[mode]]
 name = "func"
