@@ -652,15 +652,26 @@ layout-check-floorplan: $(FINAL_DB)
 # the SRAM read paths of the routed layout at each corner, half a pix_clk period each (estimates,
 # since the macros have a typical Liberty only)
 .PHONY: layout-sram-read
-layout-sram-read: $(FINAL_DB)
-	@mkdir -p $(BUILD)/checks_$(LAYOUT_NAME)/sram_read
+define sram_read
+	@mkdir -p $(3)
 	@for corner in $(CLOCK_CORNERS); do \
-		log=$(BUILD)/checks_$(LAYOUT_NAME)/sram_read/$$corner.log; \
-		SRAM_CORNER=$$corner SRAM_DB=$(FINAL_DB) SRAM_SPEF=$(FINAL_DIR)/reports/final_$$corner.spef \
-			SRAM_OUT=$(BUILD)/checks_$(LAYOUT_NAME)/sram_read/$$corner.txt $(PNR) flow/sram_read.tcl > $$log 2>&1 \
-			|| { tail -20 $$log; exit 1; }; \
+		log=$(3)/$$corner.log; \
+		SRAM_CORNER=$$corner SRAM_DB=$(1)/final.odb SRAM_SPEF=$(1)/reports/final_$$corner.spef \
+			SRAM_OUT=$(3)/$$corner.txt FLOW_BUILD=$(1) $(PNR) flow/sram_read.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 		grep '^sram: ' $$log; \
 	done
+endef
+
+layout-sram-read: $(FINAL_DB)
+	$(call sram_read,$(FINAL_DIR),,$(BUILD)/checks_$(LAYOUT_NAME)/sram_read)
+
+# the same reports and the floorplan check on revision B's ECO layout
+.PHONY: revb-sram-read revb-check-floorplan
+revb-sram-read: $(ECO_DB)
+	$(call sram_read,$(ECO_DIR),,$(BUILD)/checks_revb/sram_read)
+
+revb-check-floorplan: $(ECO_DB)
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(ECO_DIR)/final.def
 
 # Revision A's checks are those of the layout that the flow builds.
 reva-scan-view: layout-scan-view
@@ -732,6 +743,11 @@ grade-signoff: $(REVB_BENCH)
 grade-%: $(GRADE_RTL) FORCE
 	$(GRADE_MAKE) $(or $(GRADE_INNER_$*),$*)
 
+# the outline and pins of the grade against those of revision A
+.PHONY: grade-pins
+grade-pins: $(ROUTED) grade-gds
+	python3 scripts/pin_map.py --def $(FLOW_DIR)/final.def --same-as $(GRADE_BUILD)/repair/final.def
+
 # a STATUS error against its clear through the ports of the grade's RTL, with pix_clk at 10 ns
 .PHONY: grade-status-port-sim
 grade-status-port-sim: $(GRADE_RTL)
@@ -746,10 +762,12 @@ SIGNOFF_PARTS := gds handoff:gds check-views:handoff \
 	eco:gds revb-equiv:eco revb-handoff:eco revb-check-views:revb-handoff \
 	reva-scan-sim:gds reva-capture-check:gds reva-xprop-sim:gds reva-clock-report:gds \
 	revb-scan-sim:eco revb-capture-check:eco revb-xprop-sim:eco revb-clock-report:eco \
-	reva-check-floorplan:gds reva-sram-read:gds reva-signoff:gds revb-signoff:eco \
+	reva-check-floorplan:gds reva-sram-read:gds revb-check-floorplan:eco revb-sram-read:eco revb-pins:eco \
+	reva-signoff:gds revb-signoff:eco \
 	grade-gds grade-equiv:grade-gds grade-handoff:grade-gds grade-check-views:grade-handoff \
 	grade-scan-sim:grade-gds grade-capture-check:grade-gds grade-xprop-sim:grade-gds grade-clock-report:grade-gds \
-	grade-check-floorplan:grade-gds grade-sram-read:grade-gds grade-status-port-sim grade-signoff:grade-gds
+	grade-check-floorplan:grade-gds grade-sram-read:grade-gds grade-pins:gds:grade-gds grade-status-port-sim \
+	grade-signoff:grade-gds
 
 signoff:
 	@failed=""; \
