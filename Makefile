@@ -354,6 +354,13 @@ runs/final.png: $(ROUTED) flow/pictures.tcl
 	PICTURE_STAGE=final PICTURE_RESOLUTION=5 PICTURE_OUT=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/pictures.tcl \
 		> $(FLOW_DIR)/record_picture.log 2>&1 || (tail -20 $(FLOW_DIR)/record_picture.log; false)
 
+# the small picture of the grade's final layout for runs/
+runs/grade_100mhz.png: flow/pictures.tcl
+	$(MAKE) --no-print-directory grade-gds
+	PICTURE_STAGE=final PICTURE_RESOLUTION=5 PICTURE_OUT=$@ FLOW_BUILD=$(GRADE_BUILD)/repair VIEWS_DIR=$(GRADE_BUILD)/views \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/pictures.tcl > $(GRADE_BUILD)/record_picture.log 2>&1 \
+		|| (tail -20 $(GRADE_BUILD)/record_picture.log; false)
+
 # the pin map of the integration notes, from the routed DEF
 doc/pin_map.rst: $(ROUTED) scripts/pin_map.py
 	python3 scripts/pin_map.py --def $(FLOW_DIR)/final.def --out $@

@@ -2,7 +2,7 @@ Runs
 ====
 
 Each run that decided something has a record beside this table.
-Slacks are in ns at ss_100C_1v60 for setup and ff_n40C_1v95 for hold, in the func mode, from the flow's own reports, except r05, r07 and r11 to r16, whose figures are the sign-off command's worst over every mode and corner.
+Slacks are in ns at ss_100C_1v60 for setup and ff_n40C_1v95 for hold, in the func mode, from the flow's own reports, except r05, r07 and r11 to r19, whose figures are the sign-off command's worst over every mode and corner.
 
 ===== ============================ ================= ======= ===== ======= ======== ===== ============= ========
 run   what                         stage reached     WNS     TNS   hold    overflow DRC   std-cell area commit
@@ -26,9 +26,12 @@ r14   release 1.1 ECO, B           SIGNOFF FAIL      +0.446  0     +0.122  0    
 r15   make signoff, revision A     SIGNOFF PASS      +0.789  0     +0.121  0        0     279,940 um2   d3fee06
 r15   make signoff, revision B     SIGNOFF PASS      +0.446  0     +0.122  0        0     281,890 um2   d3fee06
 r16   release runs, A and B        SIGNOFF PASS      +0.446  0     +0.121  0        0     n/a           d3fee06
+r17   100 MHz grade, first build   SIGNOFF PASS      +0.387  0     +0.126  0        0     317,881 um2   b5c3fe5
 ===== ============================ ================= ======= ===== ======= ======== ===== ============= ========
 
 The r04 slack is that of the regulariser stage alone.
 The layout picture ``final.png`` is of run r14's routed design of revision A, drawn by ``make runs/final.png``.
 The pictures ``revb.png`` and ``revb_eco.png`` are of run r14's ECO layout, with the cells that the ECO adds in cyan, drawn by ``make runs/revb.png``.
 The two r14 sign-off runs failed only on checks that their fixes then passed (the capture mode's crossing bounds, and the record of the figures that the capture mode changes), as the record of run r14 gives.
+The picture ``grade_100mhz.png`` is of the 100 MHz grade's repaired layout as built in run r17, drawn by ``make runs/grade_100mhz.png``.
+The r17 slack is that of the sign-off run on the repaired layout; the grade's placed slack at 10 ns, its histogram and its first sign-off run before the repair stage are in the record of run r17.
