@@ -2,7 +2,7 @@ Pecten-PFC design review
 ========================
 
 The architecture plan was reviewed against the requirements before design work began, by working concrete cases through it (DR-1 to DR-9).
-A second review of the plan added cases P-1 to P-4, and a review of the test architecture for release 1.1 added DR-10 to DR-14.
+A second review of the plan added cases P-1 to P-4, a review of the test architecture for release 1.1 added DR-10 to DR-14, and a review of the 100 MHz grade for release 1.2 added DR-15 to DR-17.
 Each row gives the failing case, its severity, the fix and the bench run or flow run that covers it.
 Bench runs are named by their ``+test`` argument.
 
@@ -105,3 +105,18 @@ Bench runs are named by their ``+test`` argument.
      - minor
      - None to the plan. The re-applied ECO is held to the same 150 added cells and its count recorded.
      - Revision B sign-off after the rebuild: 143 added cells against 135 in release 1.0 (runs r14 and r15)
+   * - DR-15
+     - A change for the grade to the common RTL or flow rebuilds revision A from new RTL and re-runs revision B's ECO on a new placement, with 7 of its 150 cells to spare, and a registered low-light product would add 14 flops to revision B.
+     - major
+     - The grade is built from a copy of revision B's RTL, to which its own patch applies, with its own design file, constraints and flow settings in ``grade_100mhz/``. ``rtl/``, ``eco/`` and the 85 MHz constraints and settings are those of release 1.1.
+     - ``make signoff`` gives revisions A and B the figures of release 1.1 beside the grade (run r18); revision A's placed, clock-tree and routed DEFs equal those of run r15 byte for byte (run r17)
+   * - DR-16
+     - The gap was measured on revision A, but the grade is revision B, whose worst path at 85 MHz has +0.446 ns, and whose regulariser stage came out 0.3 ns short in its first trial.
+     - major
+     - The gap and the first histogram come from revision B's RTL placed at 10 ns, with the regulariser stage and the SG registers' loads listed with the sum products.
+     - First placement of the grade with its histogram by unit and stage: +0.484 ns, no path class short, the sum products at +0.694 ns and the regulariser at +0.806 ns (run r17)
+   * - DR-17
+     - The plan's stage table is not the released schedule: all 20 cycles hold logic and the bench measures 20, so splitting a refinement multiply gives 21 cycles.
+     - minor
+     - The stage table is the specification's. Logic may only move between neighbouring cycles or be restructured within its cycle.
+     - The locked bench on the grade: latency 20 cycles, stripe rate 100% (runs r17 and r18). No RTL change was needed.

@@ -11,7 +11,7 @@ Ports
 ================ ===== ===== ========= ====== ===================================================
 port             dir   width clock     edge   use
 ================ ===== ===== ========= ====== ===================================================
-pix_clk          in    1               west   pixel clock, 85 MHz (25 MHz in shift)
+pix_clk          in    1               west   pixel clock, 85 MHz or 100 MHz by grade (25 MHz in shift)
 pix_rst_n        in    1     async     west   pixel-domain reset, active low
 s_axis_tdata     in    32    pix_clk   west   ``{2'b0, R[9:0], G[9:0], B[9:0]}``, bits 31 and 30 ignored
 s_axis_tvalid    in    1     pix_clk   west   pixel offered
@@ -76,7 +76,7 @@ address name             bits      reset    description
 0x1C    STRENGTH         [4:0]     12       blend weight in sixteenths, 0 to 16
 0x20    EPS              [15:0]    16       regulariser, shifted by VSHIFT
 0x24    LOWLIGHT_GAIN    [3:0]     0        revision B only; reads 0 and ignores writes in revision A
-0x28    REVISION         [15:0]    0x000A   0x000A for revision A, 0x000B for revision B (read only)
+0x28    REVISION         [15:0]    0x000A   0x000A for revision A, 0x000B for revision B and the 100 MHz grade (read only)
 ======= ================ ========= ======== ========================================================
 
 A write to STRIPE_WIDTH, FRAME_HEIGHT or STRENGTH outside its range stores the nearest value in range, and reads back that value. The whole 16-bit write value is compared, so 0x0210 written to STRIPE_WIDTH stores 256.

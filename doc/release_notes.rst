@@ -2,6 +2,82 @@
 Pecten-PFC release notes
 ========================
 
+Release 1.2
+===========
+
+Release 1.2 adds a second product of the block, the 100 MHz speed grade ``pecten_pfc_100mhz``, with revision B's function, a layout of its own in the same slot and the same pins.
+Revisions A and B at 85 MHz are unchanged: their RTL, ECO, constraints and flow settings are those of release 1.1, and ``make signoff`` rebuilds both with release 1.1's figures.
+
+All three products are built and signed off at commit 23eafbd by one ``make signoff`` from a fresh clone (run r18), and pass ``signoff run --release`` (run r19).
+Later commits change documents, run records and the make rule that draws the grade's picture.
+
+Changes
+-------
+
+- The grade's design file, constraints and flow settings are in ``grade_100mhz/``, and ``make grade-TARGET`` builds it in ``build/pecten_pfc_100mhz`` from a copy of revision B's RTL (design review DR-15).
+  Its func and layout constraints are the 85 MHz files with pix_clk at 10.0 ns, and its shift and capture constraints are the 85 MHz ones.
+- The grade was measured on revision B's RTL placed at 10 ns, with a histogram of the paths by unit and pipeline stage (DR-16, run r17).
+  No path class failed, so the grade has no RTL patch and its schedule is the specification's (DR-17).
+- The grade's flow keeps the released outline and adds a repair stage on the routed database, which sizes and buffers on the extracted wires of each corner and routes only the changed nets again.
+- The flow reads each mode's constraints from a folder that a grade can give, and a grade's settings after the project's own; with neither, revision A's placed, clock-tree and routed layouts are byte for byte those of release 1.1.
+- New reports: the path histogram (``make path-histogram``), the SRAM read paths of a routed layout at each corner (``make reva-sram-read``, ``make grade-sram-read``), and the floorplan check on the routed DEF.
+- The STATUS test through the ports takes the pix_clk period as a define and sweeps 21 request phases at any clock ratio, which at 10 ns needs a stretched reg_clk phase between trials.
+- The scan shift script's SCE check was seen failing on a netlist with one inverter between ``scan_en`` and one gate's SCE.
+- CI runs the grade's lock, design, bench, coverage and mutants, and its STATUS test at 10 ns.
+
+What ships
+----------
+
+Revisions A and B ship the views of release 1.1.
+``make signoff`` builds the grade's views into ``build/pecten_pfc_100mhz/handoff/pecten_pfc_100mhz``: the same 20 files as each revision (GDS, LEF, timing and LVS netlists, Liberty per mode and corner, SPEF per corner, SDC per mode and the scan chain view), checked against its layout by ``make grade-check-views``.
+The integration notes give how the grade differs from revision B.
+
+Verdicts
+--------
+
+========================================== ====================== ====================== ======================
+check                                      revision A             revision B             100 MHz grade
+========================================== ====================== ====================== ======================
+whole sign-off run, ``make signoff``       SIGNOFF PASS (r18)     SIGNOFF PASS (r18)     SIGNOFF PASS (r18)
+``signoff run --release``                  SIGNOFF PASS (r19)     SIGNOFF PASS (r19)     SIGNOFF PASS (r19)
+scan view, SCE check and shift             pass                   pass                   pass
+capture check                              pass                   pass                   pass
+four-state reset simulation                pass                   pass                   pass
+clock report                               written                written                written
+floorplan check on the routed DEF          pass                   pass                   pass
+SRAM read report                           written                written                written
+views against the layout                   pass                   pass                   pass
+outline and pins against revision A        n/a                    pass                   pass
+========================================== ====================== ====================== ======================
+
+Figures
+-------
+
+Sign-off figures are the worst over every corner of the mode, from run r18.
+
+================================== ========================= ========================= =========================
+figure                             revision A                revision B                100 MHz grade
+================================== ========================= ========================= =========================
+pix_clk in func                    11.76 ns                  11.76 ns                  10.0 ns
+setup, func                        +0.789 ns                 +0.446 ns                 +0.387 ns
+setup, shift and capture           +2.034 ns                 +2.026 ns                 +2.550 ns
+hold, every mode                   +0.121 ns                 +0.122 ns                 +0.126 ns
+cells at synthesis                 18,436                    18,552                    14,972
+ECO or repair cells                n/a                       143 added, 0 moved        1 added, 93 resized, 45 moved
+SRAM read at ss (estimate)         +2.966 ns of 5.88 ns      +2.966 ns of 5.88 ns      +2.502 ns of 5.0 ns
+power (estimate)                   139.5 mW                  139.5 mW                  162.9 mW
+static IR drop (estimate)          0.27%                     0.27%                     0.30% (5.3 mV)
+================================== ========================= ========================= =========================
+
+Open items
+----------
+
+Nothing is open in ``signoff/pending``.
+The open items of release 1.1 below stand for all three products, and these are added:
+
+- At 10 and 40 ns the bench puts every reg_clk edge midway between pix_clk edges, so its crossing tests of the grade see one phase of the two clocks. The bench is locked for this release, and the block-level STATUS test of the grade sweeps 21 phases.
+- The grade's worst paths are in the reciprocal refinement (``u_coef`` stages 13 and 14), with +0.387 ns at sign-off, and the grade has no RTL patch to widen it.
+
 Release 1.1
 ===========
 

@@ -259,12 +259,12 @@ The typical-only Liberty of the macros makes their timing an estimate at the slo
 Clocks and resets
 -----------------
 
-========== ======== ========================================================
+========== ======== ===============================================================================================
 clock      period   use
-========== ======== ========================================================
-pix_clk    11.76 ns datapath, SRAMs, register file (func); 40 ns in shift and capture
+========== ======== ===============================================================================================
+pix_clk    11.76 ns datapath, SRAMs, register file (func); 10.0 ns in the 100 MHz grade; 40 ns in shift and capture
 reg_clk    40 ns    register port, asynchronous to pix_clk
-========== ======== ========================================================
+========== ======== ===============================================================================================
 
 The two clocks are asynchronous.
 Every crossing is in the register block: a toggle request and a toggle acknowledge, each through three flip-flops, and the reset state of each domain through two.
@@ -402,7 +402,7 @@ sum of the two rows: half adders, majority and XOR3 gates, carry select, saturat
 LOWLIGHT_GAIN flops, each with its hold multiplexer                                                8
 decode of 0x24 and 0x28, write select, read take, read-back of LOWLIGHT_GAIN and of REVISION bit 0 13
 buffers on the SG taps of registers that can't take a larger size in place                         4
-buffer taking the new load of a driver over the slew limit that can't grow in place               1
+buffer for the new load of a driver over the slew limit that can't grow in place                   1
 total                                                                                              143
 ================================================================================================== =====
 
@@ -412,3 +412,14 @@ A ripple of full adders over the 14 columns above the partial products takes abo
 The term then needs about 9 ns after placement, and existing cells are only resized in place, where their larger size fits.
 An SG register smaller than the _4 size that can't take it in place drives the term through a buffer beside it, since the term's branch runs about 150 um to the partial products, and the estimate before routing misses its delay on the register's own critical path by up to 0.3 ns.
 Release 1.1 spends 143 of the 150 cells (release 1.0 spent 135), so seven remain for a later change.
+
+100 MHz grade
+-------------
+
+A second product of the block, ``pecten_pfc_100mhz``, runs pix_clk at 10.0 ns in the func mode.
+Its function is revision B's and its REVISION register reads 0x000B.
+It is built by the whole flow from a copy of revision B's RTL, to which a patch of the grade's own would apply, and its layout is its own, in the same outline with the same pins and power grid.
+reg_clk, the shift and capture modes, the port budgets, the latency of 20 cycles and the stripe rate are those of the 85 MHz products, and the schedule is the one above.
+An SRAM read has half of the 10 ns cycle, 5.0 ns.
+Release 1.2 has no RTL patch for the grade, since revision B's RTL meets 10 ns once synthesised and placed for it (run r17).
+The flow's settings that differ are the fixed outline and a repair stage on the routed database, which aims for 0.25 ns of setup slack.

@@ -27,6 +27,10 @@ r15   make signoff, revision A     SIGNOFF PASS      +0.789  0     +0.121  0    
 r15   make signoff, revision B     SIGNOFF PASS      +0.446  0     +0.122  0        0     281,890 um2   d3fee06
 r16   release runs, A and B        SIGNOFF PASS      +0.446  0     +0.121  0        0     n/a           d3fee06
 r17   100 MHz grade, first build   SIGNOFF PASS      +0.387  0     +0.126  0        0     317,881 um2   b5c3fe5
+r18   make signoff, revision A     SIGNOFF PASS      +0.789  0     +0.121  0        0     279,940 um2   23eafbd
+r18   make signoff, revision B     SIGNOFF PASS      +0.446  0     +0.122  0        0     281,890 um2   23eafbd
+r18   make signoff, 100 MHz grade  SIGNOFF PASS      +0.387  0     +0.126  0        0     317,880 um2   23eafbd
+r19   release runs, A, B, grade    SIGNOFF PASS      +0.387  0     +0.121  0        0     n/a           23eafbd
 ===== ============================ ================= ======= ===== ======= ======== ===== ============= ========
 
 The r04 slack is that of the regulariser stage alone.
@@ -34,4 +38,4 @@ The layout picture ``final.png`` is of run r14's routed design of revision A, dr
 The pictures ``revb.png`` and ``revb_eco.png`` are of run r14's ECO layout, with the cells that the ECO adds in cyan, drawn by ``make runs/revb.png``.
 The two r14 sign-off runs failed only on checks that their fixes then passed (the capture mode's crossing bounds, and the record of the figures that the capture mode changes), as the record of run r14 gives.
 The picture ``grade_100mhz.png`` is of the 100 MHz grade's repaired layout as built in run r17, drawn by ``make runs/grade_100mhz.png``.
-The r17 slack is that of the sign-off run on the repaired layout; the grade's placed slack at 10 ns, its histogram and its first sign-off run before the repair stage are in the record of run r17.
+The r17 and later slacks of the grade are at its 10 ns period, and r19 gives the least over the three products. The r17 slack is that of the sign-off run on the repaired layout; the grade's placed slack at 10 ns, its histogram and its first sign-off run before the repair stage are in the record of run r17.
