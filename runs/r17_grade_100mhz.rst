@@ -122,6 +122,8 @@ Bad inputs
 - The floorplan check on revision A's routed DEF with one via from li1 turned into a wire on li1: ``check routing layers: FAIL`` (``wires on li1``). Each routed DEF has only one-point segments on li1, the vias down to the cell pins.
 - The STATUS port test at 10 ns with ``ERROR_LATENCY=2``: 21 errors and FAIL; with the reg_clk stretch turned off, every trial at one phase and ``the request edge took 1 phases against pix_clk``, FAIL; with reg_clk moved within 20 ps of pix_clk at 11.76 ns, 360 edge errors and FAIL.
 
+- The grade's own RTL patch, tried after run r18 in a scratch clone with a patch in ``grade_100mhz/rtl.patch`` that sets REVISION to 0x000C: ``make grade-rtl`` applied it after revision B's patch, and the grade's bench at 10 ns failed on it (``signoff --only bench``: 14 of 16 items, ``read of 28 returned 000c, expected 000b`` in ``+test=registers`` and ``+test=resets``).
+
 Not done
 --------
 
