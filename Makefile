@@ -755,6 +755,27 @@ grade-%: $(GRADE_RTL) FORCE
 grade-pins: $(ROUTED) grade-gds
 	python3 scripts/pin_map.py --def $(FLOW_DIR)/final.def --same-as $(GRADE_BUILD)/repair/final.def
 
+# Revision C of the grade: its bench as a copy of revision B's with the change applied.
+REVC := $(GRADE)_revc
+REVC_DESIGN := designs/$(REVC).json
+REVC_BUILD := $(BUILD)/$(REVC)
+REVC_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(REVC_DESIGN)'))['files']))")
+REVC_BENCH := $(shell python3 -c "import json; print(' '.join(json.load(open('$(REVC_DESIGN)'))['bench']['files']))")
+
+.PHONY: revc-tb
+# revision B's bench, then revision C's change, in a copy
+revc-tb: $(REVC_BENCH)
+
+$(STAMPS)/revc-tb: FORCE
+	$(call stamp,$(BENCH_FILES) eco/revb_tb.patch eco/revc_tb.patch,)
+
+$(REVC_BENCH) &: $(STAMPS)/revc-tb
+	rm -rf $(REVC_BUILD)/tb
+	@mkdir -p $(REVC_BUILD)
+	cp -r tb $(REVC_BUILD)/tb
+	cd $(REVC_BUILD) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/revb_tb.patch
+	cd $(REVC_BUILD) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/revc_tb.patch
+
 # a STATUS error against its clear through the ports of the grade's RTL, with pix_clk at 10 ns
 .PHONY: grade-status-port-sim
 grade-status-port-sim: $(GRADE_RTL)

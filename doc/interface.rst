@@ -76,7 +76,7 @@ address name             bits      reset    description
 0x1C    STRENGTH         [4:0]     12       blend weight in sixteenths, 0 to 16
 0x20    EPS              [15:0]    16       regulariser, shifted by VSHIFT
 0x24    LOWLIGHT_GAIN    [3:0]     0        revision B only; reads 0 and ignores writes in revision A
-0x28    REVISION         [15:0]    0x000A   0x000A for revision A, 0x000B for revision B and the 100 MHz grade (read only)
+0x28    REVISION         [15:0]    0x000A   0x000A for revision A, 0x000B for revision B and the 100 MHz grade, 0x000C for revision C of the 100 MHz grade (read only)
 ======= ================ ========= ======== ========================================================
 
 A write to STRIPE_WIDTH, FRAME_HEIGHT or STRENGTH outside its range stores the nearest value in range, and reads back that value. The whole 16-bit write value is compared, so 0x0210 written to STRIPE_WIDTH stores 256.

@@ -423,3 +423,44 @@ reg_clk, the shift and capture modes, the port budgets, the latency of 20 cycles
 An SRAM read has half of the 10 ns cycle, 5.0 ns.
 Release 1.2 has no RTL patch for the grade, since revision B's RTL meets 10 ns once synthesised and placed for it (run r17).
 The flow's settings that differ are the fixed outline and a repair stage on the routed database, which aims for 0.25 ns of setup slack.
+
+Revision C
+----------
+
+Revision C of the 100 MHz grade, ``pecten_pfc_100mhz_revc``, tests the chroma departure of red and blue separately, so that each channel is blended only where it departs itself.
+Its REVISION register reads 0x000C.
+All else is revision B's, including the latency of 20 cycles and the schedule.
+
+The common tests are the first four of the qualify list under Prediction and blend (interior pixel, ``CTRL.BYPASS`` 0, brightness and variance).
+R' and B' are formed as given there, each under its own condition:
+
+========= ===================================================================
+output    blended when
+========= ===================================================================
+``R'``    the common tests hold and ``|Rc - PR| >= CHROMA_THR``
+``B'``    the common tests hold and ``|Bc - PB| >= CHROMA_THR``
+``G'``    never (``G' = Gc``)
+========= ===================================================================
+
+A channel that fails its own chroma test leaves unchanged, even where the other channel is blended.
+
+Worked examples
+~~~~~~~~~~~~~~~
+
+Each example is a stripe of W = 16 and H = 16 in which every pixel is R 400, G 600, B 420, except pixel (8, 8), whose values are given in the table.
+The registers hold their reset values (BRIGHT_THR 512, CHROMA_THR 32, STRENGTH 12, EPS 16, LOWLIGHT_GAIN 0, ``CTRL.BYPASS`` 0), except VAR_THR, which is 0.
+Green is flat, so V0, CR and CB are 0, V is ``16 << 14``, both slopes are 0, and the predictions are the window means.
+The window of (8, 8) holds the pixel itself and 120 background pixels, so ``MR = floor((48000 + Rc) / 121)``, ``MB = floor((50400 + Bc) / 121)`` and MG is 600.
+The last two columns give R', G' and B' of pixel (8, 8) in revision C and in revision B.
+
+================== ============= ============= ===== ===== ============= ============= ============= =============
+case               Rc, Gc, Bc    MR, MG, MB    PR    PB    ``|Rc - PR|`` ``|Bc - PB|`` revision C    revision B
+================== ============= ============= ===== ===== ============= ============= ============= =============
+red departs alone  500, 600, 440 400, 600, 420 400   420   100           20            425, 600, 440 425, 600, 425
+blue departs alone 378, 600, 320 399, 600, 419 399   419   21            99            378, 600, 394 393, 600, 394
+both depart        432, 600, 300 400, 600, 419 400   419   32            119           408, 600, 389 the same
+neither departs    431, 600, 388 400, 600, 419 400   419   31            31            431, 600, 388 the same
+================== ============= ============= ===== ===== ============= ============= ============= =============
+
+In the first two examples the channel below CHROMA_THR is left as it entered, where revision B blends it with the other.
+Red's departure in the last two lies at CHROMA_THR and one below it.
