@@ -755,14 +755,28 @@ grade-%: $(GRADE_RTL) FORCE
 grade-pins: $(ROUTED) grade-gds
 	python3 scripts/pin_map.py --def $(FLOW_DIR)/final.def --same-as $(GRADE_BUILD)/repair/final.def
 
-# Revision C of the grade: its bench as a copy of revision B's with the change applied.
+# Revision C of the grade: its RTL and bench as copies with the change applied.
 REVC := $(GRADE)_revc
 REVC_DESIGN := designs/$(REVC).json
 REVC_BUILD := $(BUILD)/$(REVC)
 REVC_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(REVC_DESIGN)'))['files']))")
 REVC_BENCH := $(shell python3 -c "import json; print(' '.join(json.load(open('$(REVC_DESIGN)'))['bench']['files']))")
 
-.PHONY: revc-tb
+.PHONY: revc-rtl revc-tb
+revc-rtl: $(REVC_RTL)
+
+# the grade's RTL, then revision C's change, in a copy
+$(STAMPS)/revc-rtl: FORCE
+	$(call stamp,$(RTL) eco/revb_rtl.patch $(GRADE_PATCH) eco/revc_rtl.patch,)
+
+$(REVC_RTL) &: $(STAMPS)/revc-rtl
+	rm -rf $(REVC_BUILD)/rtl
+	@mkdir -p $(REVC_BUILD)
+	cp -r rtl $(REVC_BUILD)/rtl
+	cd $(REVC_BUILD) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/revb_rtl.patch
+	$(if $(GRADE_PATCH),cd $(REVC_BUILD) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$(GRADE_PATCH))
+	cd $(REVC_BUILD) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/revc_rtl.patch
+
 # revision B's bench, then revision C's change, in a copy
 revc-tb: $(REVC_BENCH)
 
