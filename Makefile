@@ -32,9 +32,9 @@ FLOW_SETTINGS ?=
 MODES := func shift capture
 FLOW_SDC := constraints/flow.sdc
 FLOORPLAN_TCL := flow/setup.tcl flow/constraints.tcl flow/settings.tcl $(FLOW_SETTINGS) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl
-PLACE_TCL := flow/setup.tcl flow/constraints.tcl flow/settings.tcl $(FLOW_SETTINGS) flow/scan.tcl flow/place.tcl
-CTS_TCL := flow/corners.tcl flow/constraints.tcl flow/settings.tcl $(FLOW_SETTINGS) flow/cts.tcl flow/timing.tcl
-ROUTE_TCL := flow/corners.tcl flow/constraints.tcl flow/settings.tcl $(FLOW_SETTINGS) flow/route.tcl flow/timing.tcl
+PLACE_TCL := flow/setup.tcl flow/constraints.tcl flow/settings.tcl $(FLOW_SETTINGS) flow/scan.tcl flow/spares.tcl flow/place.tcl
+CTS_TCL := flow/corners.tcl flow/constraints.tcl flow/settings.tcl $(FLOW_SETTINGS) flow/spares.tcl flow/cts.tcl flow/timing.tcl
+ROUTE_TCL := flow/corners.tcl flow/constraints.tcl flow/settings.tcl $(FLOW_SETTINGS) flow/spares.tcl flow/route.tcl flow/timing.tcl
 
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOORPLAN := $(FLOW_DIR)/floorplan.odb
@@ -332,13 +332,15 @@ path-histogram: $(FLOW_DIR)/$(ENDPOINTS_STAGE).odb
 early: $(PLACED)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def
 
-# the layout against the floorplan and scan plan
+# the layout against the floorplan and scan plan, and its spare clusters' reach over the registers
+# where the layout has spares (SPARE_REACH in um)
 CHECK_DEF ?= $(FLOW_DIR)/place.def
+SPARE_REACH ?=
 
 check-floorplan: $(PLACED)
 	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --floorplan-def $(FLOW_DIR)/floorplan.def \
 		--tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) $(addprefix --macro-lef ,$(filter %.lef,$(SRAM_VIEWS))) \
-		--plan $(FLOW_DIR)/floorplan.json
+		--plan $(FLOW_DIR)/floorplan.json $(if $(SPARE_REACH),--spare-reach $(SPARE_REACH))
 
 # a picture of each stage, drawn from its DEF
 PICTURES := $(FLOW_DIR)/floorplan.png $(FLOW_DIR)/global.png $(FLOW_DIR)/place.png $(FLOW_DIR)/cts.png $(FLOW_DIR)/final.png
@@ -705,7 +707,7 @@ GRADE_PATCH ?= $(wildcard $(GRADE_SOURCES)/rtl.patch)
 GRADE_SETTINGS := $(GRADE_SOURCES)/flow.tcl
 GRADE_CONSTRAINTS := $(wildcard $(GRADE_SOURCES)/*.sdc)
 
-GRADE_MAKE = $(MAKE) --no-print-directory GRADE_BUILD_OF=$(GRADE) BUILD=$(GRADE_BUILD) LAYOUT_NAME=100mhz REPAIR=1 RTL="$(GRADE_RTL)" \
+GRADE_MAKE = $(MAKE) --no-print-directory GRADE_BUILD_OF=$(GRADE) BUILD=$(GRADE_BUILD) LAYOUT_NAME=100mhz REPAIR=1 RTL="$(GRADE_RTL)" SPARE_REACH=150 \
 	FLOW_SDC=$(GRADE_SOURCES)/flow.sdc CONSTRAINTS_DIR=$(GRADE_SOURCES) \
 	CONSTRAINTS="$(CONSTRAINTS) $(GRADE_CONSTRAINTS)" FLOW_SETTINGS=$(GRADE_SETTINGS) \
 	SIGNOFF_CONFIG=signoff/$(GRADE).toml

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 read_db $build/place.odb
 setup_design
@@ -73,6 +74,9 @@ report_tns -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
 report_design_area
+if {$settings::spares} {
+    hold_spare_flops
+}
 
 write_db $build/cts.odb
 write_def $build/cts.def

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 set step $::env(PLACE_STEP)
 
@@ -19,6 +20,9 @@ if {$step eq "global"} {
 
     # first placement, then the scan chains by location
     global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+    if {$settings::spares} {
+        create_spares $settings::spare_pitch $settings::spare_reach $build/spares.txt
+    }
     scan_stitch {pix_clk 7 reg_clk 1} 20.0
 
     write_db $build/global.odb
@@ -45,6 +49,9 @@ if {$step eq "global"} {
     estimate_parasitics -placement
     report_timing_summary "placement"
     report_design_area
+    if {$settings::spares} {
+        fix_spares $build/spare_places.txt
+    }
 
     write_db $build/place.odb
     write_def $build/place.def

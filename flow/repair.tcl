@@ -3,6 +3,7 @@
 # cells move, and only their nets are routed again.
 set ::env(CORNERS) {ss_100C_1v60 ff_n40C_1v95}
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 set out $::env(REPAIR_OUT)
 set setup_margin $settings::repair_setup_margin
@@ -29,6 +30,9 @@ puts [format "repair: routed setup %.3f ns, hold %.3f ns, against margins of %.3
 if {$setup >= $setup_margin && $hold >= $hold_margin} {
     puts "repair: nothing to mend, the routed layout is kept as it is"
     puts "repair: cells added 0, resized 0, moved 0"
+    if {$settings::spares} {
+        check_spares $build/spare_places.txt
+    }
     write_db $out/final.odb
     write_def $out/final.def
     exit
@@ -143,5 +147,8 @@ foreach inst [$block getInsts] {
     }
 }
 puts "repair: cells added $added, resized $resized, moved $moved, nets routed again [dict size $touched]"
+if {$settings::spares} {
+    check_spares $build/spare_places.txt
+}
 write_db $out/final.odb
 write_def $out/final.def

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 read_db $build/cts.odb
 
@@ -82,6 +83,10 @@ close $report
 puts "route: $violations violations"
 if {$violations} {
     error "route: $violations violations left, see route_check.rpt"
+}
+
+if {$settings::spares} {
+    check_spares $build/spare_places.txt
 }
 
 # saved before any extraction, which drops the router's patches

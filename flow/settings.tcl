@@ -4,6 +4,11 @@ namespace eval settings {
     # slack that the repair stage on the routed database aims for
     variable repair_setup_margin 0.0
     variable repair_hold_margin 0.0
+
+    # spare cell clusters, their pitch and the furthest a register may lie from a cluster's centre
+    variable spares 0
+    variable spare_pitch 200.0
+    variable spare_reach 150.0
 }
 
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {

@@ -7,3 +7,6 @@ set settings::core {10.120 10.880 3455.520 1735.360}
 # The reciprocal refinement (u_coef stages 13 and 14) ends routing with about 0.1 ns of setup
 # slack in the flow's timing, so repair on the routed database aims for 0.25 ns.
 set settings::repair_setup_margin 0.25
+
+# Spare cell clusters for changes in metal only (specification, Spare cells).
+set settings::spares 1

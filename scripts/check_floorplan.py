@@ -15,6 +15,14 @@ LINE_BUFFER = "sky130_sram_2kbyte_1rw1r_32x512_8"
 COLUMN_SUM = "sky130_sram_1kbyte_1rw1r_32x256_8"
 CHAINS = 8
 CHAIN_CLOCKS = {"pix_clk": 7, "reg_clk": 1}
+SPARE_CLUSTER = {
+    "flop": "sky130_fd_sc_hd__sdfxtp", "mux": "sky130_fd_sc_hd__mux2_1",
+    "nand_0": "sky130_fd_sc_hd__nand2_1", "nand_1": "sky130_fd_sc_hd__nand2_1",
+    "nor_0": "sky130_fd_sc_hd__nor2_1", "nor_1": "sky130_fd_sc_hd__nor2_1",
+    "xor": "sky130_fd_sc_hd__xor2_1", "inv_0": "sky130_fd_sc_hd__inv_1", "inv_1": "sky130_fd_sc_hd__inv_1",
+    "buf": "sky130_fd_sc_hd__buf_4", "tie": "sky130_fd_sc_hd__conb_1",
+    "diode_0": "sky130_fd_sc_hd__diode_2", "diode_1": "sky130_fd_sc_hd__diode_2",
+}
 
 PIN_SIDES = [
     (r"^(s_axis_\w+|pix_clk|pix_rst_n)", "west"),
@@ -232,6 +240,53 @@ def chains(layout, directions, uses):
     return found
 
 
+def spares(layout, sizes, directions, reach):
+    """Spare clusters: their cells, ties and open outputs, and their reach over the registers."""
+    problems = []
+    clusters = defaultdict(dict)
+    for name, (master, x, y, *_) in layout.components.items():
+        match = re.match(r"spare_(\d+)_(\w+)$", name)
+        if match:
+            width, height = sizes[master]
+            clusters[match.group(1)][match.group(2)] = (name, master, x, y, x + width, y + height)
+    if not clusters:
+        return ["no spare cells"], ""
+
+    centres = []
+    used = 0
+    for cluster, cells in sorted(clusters.items()):
+        # the flop may have been sized before the tree was built
+        masters = {role: re.sub(r"(__sdfxtp)_\d+$", r"\1", cell[1]) for role, cell in cells.items()}
+        if masters != SPARE_CLUSTER:
+            problems.append(f"cluster {cluster} holds {sorted(masters.items())}, not the planned cells")
+            continue
+        centres.append(((min(c[2] for c in cells.values()) + max(c[4] for c in cells.values())) / 2,
+                        (min(c[3] for c in cells.values()) + max(c[5] for c in cells.values())) / 2))
+        low = layout.pin_net.get((cells["tie"][0], "LO"))
+        for role, (name, master, *_) in cells.items():
+            if role in ("tie", "flop") or role.startswith("diode"):
+                continue
+            pins = directions[master]
+            inputs = {layout.pin_net.get((name, pin)) for pin, d in pins.items() if d == "INPUT"}
+            outputs = [layout.pin_net.get((name, pin)) for pin, d in pins.items() if d == "OUTPUT"]
+            if inputs == {low} and low is not None and all(net is None or len(layout.nets[net]) == 1 for net in outputs):
+                continue
+            used += 1
+
+    worst = (0.0, None)
+    for name, (master, x, y, *_) in layout.components.items():
+        if not is_flop(master) or name.startswith("spare_"):
+            continue
+        width, height = sizes[master]
+        distance = min(((x + width / 2 - cx) ** 2 + (y + height / 2 - cy) ** 2) ** 0.5 for cx, cy in centres)
+        if distance > worst[0]:
+            worst = (distance, name)
+        if distance > reach:
+            problems.append(f"{name} lies {distance:.1f} um from the nearest spare cluster, over {reach:.0f} um")
+    cells = sum(len(c) for c in clusters.values())
+    return problems, f" ({len(clusters)} clusters, {cells} cells, {used} gates in use, farthest register {worst[0]:.1f} um)"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", required=True, help="placed DEF")
@@ -240,6 +295,7 @@ def main():
     parser.add_argument("--cell-lef", required=True)
     parser.add_argument("--macro-lef", action="append", default=[])
     parser.add_argument("--plan", required=True, help="the floorplan's record of its settings")
+    parser.add_argument("--spare-reach", type=float, help="the farthest a register may lie from a spare cluster (um)")
     args = parser.parse_args()
 
     sizes, directions, uses = read_lef([args.cell_lef] + args.macro_lef)
@@ -354,6 +410,10 @@ def main():
     if flops - scanned and not problems:
         problems.append(f"{len(flops - scanned)} flops on no chain, such as {sorted(flops - scanned)[0]}")
     check.result("scan chains", problems, f" ({' '.join(summary)})")
+
+    if args.spare_reach is not None:
+        problems, note = spares(layout, sizes, directions, args.spare_reach)
+        check.result("spare cells", problems, note)
 
     if check.failures:
         print(f"check-floorplan: {check.failures} check(s) failed")
