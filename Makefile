@@ -33,8 +33,8 @@ MODES := func shift capture
 FLOW_SDC := constraints/flow.sdc
 FLOORPLAN_TCL := flow/setup.tcl flow/constraints.tcl flow/settings.tcl $(FLOW_SETTINGS) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl
 PLACE_TCL := flow/setup.tcl flow/constraints.tcl flow/settings.tcl $(FLOW_SETTINGS) flow/scan.tcl flow/spares.tcl flow/place.tcl
-CTS_TCL := flow/corners.tcl flow/constraints.tcl flow/settings.tcl $(FLOW_SETTINGS) flow/spares.tcl flow/cts.tcl flow/timing.tcl
-ROUTE_TCL := flow/corners.tcl flow/constraints.tcl flow/settings.tcl $(FLOW_SETTINGS) flow/spares.tcl flow/route.tcl flow/timing.tcl
+CTS_TCL := flow/corners.tcl flow/constraints.tcl flow/settings.tcl $(FLOW_SETTINGS) flow/spares.tcl flow/extract.tcl flow/cts.tcl flow/timing.tcl
+ROUTE_TCL := flow/corners.tcl flow/constraints.tcl flow/settings.tcl $(FLOW_SETTINGS) flow/spares.tcl flow/extract.tcl flow/route.tcl flow/timing.tcl
 
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOORPLAN := $(FLOW_DIR)/floorplan.odb
@@ -328,6 +328,25 @@ path-histogram: $(FLOW_DIR)/$(ENDPOINTS_STAGE).odb
 	python3 scripts/path_histogram.py $(FLOW_DIR)/endpoints_$(ENDPOINTS_STAGE).txt > $(FLOW_DIR)/histogram_$(ENDPOINTS_STAGE).txt
 	@cat $(FLOW_DIR)/histogram_$(ENDPOINTS_STAGE).txt
 
+# the 20 worst func setup endpoints of the final layout at ss_100C_1v60 in the flow's timing, timed
+# again on the sign-off run's SPEF, and both against the sign-off run's own figures, path by path
+# (after layout-signoff)
+COMPARE_DIR := $(FINAL_DIR)/path_compare
+COMPARE_SIGNOFF := $(BUILD)/signoff_$(LAYOUT_NAME)
+
+.PHONY: path-compare
+path-compare: $(FINAL_DB)
+	@mkdir -p $(COMPARE_DIR)
+	FLOW_BUILD=$(FINAL_DIR) COMPARE_STAGE=final COMPARE_COUNT=20 COMPARE_OUT=$(COMPARE_DIR)/flow_paths.txt \
+		$(PNR) flow/path_compare.tcl > $(COMPARE_DIR)/flow_paths.log 2>&1 || (tail -20 $(COMPARE_DIR)/flow_paths.log; false)
+	FLOW_BUILD=$(FINAL_DIR) COMPARE_STAGE=final COMPARE_COUNT=20 COMPARE_ENDPOINTS=$(COMPARE_DIR)/flow_paths.txt \
+		COMPARE_SPEF=$(COMPARE_SIGNOFF)/parasitics/ss_100C_1v60.spef COMPARE_OUT=$(COMPARE_DIR)/signoff_spef_paths.txt \
+		$(PNR) flow/path_compare.tcl > $(COMPARE_DIR)/signoff_spef_paths.log 2>&1 \
+		|| (tail -20 $(COMPARE_DIR)/signoff_spef_paths.log; false)
+	python3 scripts/path_compare.py $(COMPARE_DIR)/flow_paths.txt $(COMPARE_DIR)/signoff_spef_paths.txt $(COMPARE_SIGNOFF) \
+		> $(COMPARE_DIR)/compare.txt || (tail -20 $(COMPARE_DIR)/compare.txt; false)
+	@tail -18 $(COMPARE_DIR)/compare.txt
+
 # constraints and taps of the placed layout, by signoff
 early: $(PLACED)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def
@@ -518,7 +537,7 @@ revb-handoff: $(HANDOFF_DIR)/$(TOP)_revb/$(TOP).gds
 .PRECIOUS: $(STAMPS)/handoff-% $(STAMPS)/flat-%
 
 $(STAMPS)/handoff-%: $$(LAYOUT_DB_$$*) $$(LAYOUT_GDS_$$*) FORCE
-	$(call stamp,$(LAYOUT_DB_$*) $(LAYOUT_GDS_$*) $(CONSTRAINTS) flow/corners.tcl flow/model_mode.tcl flow/handoff.tcl \
+	$(call stamp,$(LAYOUT_DB_$*) $(LAYOUT_GDS_$*) $(CONSTRAINTS) flow/corners.tcl flow/extract.tcl flow/model_mode.tcl flow/handoff.tcl \
 		$(SRAM_VIEWS) $(TECH_LEF) $(CELL_LEF) $(SLOW_LIB) $(TYPICAL_LIB) $(FAST_LIB),$(shell $(PNR_VERSION)))
 
 # The folder keeps the views of other steps that HANDOFF_VIEWS lists and loses any other file.

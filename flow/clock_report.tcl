@@ -33,8 +33,7 @@ foreach net [$block getNets] {
 if {$routed} {
     set spef $out/[file rootname [file tail $design]]_$corner.spef
     if {![file exists $spef] || [file mtime $spef] < [file mtime $design]} {
-        extract_parasitics -ext_model_file [rules_file $corner]
-        write_spef $spef
+        extract_corner $corner $spef
     }
 }
 

@@ -35,6 +35,29 @@ proc rules_file {corner} {
     return $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $::corner_rules $corner].calibre
 }
 
+# One corner's parasitics of the routed layout loaded, written as SPEF. With settings::extraction
+# set to openrcx they come from OpenROAD's extractor, the one that sign-off uses, and are read at
+# once, so that the timer has them before the constraints.
+set flow_dir [file dirname [info script]]
+
+proc extract_corner {corner spef} {
+    if {$settings::extraction eq "openrcx"} {
+        set def [file rootname $spef].def
+        write_def $def
+        set ::env(EXTRACT_DEF) $def
+        set ::env(EXTRACT_RULES) [rules_file $corner]
+        set ::env(EXTRACT_SPEF) $spef
+        set ::env(EXTRACT_CUTS) $settings::cut_resistances
+        exec openroad -no_init -no_splash -threads $::env(THREADS) -exit [file join $::flow_dir extract.tcl] \
+            > [file rootname $spef].log 2>@1
+        file delete $def
+        read_spef $spef
+    } else {
+        extract_parasitics -ext_model_file [rules_file $corner]
+        write_spef $spef
+    }
+}
+
 # constraints, barred cells and wire values, once the design is linked
 proc setup_design {} {
     read_sdc $::env(FLOW_SDC)

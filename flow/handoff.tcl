@@ -71,8 +71,7 @@ if {$part in $modes} {
 
 # parasitics of one corner
 if {$part in $all_corners} {
-    extract_parasitics -ext_model_file [rules_file $part]
-    write_spef $views/${top}_$part.spef
+    extract_corner $part $views/${top}_$part.spef
     exit
 }
 

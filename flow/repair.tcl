@@ -12,6 +12,11 @@ file mkdir $out
 
 read_db $build/final.odb
 set block [ord::get_db_block]
+if {$settings::extraction eq "openrcx"} {
+    foreach corner $corners {
+        read_spef -corner $corner $build/reports/final_$corner.spef
+    }
+}
 set ::clock_tree_built 1
 setup_design
 set_propagated_clock [all_clocks]

@@ -5,6 +5,11 @@ namespace eval settings {
     variable repair_setup_margin 0.0
     variable repair_hold_margin 0.0
 
+    # the extractor of routed layouts (router or openrcx) and, for openrcx, each cut layer's
+    # resistance in ohms
+    variable extraction router
+    variable cut_resistances {}
+
     # spare cell clusters, their pitch and the furthest a register may lie from a cluster's centre
     variable spares 0
     variable spare_pitch 200.0

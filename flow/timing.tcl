@@ -16,8 +16,7 @@ set routed [expr {$stage eq "final"}]
 if {$routed} {
     set spef $build/reports/${stage}_$corner.spef
     file mkdir [file dirname $spef]
-    extract_parasitics -ext_model_file [rules_file $corner]
-    write_spef $spef
+    extract_corner $corner $spef
 } else {
     estimate_parasitics -placement
 }

@@ -10,3 +10,9 @@ set settings::repair_setup_margin 0.25
 
 # Spare cell clusters for changes in metal only (specification, Spare cells).
 set settings::spares 1
+
+# Routed layouts are extracted as sign-off extracts them, by OpenROAD's extractor with the kit's cut
+# resistances, since the router's own extraction put the flow's setup slack 0.14 to 0.31 ns below
+# sign-off's (run r21).
+set settings::extraction openrcx
+set settings::cut_resistances {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
