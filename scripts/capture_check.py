@@ -26,6 +26,8 @@ REFERENCE_FLOP = re.compile(r"^sky130_fd_sc_hd__(dfxtp|dfrtp|dfstp|edfxtp)_\d+$"
 GATE = re.compile(r"^sky130_fd_sc_hd__sdlclkp_\d+$")
 REPEATER = re.compile(r"^sky130_fd_sc_hd__(buf|bufbuf|clkbuf|dlygate\w+|dlymetal\w+|clkdlybuf\w+|inv|clkinv|clkinvlp)_\d+$")
 MEMORY = re.compile(r"^sky130_sram_\w+$")
+TIE = re.compile(r"^sky130_fd_sc_hd__conb_\d+$")
+SPARE = "spare_"
 
 
 def fail(reason):
@@ -63,6 +65,7 @@ def main():
     parser.add_argument("--testbench", required=True)
     parser.add_argument("--models", nargs="+", required=True, help="cell and macro models")
     parser.add_argument("--simulator", required=True, help="four-state simulator wrapper")
+    parser.add_argument("--map", help="layout flops that hold an RTL register of another name, 'INSTANCE REGISTER' a line")
     parser.add_argument("--out", required=True)
     parser.add_argument("--pix-patterns", type=int, default=256)
     parser.add_argument("--reg-patterns", type=int, default=64)
@@ -75,7 +78,8 @@ def main():
         os.remove(report_path)
     if arguments.pix_patterns < 1 or arguments.reg_patterns < 1:
         fail("each clock needs at least one pattern")
-    for path in (arguments.netlist, arguments.reference, arguments.chains, arguments.testbench, *arguments.models):
+    for path in (arguments.netlist, arguments.reference, arguments.chains, arguments.testbench, *arguments.models,
+                 *([arguments.map] if arguments.map else [])):
         if not os.path.isfile(path):
             fail(f"no file {path}")
     if not shutil.which(arguments.simulator):
@@ -141,6 +145,24 @@ def main():
     print(f"capture: view {arguments.chains}, {CHAINS} chains, {len(names)} flops, {len(masked_set)} masked, "
           f"unobserved {unobserved if unobserved is not None else 'not given'}")
 
+    # register map
+    mapped = {}
+    if arguments.map:
+        registers = set()
+        for number, line in enumerate(open(arguments.map), 1):
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            if len(fields) != 2:
+                fail(f"{arguments.map} line {number} is not a layout instance and an RTL register: {line.strip()}")
+            if fields[0] in mapped or fields[1] in registers:
+                fail(f"{arguments.map} line {number} repeats {fields[0] if fields[0] in mapped else fields[1]}")
+            mapped[fields[0]] = fields[1]
+            registers.add(fields[1])
+        if not mapped:
+            fail(f"{arguments.map} holds no entry")
+        print(f"capture: map {arguments.map}, {len(mapped)} entries")
+
     # netlist of the layout
     _, cells, aliases = read_netlist(arguments.netlist)
     drivers = {target: (source, 0) for target, source in aliases.items()}
@@ -160,6 +182,23 @@ def main():
             net, inverts = drivers[net]
             inversion ^= inverts
         return net, inversion
+
+    ties = {}
+    for master, pins in cells.values():
+        if TIE.match(master):
+            ties.update({pins[pin]: level for pin, level in (("LO", 0), ("HI", 1)) if pin in pins})
+    ties.update({"1'b0": 0, "1'b1": 1})
+
+    def constant(net):
+        inversion = 0
+        seen = set()
+        while net not in ties:
+            if net in seen or net not in drivers:
+                return None
+            seen.add(net)
+            net, inverts = drivers[net]
+            inversion ^= inverts
+        return ties[net] ^ inversion
 
     scan_flops = {}
     gates = {}
@@ -205,15 +244,46 @@ def main():
             reference_flops[name] = REFERENCE_FLOP.match(master)[1]
         elif SEQUENTIAL.match(master):
             problems.append(f"{name} of the synthesis netlist is a {master}, which has no stand-in")
-    only_layout = sorted(set(scan_flops) - set(reference_flops))
-    only_synthesis = sorted(set(reference_flops) - set(scan_flops))
+
+    # flops of the two netlists paired
+    counterpart = {}
+    for name, register in sorted(mapped.items()):
+        found = [flop for flop in reference_flops if flop.startswith(register + "$")]
+        if name not in clock_of_flop or name not in scan_flops:
+            problems.append(f"map entry {name} names no scan flop of the chains")
+        elif len(found) != 1:
+            problems.append(f"map entry {name} {register} has {len(found)} flops {register}$* in the synthesis netlist")
+        else:
+            counterpart[name] = found[0]
+    spares = set()
+    for name in sorted(set(scan_flops) - set(mapped)):
+        if name in reference_flops:
+            counterpart[name] = name
+        elif name.startswith(SPARE):
+            data = cells[name][1].get("D")
+            if constant(data) != 0:
+                problems.append(f"spare flop {name} has D on {data}, not tied low, and no map entry")
+            elif scan_flops[name][0] != "dfxtp":
+                problems.append(f"spare flop {name} is s{scan_flops[name][0]}, not sdfxtp")
+            else:
+                spares.add(name)
+    claimed = {}
+    for name, flop in counterpart.items():
+        claimed.setdefault(flop, []).append(name)
+    for flop, holders in sorted(claimed.items()):
+        if len(holders) > 1:
+            problems.append(f"{flop} of the synthesis netlist is held by {len(holders)} layout flops: "
+                            f"{', '.join(sorted(holders))}")
+    only_layout = sorted(name for name in set(scan_flops) - set(counterpart) - set(mapped) if not name.startswith(SPARE))
+    only_synthesis = sorted(set(reference_flops) - set(claimed))
     for count, sample, where in ((len(only_layout), only_layout[:3], "the layout's netlist"),
                                  (len(only_synthesis), only_synthesis[:3], "the synthesis netlist")):
         if count:
             problems.append(f"{count} flops only in {where}: {', '.join(sample)}")
-    for name in sorted(set(scan_flops) & set(reference_flops)):
-        if scan_flops[name][0] != reference_flops[name]:
-            problems.append(f"{name} is s{scan_flops[name][0]} in the layout and {reference_flops[name]} in synthesis")
+    for name, flop in sorted(counterpart.items()):
+        if scan_flops[name][0] != reference_flops[flop]:
+            problems.append(f"{name} is s{scan_flops[name][0]} in the layout and {reference_flops[flop]} in synthesis"
+                            + (f" as {flop}" if flop != name else ""))
     if set(gates) != reference_gates:
         problems.append(f"clock gates differ: {len(set(gates) - reference_gates)} only in the layout's netlist, "
                         f"{len(reference_gates - set(gates))} only in the synthesis netlist")
@@ -226,9 +296,14 @@ def main():
 
     gate_names = sorted(gates)
     gate_clocks = [gates[name][0] for name in gate_names]
+    through_map = sorted(set(mapped) - masked_set)
+    against_zero = sorted(spares - masked_set)
     print(f"capture: {len(gate_names)} clock gates, "
           + ", ".join(f"{gate_clocks.count(clock)} on {clock}" for clock in CLOCKS)
           + f"; {len(memories)} SRAMs with their outputs unknown")
+    print(f"capture: {len(through_map)} flops compared through the map, {len(against_zero)} spare flops against 0")
+    for name in through_map:
+        print(f"capture: map {name} against {counterpart[name]}")
 
     # reference netlist: flops as stand-ins the testbench can set, every other cell the kit's
     reference_text, renamed = re.subn(r"^(\s*)module\s+pecten_pfc\b", r"\1module pecten_pfc_reference", reference_text,
@@ -239,6 +314,16 @@ def main():
                                       reference_text, flags=re.M)
     if swapped != len(reference_flops):
         fail(f"{swapped} flop masters replaced in the reference, {len(reference_flops)} flops")
+
+    # A spare flop gets a stand-in in the reference with D low on its chain's clock, so that it
+    # is expected to capture 0 under its own clock and to hold its load under the other.
+    module_start = re.search(r"^\s*module\s+pecten_pfc_reference\b", reference_text, re.M)
+    ending = re.compile(r"^\s*endmodule\b", re.M).search(reference_text, module_start.end())
+    if not ending:
+        fail(f"no endmodule of pecten_pfc in {arguments.reference}")
+    stand_ins = "".join(f"  capture_dfxtp {escaped(name)}(.CLK({clock_of_flop[name]}), .D(1'b0), .Q());\n"
+                        for name in sorted(spares))
+    reference_text = reference_text[:ending.start()] + "\n" + stand_ins + reference_text[ending.start():]
     reference_path = os.path.join(arguments.out, "reference.v")
     with open(reference_path, "w") as output:
         output.write(reference_text)
@@ -258,9 +343,10 @@ def main():
     lines += case_table("function", "logic netlist_flop(int flop)", "flop",
                         [f"return dut.{escaped(name)}.Q" for name in names], "return 1'bx")
     lines += case_table("function", "logic reference_flop(int flop)", "flop",
-                        [f"return reference.{escaped(name)}.state" for name in names], "return 1'bx")
+                        [f"return reference.{escaped(counterpart.get(name, name))}.state" for name in names],
+                        "return 1'bx")
     lines += case_table("task", "deposit_reference(int flop, logic value)", "flop",
-                        [f"reference.{escaped(name)}.state = value" for name in names], "")
+                        [f"reference.{escaped(counterpart.get(name, name))}.state = value" for name in names], "")
     lines += case_table("function", "logic netlist_gate(int gate)", "gate",
                         [f"return dut.{escaped(name)}.GCLK" for name in gate_names], "return 1'bx")
     lines += case_table("function", "logic reference_gate(int gate)", "gate",
@@ -387,6 +473,8 @@ def main():
         f"capture: patterns, {arguments.pix_patterns} pulsing pix_clk and {arguments.reg_patterns} pulsing reg_clk, seed {arguments.seed}",
         f"capture: flops, {len(compared)} compared in each pattern, {len(masked_set)} masked, "
         f"{len(compared) * len(records)} comparisons",
+        f"capture: flops compared through the map, {len(through_map)}",
+        f"capture: spare flops compared against 0, {len(against_zero)}",
         f"capture: outputs, {len(OUTPUTS)} compared before each capture edge, and the inputs of "
         f"{len(memories)} SRAMs",
         f"capture: clock gates, {len(both)} of {len(gate_names)} seen both closed and open at their capture edge",
@@ -426,6 +514,7 @@ def main():
 
     with open(report_path, "w") as report:
         report.write(f"netlist {arguments.netlist}\nreference {arguments.reference}\nchains {arguments.chains}\n")
+        report.write(f"map {arguments.map or 'none'}\n")
         report.write(f"simulation {elapsed:.0f} s\n")
         report.write("\n".join(summary + details) + "\n\n")
         report.write("clock gate, clock, open, closed\n")
