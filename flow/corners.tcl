@@ -37,19 +37,23 @@ proc rules_file {corner} {
 
 # One corner's parasitics of the routed layout loaded, written as SPEF. With settings::extraction
 # set to openrcx they come from OpenROAD's extractor, the one that sign-off uses, and are read at
-# once, so that the timer has them before the constraints.
+# once, so that the timer has them before the constraints. The layout's DEF and the extractor's log
+# go to the work folder, by default the SPEF's.
 set flow_dir [file dirname [info script]]
 
-proc extract_corner {corner spef} {
+proc extract_corner {corner spef {work ""}} {
     if {$settings::extraction eq "openrcx"} {
-        set def [file rootname $spef].def
+        if {$work eq ""} {
+            set work [file dirname $spef]
+        }
+        set def [file join $work [file rootname [file tail $spef]]_extract.def]
         write_def $def
         set ::env(EXTRACT_DEF) $def
         set ::env(EXTRACT_RULES) [rules_file $corner]
         set ::env(EXTRACT_SPEF) $spef
         set ::env(EXTRACT_CUTS) $settings::cut_resistances
         exec openroad -no_init -no_splash -threads $::env(THREADS) -exit [file join $::flow_dir extract.tcl] \
-            > [file rootname $spef].log 2>@1
+            > [file rootname $def].log 2>@1
         file delete $def
         read_spef $spef
     } else {

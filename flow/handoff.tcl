@@ -71,7 +71,7 @@ if {$part in $modes} {
 
 # parasitics of one corner
 if {$part in $all_corners} {
-    extract_corner $part $views/${top}_$part.spef
+    extract_corner $part $views/${top}_$part.spef $::env(HANDOFF_WORK)
     exit
 }
 
