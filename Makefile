@@ -607,6 +607,11 @@ check-views: $(HANDOFF_DIR)/work_$(LAYOUT_NAME)/flat.done layout-scan-view
 revb-check-views: $(HANDOFF_DIR)/work_revb/flat.done revb-scan-view
 	$(call check_views,revb)
 
+# the views of another layout (VIEWS_LAYOUT), whose chain view is written first
+.PHONY: views-check
+views-check: $(HANDOFF_DIR)/work_$(VIEWS_LAYOUT)/flat.done
+	$(call check_views,$(VIEWS_LAYOUT))
+
 # the project's own scripts on each routed layout, each revision into its own folder
 # The ECO chains the four LOWLIGHT_GAIN flops into one pix_clk chain of revision B. Its net edits
 # do not reach the DEF's scan records, so each view is traced from the netlist of its database.
@@ -646,13 +651,16 @@ CAPTURE_NETLIST ?=
 CAPTURE_REFERENCE ?= $(NETLIST)
 CAPTURE_CHAINS ?= $(SCAN_SIM_DIR)/$(TOP)_chains.txt
 CAPTURE_PATTERNS ?= --pix-patterns 256 --reg-patterns 64
+# the ECO's map from the flops it took to the RTL registers they hold
+CAPTURE_MAP ?=
 
 .PHONY: capture-check layout-capture-check revb-capture-check
 capture-check: $(SIM_DB) $(CAPTURE_REFERENCE)
 	$(if $(CAPTURE_NETLIST),@mkdir -p $(CAPTURE_DIR),$(call sim_netlist,$(CAPTURE_DIR)))
 	python3 scripts/capture_check.py --netlist $(or $(CAPTURE_NETLIST),$(CAPTURE_DIR)/netlist.v) \
 		--reference $(CAPTURE_REFERENCE) --chains $(CAPTURE_CHAINS) --testbench tests/capture_tb.sv \
-		--models $(SIM_MODELS) --simulator $(CAPTURE_SIM) --out $(CAPTURE_DIR) $(CAPTURE_PATTERNS)
+		--models $(SIM_MODELS) --simulator $(CAPTURE_SIM) --out $(CAPTURE_DIR) $(CAPTURE_PATTERNS) \
+		$(if $(CAPTURE_MAP),--map $(CAPTURE_MAP))
 
 # Each revision reads the chain view kept with its hand-off views, which must be written first.
 layout-capture-check: layout-scan-view $(NETLIST)
@@ -692,6 +700,11 @@ endef
 
 layout-sram-read: $(FINAL_DB)
 	$(call sram_read,$(FINAL_DIR),,$(BUILD)/checks_$(LAYOUT_NAME)/sram_read)
+
+# the same report on another layout's folder (SRAM_READ_LAYOUT, with its final.odb and SPEF)
+.PHONY: sram-read
+sram-read:
+	$(call sram_read,$(SRAM_READ_LAYOUT),,$(SRAM_READ_OUT))
 
 # the same reports and the floorplan check on revision B's ECO layout
 .PHONY: revb-sram-read revb-check-floorplan
@@ -776,7 +789,8 @@ grade-%: $(GRADE_RTL) FORCE
 grade-pins: $(ROUTED) grade-gds
 	python3 scripts/pin_map.py --def $(FLOW_DIR)/final.def --same-as $(GRADE_BUILD)/repair/final.def
 
-# Revision C of the grade: its RTL and bench as copies with the change applied.
+# Revision C of the grade: its RTL and bench as copies with the change applied, and its layout as a
+# metal-only ECO on the grade's repaired routed database.
 REVC := $(GRADE)_revc
 REVC_DESIGN := designs/$(REVC).json
 REVC_BUILD := $(BUILD)/$(REVC)
@@ -810,6 +824,143 @@ $(REVC_BENCH) &: $(STAMPS)/revc-tb
 	cp -r tb $(REVC_BUILD)/tb
 	cd $(REVC_BUILD) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/revb_tb.patch
 	cd $(REVC_BUILD) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/revc_tb.patch
+
+# revision C's RTL synthesised as the grade's, the reference of its equivalence and capture checks
+REVC_NETLIST := $(REVC_BUILD)/synth/$(TOP).v
+REVC_MAKE = $(MAKE) --no-print-directory GRADE_BUILD_OF=$(REVC) BUILD=$(REVC_BUILD) RTL="$(REVC_RTL)" \
+	FLOW_SDC=$(GRADE_SOURCES)/flow.sdc CONSTRAINTS_DIR=$(GRADE_SOURCES) CONSTRAINTS="$(CONSTRAINTS) $(GRADE_CONSTRAINTS)" \
+	FLOW_SETTINGS=$(GRADE_SETTINGS)
+
+.PHONY: revc-synth revc-eco
+revc-synth: $(REVC_RTL)
+	$(REVC_MAKE) synth
+
+$(REVC_NETLIST): revc-synth
+
+# The ECO: a plan from the grade's routed netlist, its edits on the database, the touched nets
+# routed in a scratch session that holds every other net as special wiring, and their wiring
+# spliced into the grade's DEF.
+GRADE_FINAL := $(GRADE_BUILD)/repair
+REVC_ECO_DIR := $(REVC_BUILD)/eco
+REVC_ECO_DB := $(REVC_ECO_DIR)/final.odb
+REVC_ECO_GDS := $(REVC_ECO_DIR)/final.gds
+REVC_ECO_INPUTS := eco/revc_plan.py eco/revc.tcl eco/revc_route.tcl eco/revc_splice.py scripts/netlist.py flow/setup.tcl \
+	flow/extract.tcl $(GRADE_SETTINGS)
+
+revc-eco: $(REVC_ECO_GDS)
+
+$(GRADE_FINAL)/final.odb: grade-gds
+
+$(STAMPS)/revc-eco: $(GRADE_FINAL)/final.odb FORCE
+	$(call stamp,$(GRADE_FINAL)/final.odb $(GRADE_FINAL)/final.def $(REVC_ECO_INPUTS) flow/corners.tcl flow/timing.tcl $(CONSTRAINTS) \
+		$(GRADE_CONSTRAINTS) $(SLOW_LIB) $(FAST_LIB),$(shell $(PNR_VERSION)))
+
+$(REVC_ECO_DB): $(STAMPS)/revc-eco
+	@mkdir -p $(@D)
+	NETLIST_DB=$(GRADE_FINAL)/final.odb NETLIST_OUT=$(@D)/base.v VIEWS_DIR=$(GRADE_BUILD)/views $(PNR) flow/netlist.tcl \
+		> $(@D)/netlist.log 2>&1 || (tail -20 $(@D)/netlist.log; false)
+	python3 eco/revc_plan.py --netlist $(@D)/base.v --def $(GRADE_FINAL)/final.def --models $(SIM_MODELS) \
+		--liberty $(SLOW_LIB) --plan $(@D)/plan.txt --map $(@D)/spare_map.txt > $(@D)/plan.log 2>&1 || (cat $(@D)/plan.log; false)
+	@cat $(@D)/plan.log
+	ECO_START=$(GRADE_FINAL)/final.odb ECO_PLAN=$(@D)/plan.txt ECO_OUT=$(@D) VIEWS_DIR=$(GRADE_BUILD)/views \
+		$(PNR) eco/revc.tcl > $(@D)/eco.log 2>&1 || (tail -20 $(@D)/eco.log; false)
+	@grep '^eco: ' $(@D)/eco.log
+	ECO_STEP=route ECO_DEF=$(@D)/patched.def ECO_OUT=$(@D) VIEWS_DIR=$(GRADE_BUILD)/views \
+		$(PNR) eco/revc_route.tcl > $(@D)/route.log 2>&1 || (tail -20 $(@D)/route.log; false)
+	@grep '^eco route: ' $(@D)/route.log
+	python3 eco/revc_splice.py --base $(@D)/patched.def --routed $(@D)/routed.def --nets $(@D)/rerouted.txt --out $(@D)/final.def
+	ECO_STEP=save ECO_DEF=$(@D)/final.def ECO_OUT=$(@D) VIEWS_DIR=$(GRADE_BUILD)/views \
+		$(PNR) eco/revc_route.tcl > $(@D)/save.log 2>&1 || (tail -20 $(@D)/save.log; false)
+	@grep '^eco save: ' $(@D)/save.log
+	@for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do for mode in $(MODES); do \
+		log=$(@D)/final_$${mode}_$$corner.log; \
+		FLOW_BUILD=$(@D) REPORT_STAGE=final REPORT_MODE=$$mode REPORT_CORNER=$$corner CONSTRAINTS_DIR=$(GRADE_SOURCES) \
+			FLOW_SETTINGS=$(GRADE_SETTINGS) VIEWS_DIR=$(GRADE_BUILD)/views $(PNR) flow/timing.tcl > $$log 2>&1 \
+			|| { tail -20 $$log; exit 1; }; \
+		awk -v mode=$$mode -v corner=$$corner '/^worst slack max/ {ws = $$4} /^tns max/ {ts = $$3} \
+			/^worst slack min/ {wh = $$4} /^tns min/ {th = $$3} \
+			END {printf "revision C %s %s: setup %s (tns %s), hold %s (tns %s)\n", mode, corner, ws, ts, wh, th}' $$log; \
+	done; done
+
+$(STAMPS)/revc-gds: $(REVC_ECO_DB) FORCE
+	$(call stamp,$(REVC_ECO_DIR)/final.def $(GDS_INPUTS) $(TECH_LEF) $(CELL_LEF) $(filter %.lef,$(SRAM_VIEWS)),)
+
+$(REVC_ECO_GDS): $(STAMPS)/revc-gds
+	python3 flow/gds.py --def $(REVC_ECO_DIR)/final.def --top $(TOP) --lyt $(PLATFORM_DIR)/sky130hd.lyt \
+		--lef $(TECH_LEF) --lef $(CELL_LEF) $(addprefix --lef ,$(filter %.lef,$(SRAM_VIEWS))) \
+		--gds $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),--gds $(SRAM_KIT)/gds/$(sram).gds) \
+		--out $@ > $(REVC_ECO_DIR)/gds.log 2>&1 || (tail -20 $(REVC_ECO_DIR)/gds.log; false)
+
+# Revision C's checks, each in the grade's build with revision C's layout, netlist and map, and its
+# hand-off views in a folder of its own. Only the own wiring check reads the grade's DEF.
+REVC_CHECKS := $(REVC_BUILD)/checks
+REVC_HANDOFF := $(REVC_BUILD)/handoff
+REVC_VIEWS := LAYOUT_DB_100mhz_revc=$(REVC_ECO_DB) LAYOUT_DEF_100mhz_revc=$(REVC_ECO_DIR)/final.def \
+	LAYOUT_GDS_100mhz_revc=$(REVC_ECO_GDS) HANDOFF_DIR=$(REVC_HANDOFF)
+REVC_SCAN := SIM_DB=$(REVC_ECO_DB) SCAN_SIM_DIR=$(REVC_CHECKS)/scan_sim \
+	SCAN_VIEW=$(REVC_HANDOFF)/$(TOP)_100mhz_revc/$(TOP)_chains.txt
+REVC_PARTS := revc-equiv revc-metal-only revc-scan-view revc-scan-sim revc-capture-check revc-xprop-sim \
+	revc-clock-report revc-check-floorplan revc-sram-read revc-status-port-sim revc-handoff revc-check-views \
+	revc-pins revc-signoff
+.PHONY: $(REVC_PARTS)
+
+revc-equiv: $(REVC_ECO_DB) $(REVC_NETLIST)
+	@$(SYNTH_ENV) SYNTH_SDC=$(GRADE_SOURCES)/flow.sdc SYNTH_RTL="$(REVC_RTL)" SYNTH_RADIUS=$(RADIUS) \
+		$(EQUIV) --dir $(REVC_BUILD)/equiv --flow-netlist $(REVC_NETLIST) --db $(REVC_ECO_DB)
+
+# cells, pins, outline and grid of the grade, and no other net's wiring changed
+revc-metal-only: $(REVC_ECO_DB)
+	python3 scripts/check_metal_only.py --base $(GRADE_FINAL)/final.def --eco $(REVC_ECO_DIR)/final.def \
+		--change $(REVC_ECO_DIR)/rerouted.txt --tech-lef $(TECH_LEF)
+
+revc-scan-view: $(REVC_ECO_DB)
+	@mkdir -p $(REVC_HANDOFF)/$(TOP)_100mhz_revc
+	$(GRADE_MAKE) scan-view $(REVC_SCAN)
+
+revc-scan-sim: revc-scan-view
+	$(GRADE_MAKE) scan-sim $(REVC_SCAN)
+
+revc-capture-check: revc-scan-view $(REVC_NETLIST)
+	$(GRADE_MAKE) capture-check SIM_DB=$(REVC_ECO_DB) CAPTURE_DIR=$(REVC_CHECKS)/capture \
+		CAPTURE_NETLIST=$(REVC_CHECKS)/scan_sim/netlist.v CAPTURE_REFERENCE=$(REVC_NETLIST) \
+		CAPTURE_CHAINS=$(REVC_HANDOFF)/$(TOP)_100mhz_revc/$(TOP)_chains.txt CAPTURE_MAP=$(REVC_ECO_DIR)/spare_map.txt
+
+revc-xprop-sim: $(REVC_ECO_DB)
+	$(GRADE_MAKE) xprop-sim SIM_DB=$(REVC_ECO_DB) XPROP_SIM_DIR=$(REVC_CHECKS)/xprop_sim
+
+revc-clock-report: $(REVC_ECO_DB)
+	$(GRADE_MAKE) clock-report CLOCK_DESIGN=$(REVC_ECO_DB) CLOCK_DIR=$(REVC_CHECKS)/clock_report
+
+revc-check-floorplan: $(REVC_ECO_DB)
+	$(GRADE_MAKE) check-floorplan CHECK_DEF=$(REVC_ECO_DIR)/final.def
+
+revc-sram-read: $(REVC_ECO_DB)
+	$(GRADE_MAKE) sram-read SRAM_READ_LAYOUT=$(REVC_ECO_DIR) SRAM_READ_OUT=$(REVC_CHECKS)/sram_read
+
+revc-status-port-sim: $(REVC_RTL)
+	$(MAKE) --no-print-directory status-port-sim STATUS_PORT_RTL="$(REVC_RTL)" \
+		STATUS_PORT_SIM_DIR=$(REVC_CHECKS)/status_port_sim STATUS_PORT_DEFINES="PIX_PERIOD_NS=10.0"
+
+revc-handoff: $(REVC_ECO_GDS)
+	$(GRADE_MAKE) $(REVC_VIEWS) $(REVC_HANDOFF)/$(TOP)_100mhz_revc/$(TOP).gds
+
+revc-check-views: revc-handoff revc-scan-view
+	$(GRADE_MAKE) $(REVC_VIEWS) VIEWS_LAYOUT=100mhz_revc views-check
+
+revc-pins: $(REVC_ECO_DB)
+	python3 scripts/pin_map.py --def $(GRADE_FINAL)/final.def --same-as $(REVC_ECO_DIR)/final.def
+
+revc-signoff: $(REVC_ECO_GDS) $(REVC_NETLIST) $(REVC_BENCH)
+	$(GRADE_MAKE) views
+	$(SIGNOFF) run signoff/$(REVC).toml --out $(REVC_BUILD)/signoff
+
+# revision C's layout with the spares marked, those that its ECO took in another colour, whole and
+# around the ECO
+runs/revc.png runs/revc_eco.png &: $(REVC_ECO_DB) flow/revc_picture.tcl
+	PICTURE_DEF=$(REVC_ECO_DIR)/final.def PICTURE_TAKEN=$(REVC_ECO_DIR)/spares_taken.txt PICTURE_OUT=runs/revc.png \
+		PICTURE_ZOOM_OUT=runs/revc_eco.png VIEWS_DIR=$(GRADE_BUILD)/views QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -gui flow/revc_picture.tcl > $(REVC_ECO_DIR)/picture.log 2>&1 || (tail -20 $(REVC_ECO_DIR)/picture.log; false)
+	@grep -E '^picture: [0-9]+ spares|^picture: zoomed area' $(REVC_ECO_DIR)/picture.log
 
 # a STATUS error against its clear through the ports of the grade's RTL, with pix_clk at 10 ns
 .PHONY: grade-status-port-sim

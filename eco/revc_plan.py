@@ -1,0 +1,639 @@
+#!/usr/bin/env python3
+"""Plans revision C of the 100 MHz grade on its routed netlist, in spare cells only.
+
+The nets that the change needs are found by their function, evaluated on random register values
+through the cells' Liberty functions, and the spares are taken from the clusters nearest to the
+pins that they join. The plan is a list of net edits for the ECO script, and a map from each
+register of revision C's RTL that moves to the flop that holds it."""
+
+import argparse
+import random
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
+from netlist import Netlist, read_directions, BUFFER, INVERTER  # noqa: E402
+
+WORDS = 1024
+ALL = (1 << WORDS) - 1
+REVISION_ADDRESS = 0x28
+REVISION_OLD = 0x000B
+REVISION_NEW = 0x000C
+CONE_DEPTH = 4
+# A level of logic is some 0.25 ns at the slow corner, as are some 60 um of wire on a spare gate and
+# 40 um on an existing net, whose drivers are often the smallest cells.
+WIRE_PER_LEVEL = 60.0
+TAP_PER_LEVEL = 40.0
+SPARE = re.compile(r"^spare_(\d+)_(flop|mux|nand|nor|xor|inv|buf|tie|diode)(?:_\d)?$")
+
+
+def fail(reason):
+    print(f"eco plan: FAIL, {reason}")
+    sys.exit(1)
+
+
+def read_functions(path):
+    """Output functions of every combinational cell, as Python expressions."""
+    functions = {}
+    text = open(path).read()
+    for match in re.finditer(r'\n\s*cell\s*\(\s*"?(\w+)"?\s*\)\s*\{', text):
+        cell = match.group(1)
+        end = text.find('\n    cell (', match.end())
+        body = text[match.end():end if end > 0 else len(text)]
+        if re.search(r"\b(ff|latch|statetable)\s*\(", body):
+            continue
+        for pin, function in re.findall(r'pin\s*\(\s*"?(\w+)"?\s*\)\s*\{[^{}]*?function\s*:\s*"([^"]+)"', body):
+            expression = function.replace("!", "~").replace("+", "|").replace("*", "&")
+            functions.setdefault(cell, {})[pin] = compile(expression, cell, "eval")
+    return functions
+
+
+def read_places(path):
+    places = {}
+    text = open(path).read()
+    section = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, re.S | re.M).group(1)
+    for name, x, y in re.findall(r"^\s*- (\S+) \S+[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", section, re.M):
+        places[name.replace("\\", "")] = (int(x) / 1000.0, int(y) / 1000.0)
+    return places
+
+
+class Evaluator:
+    """Values of nets on random register values, in parallel words."""
+
+    def __init__(self, netlist, functions, directions):
+        self.netlist = netlist
+        self.functions = functions
+        self.directions = directions
+        self.random = random.Random(7)
+        self.values = {}
+
+    def set_register(self, name, value):
+        net = self.netlist.pin(name, "Q")
+        if net is None:
+            fail(f"no Q net on {name}")
+        self.values[net] = value & ALL
+
+    def value(self, net):
+        stack = [net]
+        while stack:
+            net = stack[-1]
+            if net in self.values:
+                stack.pop()
+                continue
+            driver = self.netlist.driver(net)
+            master = self.netlist.master[driver[0]] if driver else None
+            if driver is None or master not in self.functions or driver[1] not in self.functions[master]:
+                self.values[net] = self.random.getrandbits(WORDS)
+                stack.pop()
+                continue
+            inputs = {pin: each for pin, each in self.netlist.pins[driver[0]]
+                      if self.directions[master][pin] != "output"}
+            missing = [each for each in inputs.values() if each not in self.values]
+            if missing:
+                stack.extend(missing)
+                continue
+            scope = {pin: self.values[each] for pin, each in inputs.items()}
+            self.values[net] = eval(self.functions[master][driver[1]], {}, scope) & ALL
+            stack.pop()
+        return self.values[net]
+
+
+def cone(netlist, roots, functions, depth):
+    """The nets within a number of cells of the roots in their combinational fan-in."""
+    seen = set(roots)
+    frontier = list(roots)
+    for _ in range(depth):
+        ahead = []
+        for net in frontier:
+            driver = netlist.driver(net)
+            if driver and netlist.master[driver[0]] in functions:
+                for pin, each in netlist.pins[driver[0]]:
+                    if pin != driver[1] and each not in seen:
+                        seen.add(each)
+                        ahead.append(each)
+        frontier = ahead
+    return seen
+
+
+GATES = {
+    "nand": lambda a, b: (a & b) ^ ALL,
+    "nor": lambda a, b: (a | b) ^ ALL,
+    "xor": lambda a, b: a ^ b,
+}
+
+
+def depths(netlist, functions):
+    """Cells between each net and the registers or ports behind it."""
+    depth = {}
+
+    def visit(net):
+        stack = [net]
+        while stack:
+            net = stack[-1]
+            if net in depth:
+                stack.pop()
+                continue
+            driver = netlist.driver(net)
+            if driver is None or netlist.master[driver[0]] not in functions:
+                depth[net] = 0
+                stack.pop()
+                continue
+            inputs = [each for pin, each in netlist.pins[driver[0]] if pin != driver[1]]
+            missing = [each for each in inputs if each not in depth]
+            if missing:
+                stack.extend(missing)
+                continue
+            depth[net] = 1 + max((depth[each] for each in inputs), default=0)
+            stack.pop()
+        return depth[net]
+
+    return visit
+
+
+class Synthesis:
+    """Circuits of spare gates, up to two deep with inverters on their inputs, that give a target
+    from the nets at hand. Each circuit has a cell count and a depth, the cells between its
+    latest input's register and its output, and the one chosen is the one whose spares lie
+    nearest for the fewest levels."""
+
+    def __init__(self, plan, evaluator, nets, depth):
+        self.plan = plan
+        self.depth = depth
+        self.literals = {}
+        self.offer(self.literals, 0, (0, 0, ("low",)))
+        self.offer(self.literals, ALL, (0, 0, ("high",)))
+        for net in sorted(nets):
+            self.add(net, evaluator.value(net), depth(net))
+
+    def add(self, net, value, level):
+        self.offer(self.literals, value, (0, level, ("net", net)))
+        self.offer(self.literals, value ^ ALL, (1, level + 1, ("inv", ("net", net))))
+
+    @staticmethod
+    def offer(table, value, entry):
+        if value not in table or (entry[1], entry[0]) < (table[value][1], table[value][0]):
+            table[value] = entry
+
+    @staticmethod
+    def combine(kind, *entries):
+        # A mux is slower than a NAND or NOR gate, and a cluster has one, so it counts twice.
+        weight = 2 if kind == "mux" else 1
+        return (sum(entry[0] for entry in entries) + weight, max(entry[1] for entry in entries) + weight,
+                (kind,) + tuple(entry[2] for entry in entries))
+
+    def solve(self, target):
+        found = []
+        inverse = target ^ ALL
+        if target in self.literals:
+            found.append(self.literals[target])
+        literals = list(self.literals.items())
+        pairs = dict(self.literals)
+        for index, (first, first_entry) in enumerate(literals):
+            for second, second_entry in literals[index + 1:]:
+                for kind, gate in GATES.items():
+                    self.offer(pairs, gate(first, second), self.combine(kind, first_entry, second_entry))
+        if target in pairs:
+            found.append(pairs[target])
+        if inverse in pairs:
+            found.append(self.combine("inv", pairs[inverse]))
+        table = list(pairs.items())
+
+        def best(care, wanted):
+            matches = [entry for value, entry in table if not (value ^ wanted) & care]
+            return min(matches, key=lambda entry: (entry[1], entry[0])) if matches else None
+
+        # a second gate over a pair: NAND and NOR with one side fixed, XOR, and a mux on a select
+        for side, side_entry in literals:
+            if side in (0, ALL):
+                continue
+            if target ^ side in pairs:
+                found.append(self.combine("xor", pairs[target ^ side], side_entry))
+            if not (side ^ ALL) & inverse:
+                match = best(side, inverse)
+                if match:
+                    found.append(self.combine("nand", match, side_entry))
+            if not side & target:
+                match = best(side ^ ALL, inverse)
+                if match:
+                    found.append(self.combine("nor", match, side_entry))
+            high = best(side, target)
+            low = best(side ^ ALL, target)
+            if high and low:
+                found.append(self.combine("mux", side_entry, high, low))
+        return found
+
+    def allocate(self, expression, near, taken, home):
+        """Spares for a circuit, nearest first, their summed distance from the point, and the
+        wire that each existing net gains to reach them, from its driver."""
+        cells = []
+        distance = 0.0
+        taps = 0.0
+
+        def walk(expression):
+            """The place of the cell that gives a sub-circuit, or None for a net or tie."""
+            nonlocal distance, taps
+            if expression[0] in ("net", "low", "high"):
+                return None
+            inputs = [walk(each) for each in expression[1:]]
+            inst = self.plan.spares.nearest(expression[0], near, taken, home)
+            if inst is None:
+                raise LookupError(expression[0])
+            taken.add(inst)
+            cells.append(inst)
+            x, y = self.plan.places[inst]
+            for each, place in zip(expression[1:], inputs):
+                if place:
+                    distance += ((x - place[0]) ** 2 + (y - place[1]) ** 2) ** 0.5
+                elif each[0] == "net":
+                    source = self.plan.source(each[1])
+                    if source:
+                        taps += ((x - source[0]) ** 2 + (y - source[1]) ** 2) ** 0.5
+            return x, y
+
+        place = walk(expression)
+        if place:
+            distance += ((place[0] - near[0]) ** 2 + (place[1] - near[1]) ** 2) ** 0.5
+        return cells, distance, taps
+
+    def build(self, target, what, name, near_insts, steps=()):
+        """The target as a net, from new gates where it is not at hand. Each step is a function
+        that the circuit may take as an input, itself built of spare gates."""
+        for step in steps:
+            for value in (step, step ^ ALL):
+                choices = self.solve(value)
+                if choices:
+                    entry = min(choices, key=lambda entry: (entry[1], entry[0]))
+                    self.offer(self.literals, value, entry)
+                    self.offer(self.literals, value ^ ALL, self.combine("inv", entry))
+        choices = self.solve(target)
+        if not choices:
+            fail(f"no circuit of spare gates gives {what}")
+        near = centre(self.plan.places, near_insts)
+        # Each circuit is tried with its cells in one of the nearest clusters, so far as that
+        # cluster has them.
+        scored = []
+        for cells, level, expression in choices:
+            for home in self.plan.spares.clusters_near(near, 4):
+                try:
+                    _, distance, taps = self.allocate(expression, near, set(), home)
+                except LookupError:
+                    continue
+                scored.append((level + distance / WIRE_PER_LEVEL + taps / TAP_PER_LEVEL + 0.1 * cells, cells, level,
+                               expression, home))
+        if not scored:
+            fail(f"too few spares left for {what}")
+        _, _, level, expression, home = min(scored, key=lambda item: item[0])
+        print(f"eco plan: {what} from {count(expression)} spare gates at depth {level}, {render(expression)}")
+        counter = [0]
+
+        def emit(expression, output):
+            if expression[0] == "net":
+                return expression[1]
+            if expression[0] in ("low", "high"):
+                return expression[0]
+            if output is None:
+                counter[0] += 1
+                output = f"{name}_{counter[0]}"
+            inputs = [emit(each, None) for each in expression[1:]]
+            kind = expression[0]
+            if kind == "inv":
+                pins = {"A": inputs[0]}
+            elif kind == "mux":
+                pins = {"S": inputs[0], "A1": inputs[1], "A0": inputs[2]}
+            else:
+                pins = {"A": inputs[0], "B": inputs[1]}
+            self.plan.gate(kind, pins, "X" if kind in ("xor", "mux") else "Y", output, near_insts, home)
+            return output
+
+        net = emit(expression, name)
+        self.add(net, target, level)
+        return net
+
+
+def count(expression):
+    if expression[0] in ("net", "low", "high"):
+        return 0
+    return 1 + sum(count(each) for each in expression[1:])
+
+
+def render(expression):
+    if expression[0] == "net":
+        return expression[1]
+    if expression[0] in ("low", "high"):
+        return expression[0]
+    return f"{expression[0]}(" + ", ".join(render(each) for each in expression[1:]) + ")"
+
+
+def register_word(evaluator, prefix, width, bits=None):
+    """Random values on a register's flops, one word per vector, and their integers."""
+    values = [0] * WORDS
+    for bit in range(width):
+        name = f"{prefix}[{bit}]$_DFF_P_" if bits is None else bits[bit]
+        word = evaluator.random.getrandbits(WORDS)
+        evaluator.set_register(name, word)
+        for vector in range(WORDS):
+            values[vector] |= ((word >> vector) & 1) << bit
+    return values
+
+
+def set_word(evaluator, names, values):
+    """Given integers on a register's flops, one a vector."""
+    for bit, name in enumerate(names):
+        evaluator.set_register(name, pack(value >> bit & 1 for value in values))
+
+
+def pack(flags):
+    return sum(1 << vector for vector, flag in enumerate(flags) if flag)
+
+
+class Spares:
+    """Free spare cells by cluster, taken nearest first."""
+
+    def __init__(self, netlist, directions, places):
+        self.places = places
+        self.free = {}
+        self.centres = {}
+        clusters = {}
+        for name in netlist.master:
+            match = SPARE.match(name)
+            if match:
+                clusters.setdefault(match.group(1), []).append((match.group(2), name))
+        for cluster, cells in clusters.items():
+            tie = [name for kind, name in cells if kind == "tie"][0]
+            low = netlist.pin(tie, "LO")
+            points = [places[name] for _, name in cells]
+            self.centres[cluster] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+            for kind, name in cells:
+                if kind in ("tie", "diode"):
+                    continue
+                inputs = [net for pin, net in netlist.pins[name]
+                          if directions[netlist.master[name]][pin] != "output" and pin not in ("CLK", "SCD", "SCE")]
+                outputs = [net for pin, net in netlist.pins[name]
+                           if directions[netlist.master[name]][pin] == "output"]
+                loads = sum(len(netlist.loads.get(net, [])) for net in outputs)
+                if all(net == low for net in inputs) and (kind == "flop" or loads == 0):
+                    self.free.setdefault(kind, []).append(name)
+
+    def nearest(self, kind, point, taken=(), home=None):
+        free = [name for name in self.free.get(kind, []) if name not in taken]
+        if not free:
+            return None
+        at_home = [name for name in free if SPARE.match(name).group(1) == home]
+        if at_home:
+            return at_home[0]
+        return min(free, key=lambda each: ((self.places[each][0] - point[0]) ** 2
+                                           + (self.places[each][1] - point[1]) ** 2, each))
+
+    def clusters_near(self, point, count):
+        return sorted(self.centres, key=lambda cluster: (self.centres[cluster][0] - point[0]) ** 2
+                      + (self.centres[cluster][1] - point[1]) ** 2)[:count]
+
+    def take(self, kind, point, home=None):
+        name = self.nearest(kind, point, home=home)
+        if name is None:
+            fail(f"no free spare {kind} left")
+        self.free[kind].remove(name)
+        return name
+
+
+def centre(places, names):
+    points = [places[name] for name in names]
+    return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+
+class Plan:
+    def __init__(self, netlist, spares, places):
+        self.netlist = netlist
+        self.spares = spares
+        self.places = places
+        self.lines = []
+        self.used = []
+        self.high = set()
+
+    def connect(self, inst, pin, net):
+        self.lines.append(f"connect {inst} {pin} {net}")
+
+    def gate(self, kind, pins, output_pin, output_net, near, home=None):
+        inst = self.spares.take(kind, centre(self.places, near), home)
+        self.used.append(inst)
+        cluster = SPARE.match(inst).group(1)
+        for pin, net in pins.items():
+            # a low input stays on its cluster's tie, and a high one takes the tie's other output
+            if net == "low":
+                continue
+            if net == "high":
+                net = f"spare_{cluster}_high"
+                if net not in self.high:
+                    self.high.add(net)
+                    self.connect(f"spare_{cluster}_tie", "HI", net)
+            self.connect(inst, pin, net)
+        self.connect(inst, output_pin, output_net)
+        return inst
+
+    def source(self, net):
+        """The place of a net's driver, if a cell drives it."""
+        driver = self.netlist.driver(net)
+        return self.places.get(driver[0]) if driver else None
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True, help="the grade's routed netlist")
+    parser.add_argument("--def", dest="layout", required=True, help="the grade's routed DEF")
+    parser.add_argument("--models", nargs="+", required=True, help="cell models, for pin directions")
+    parser.add_argument("--liberty", required=True, help="Liberty of the cells, for their functions")
+    parser.add_argument("--plan", required=True)
+    parser.add_argument("--map", required=True)
+    args = parser.parse_args()
+
+    directions = read_directions(args.models)
+    netlist = Netlist(args.netlist, directions)
+    functions = read_functions(args.liberty)
+    places = read_places(args.layout)
+    evaluator = Evaluator(netlist, functions, directions)
+    spares = Spares(netlist, directions, places)
+    plan = Plan(netlist, spares, places)
+    depth = depths(netlist, functions)
+
+    # stage 18: the common tests and each channel's chroma test
+    qualify = "u_correct.qualify_s19$_DFF_P_"
+    if qualify not in netlist.master:
+        fail(f"no flop {qualify}")
+    predict_r = register_word(evaluator, "u_correct.predict_r_s18", 10)
+    predict_b = register_word(evaluator, "u_correct.predict_b_s18", 10)
+    centre_red = register_word(evaluator, "u_correct.centre_s18", 10,
+                               [f"u_correct.centre_s18[{bit}]$_DFF_P_" for bit in range(20, 30)])
+    centre_blue = register_word(evaluator, "u_correct.centre_s18", 10)
+    # Thresholds at, just above and just below a difference in a third of the vectors, so that
+    # the tests' edges are seen.
+    threshold_flops = [[name for name in netlist.master if name.startswith(f"u_regs.cfg_chroma_thr[{bit}]$")][0]
+                       for bit in range(10)]
+    threshold = []
+    for vector in range(WORDS):
+        pick = evaluator.random.randrange(6)
+        difference = abs(predict_r[vector] - centre_red[vector]) if pick < 3 else abs(predict_b[vector] - centre_blue[vector])
+        if pick % 3 == 0:
+            threshold.append(min(1023, max(0, difference + evaluator.random.choice((-1, 0, 1)))))
+        else:
+            threshold.append(evaluator.random.getrandbits(10) >> evaluator.random.randrange(6))
+    set_word(evaluator, threshold_flops, threshold)
+    flags = {}
+    for name in ("u_correct.centre_s18[31]$_DFF_P_", "u_correct.bright_s18$_DFF_P_", "u_correct.var_ok_s18$_DFF_P_"):
+        flags[name] = evaluator.random.getrandbits(WORDS) | evaluator.random.getrandbits(WORDS)
+        evaluator.set_register(name, flags[name])
+    bypass = [name for name in netlist.master if name.startswith("u_regs.cfg_bypass$")][0]
+    flags[bypass] = evaluator.random.getrandbits(WORDS) & evaluator.random.getrandbits(WORDS)
+    evaluator.set_register(bypass, flags[bypass])
+
+    departs_red = pack(abs(predict_r[v] - centre_red[v]) >= threshold[v] for v in range(WORDS))
+    departs_blue = pack(abs(predict_b[v] - centre_blue[v]) >= threshold[v] for v in range(WORDS))
+    common = flags["u_correct.centre_s18[31]$_DFF_P_"] & flags["u_correct.bright_s18$_DFF_P_"] \
+        & flags["u_correct.var_ok_s18$_DFF_P_"] & (flags[bypass] ^ ALL)
+    qualify_d = netlist.pin(qualify, "D")
+    if evaluator.value(qualify_d) != common & (departs_red | departs_blue):
+        fail(f"{qualify} does not hold revision B's qualify")
+    synthesis = Synthesis(plan, evaluator, cone(netlist, [qualify_d], functions, CONE_DEPTH), depth)
+
+    # the stage 19 clock gate, whose enable the new flop's hold mux takes
+    clock_gate = None
+    net = netlist.pin(qualify, "CLK")
+    for _ in range(32):
+        driver = netlist.driver(net)
+        if driver is None:
+            break
+        master = netlist.master[driver[0]]
+        if re.search(r"__sdlclkp_", master):
+            clock_gate = driver[0]
+            break
+        if not re.search(r"__(clk)?(buf|inv)_", master):
+            break
+        net = [each for pin, each in netlist.pins[driver[0]] if pin == "A"][0]
+    if clock_gate is None:
+        fail(f"no clock gate found behind {qualify}")
+    enable = netlist.pin(clock_gate, "GATE")
+    test_enable = netlist.pin(clock_gate, "SCE")
+    print(f"eco plan: clock gate {clock_gate}, enable {enable}, test enable {test_enable}")
+
+    # The qualify flop's loads by the output register that they feed, through buffers and
+    # inverters, the scan chain aside.
+    blue_loads = []
+    red_loads = 0
+    frontier = [(netlist.pin(qualify, "Q"), False)]
+    while frontier:
+        net, inverted = frontier.pop()
+        for inst, pin in netlist.loads.get(net, []):
+            master = netlist.master[inst]
+            if pin == "SCD":
+                continue
+            if BUFFER.match(master) or INVERTER.match(master):
+                frontier.extend((each, inverted ^ bool(INVERTER.match(master)))
+                                for each in netlist.outputs_of(inst, directions))
+                continue
+            reached = set()
+            ahead = list(netlist.outputs_of(inst, directions))
+            seen = set()
+            while ahead:
+                each = ahead.pop()
+                if each in seen:
+                    continue
+                seen.add(each)
+                for load, load_pin in netlist.loads.get(each, []):
+                    if load_pin == "SCD":
+                        continue
+                    if netlist.master[load] in functions:
+                        ahead.extend(netlist.outputs_of(load, directions))
+                    else:
+                        reached.add(re.sub(r"\[\d+\].*", "", load))
+            if reached == {"u_correct.blue_s20"}:
+                blue_loads.append((inst, pin, inverted))
+            elif reached == {"u_correct.red_s20"}:
+                red_loads += 1
+            else:
+                fail(f"{inst}/{pin} on the qualify flop feeds {sorted(reached)}")
+    print(f"eco plan: {len(blue_loads)} loads of the qualify flop feed blue, {red_loads} feed red")
+
+    # red: the existing flop takes red's own test
+    synthesis.build(common & departs_red, "red's qualify", "eco_qualify_red_d", [qualify], [departs_red])
+    plan.lines.append(f"disconnect {qualify} D")
+    plan.connect(qualify, "D", "eco_qualify_red_d")
+
+    # Blue: a spare flop on an ungated leaf, held while the gate's enable and test enable are both
+    # low, as the gate would hold it. It is taken beside the logic that feeds it, and a spare buffer
+    # takes its value to the blue loads.
+    loads_at = [inst for inst, _, _ in blue_loads]
+    # the flop of the nearest cluster whose mux is still free
+    muxes = {SPARE.match(name).group(1) for name in spares.free.get("mux", [])}
+    flop = min((name for name in spares.free["flop"] if SPARE.match(name).group(1) in muxes),
+               key=lambda name: (places[name][0] - places[qualify][0]) ** 2 + (places[name][1] - places[qualify][1]) ** 2)
+    spares.free["flop"].remove(flop)
+    plan.used.append(flop)
+    flop_q = netlist.pin(flop, "Q")
+    for net in (flop_q, enable, test_enable):
+        synthesis.add(net, evaluator.value(net), depth(net))
+    hold = (evaluator.value(enable) | evaluator.value(test_enable)) ^ ALL
+    blue_qualify = common & departs_blue
+    synthesis.build((hold & evaluator.value(flop_q)) | (hold ^ ALL) & blue_qualify, "blue's qualify with its hold",
+                    "eco_qualify_blue_next", [flop], [departs_blue, blue_qualify, hold])
+    plan.lines.append(f"disconnect {flop} D")
+    plan.connect(flop, "D", "eco_qualify_blue_next")
+    home = SPARE.match(flop).group(1)
+    plan.gate("buf", {"A": flop_q}, "X", "eco_qualify_blue", [flop] + loads_at, home)
+    if any(inverted for _, _, inverted in blue_loads):
+        plan.gate("inv", {"A": "eco_qualify_blue"}, "Y", "eco_qualify_blue_n",
+                  [inst for inst, _, inverted in blue_loads if inverted], home)
+    for inst, pin, inverted in blue_loads:
+        plan.lines.append(f"disconnect {inst} {pin}")
+        plan.connect(inst, pin, "eco_qualify_blue_n" if inverted else "eco_qualify_blue")
+
+    # REVISION: each bit that changes is flipped where a read of its address is loaded
+    holds = {bit: f"u_regs.read_hold[{bit}]$_DFFE_PP_" for bit in range(16)}
+    # addresses: REVISION's in a third of the vectors, another register's in a third, any in the rest
+    address = []
+    for vector in range(WORDS):
+        pick = evaluator.random.randrange(3)
+        address.append(REVISION_ADDRESS if pick == 0 else
+                       4 * evaluator.random.randrange(REVISION_ADDRESS // 4) if pick == 1 else
+                       evaluator.random.getrandbits(8))
+    set_word(evaluator, [f"u_regs.transfer_addr[{bit}]$_DFFE_PP_" for bit in range(8)], address)
+    decoded = pack(value == REVISION_ADDRESS for value in address)
+    registers = {}
+    for name in ("u_regs.u_reg_up_sync.stage[1]", "u_regs.u_request_sync.stage[2]", "u_regs.request_seen",
+                 "u_regs.transfer_write"):
+        flop_name = [each for each in netlist.master if each.startswith(name + "$")][0]
+        registers[name] = evaluator.random.getrandbits(WORDS)
+        evaluator.set_register(flop_name, registers[name])
+    load = registers["u_regs.u_reg_up_sync.stage[1]"] \
+        & (registers["u_regs.u_request_sync.stage[2]"] ^ registers["u_regs.request_seen"]) \
+        & (registers["u_regs.transfer_write"] ^ ALL)
+    changed = [bit for bit in range(16) if (REVISION_OLD ^ REVISION_NEW) >> bit & 1]
+    nets = cone(netlist, [netlist.pin(holds[bit], "D") for bit in changed], functions, CONE_DEPTH)
+    for bit in range(16):
+        hold_d = evaluator.value(netlist.pin(holds[bit], "D"))
+        expected = REVISION_OLD >> bit & 1
+        if (hold_d & load & decoded) != ((load & decoded) if expected else 0):
+            fail(f"{holds[bit]} does not load {expected} from REVISION")
+    synthesis = Synthesis(plan, evaluator, nets, depth)
+    near = [holds[bit] for bit in changed]
+    synthesis.build(load & decoded, "a read of REVISION", "eco_revision_read", near, [load, decoded])
+    for bit in changed:
+        old = evaluator.value(netlist.pin(holds[bit], "D"))
+        synthesis.build(old ^ (load & decoded), f"read_hold[{bit}]'s next state", f"eco_read_hold_{bit}_d",
+                        [holds[bit]])
+        plan.lines.append(f"disconnect {holds[bit]} D")
+        plan.connect(holds[bit], "D", f"eco_read_hold_{bit}_d")
+
+    with open(args.plan, "w") as out:
+        out.write("\n".join(plan.lines) + "\n")
+    with open(args.map, "w") as out:
+        out.write(f"{flop} u_correct.qualify_blue_s19\n")
+        out.write(f"{qualify} u_correct.qualify_red_s19\n")
+    kinds = {}
+    for inst in plan.used:
+        kind = SPARE.match(inst).group(2)
+        kinds[kind] = kinds.get(kind, 0) + 1
+    print(f"eco plan: {len(plan.used)} spares, " + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())))
+
+
+if __name__ == "__main__":
+    main()
