@@ -13,7 +13,9 @@ set_register_policy keep
 set_keep_registers
 
 read_rtl -top $top -parameter RADIUS=$env(SYNTH_RADIUS) {*}$env(SYNTH_RTL)
-read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
+# A speed grade's constraints source the project's from constraints/, which read_sdc reads only
+# where -read_dir allows.
+read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $env(SYNTH_SDC)
 
 # keep every instantiated clock gate, also one whose enable is constant
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__sdlclkp_2"]

@@ -3,6 +3,8 @@ THREADS ?= 8
 # synthesis, on tools/synth.tcl with its settings in SYNTH_* of the environment
 SYNTH = gatesyn tools/synth.tcl
 SYNTH_VERSION = gatesyn --version
+# the lines of a synthesis log that tell of a constraint file that was not run in full
+SYNTH_UNREAD_SDC = grep -E '^Warning: \[SDC-002\] [^ :]+\.sdc:'
 
 # place and route, on an OpenROAD Tcl script
 PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
