@@ -100,12 +100,14 @@ $(NETLIST): $(STAMPS)/synth-$(RADIUS)
 	@mkdir -p $(@D)
 	@echo "synthesis at RADIUS=$(RADIUS)"
 	@$(SYNTH_ENV) SYNTH_RADIUS=$(RADIUS) SYNTH_OUT=$(@D) $(SYNTH) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
+	@if $(SYNTH_UNREAD_SDC) $(@D)/synth.log; then echo "synthesis: a constraint file was not run in full"; false; fi
 	@grep -E '^(cells|registers|area) ' $(@D)/synth.log
 
 $(SYNTH_R4_DIR)/$(TOP).v: $(STAMPS)/synth-4
 	@mkdir -p $(@D)
 	@echo "synthesis at RADIUS=4"
 	@$(SYNTH_ENV) SYNTH_RADIUS=4 SYNTH_OUT=$(@D) $(SYNTH) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
+	@if $(SYNTH_UNREAD_SDC) $(@D)/synth.log; then echo "synthesis: a constraint file was not run in full"; false; fi
 	@grep -E '^(cells|registers|area) ' $(@D)/synth.log
 
 # floorplan, power grid and scan flops
@@ -218,7 +220,7 @@ endif
 # placement with its checks
 ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
-	$(MAKE) status-sim status-port-sim ci-flow equiv early check-floorplan ci-capture ci-grade
+	$(MAKE) status-sim status-port-sim ci-flow equiv early check-floorplan ci-capture ci-grade ci-revc
 
 # CI: the scan view and the capture check on the placed netlist
 .PHONY: ci-capture
@@ -433,6 +435,7 @@ $(REVB_NETLIST): $(STAMPS)/revb-synth
 	@echo "synthesis of revision B at RADIUS=$(RADIUS)"
 	@$(SYNTH_ENV) SYNTH_RTL="$(REVB_RTL)" SYNTH_RADIUS=$(RADIUS) SYNTH_OUT=$(@D) $(SYNTH) > $(@D)/synth.log 2>&1 \
 		|| (tail -20 $(@D)/synth.log; false)
+	@if $(SYNTH_UNREAD_SDC) $(@D)/synth.log; then echo "synthesis: a constraint file was not run in full"; false; fi
 	@grep -E '^(cells|registers|area) ' $(@D)/synth.log
 
 # the regulariser term of revision B as library cells, written for the arrivals of the routed layout
@@ -778,6 +781,14 @@ ci-grade: $(GRADE_RTL) $(REVB_BENCH)
 	$(SIGNOFF) run signoff/$(GRADE).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci_grade
 	$(MAKE) --no-print-directory grade-status-port-sim
 
+# CI: the design, bench, coverage and mutants of revision C's configuration, and its STATUS test
+# through the ports at 10 ns
+.PHONY: ci-revc
+ci-revc: $(REVC_RTL) $(REVC_BENCH)
+	$(GRADE_MAKE) views
+	$(SIGNOFF) run signoff/$(REVC).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci_revc
+	$(MAKE) --no-print-directory revc-status-port-sim
+
 # The grade's sign-off runs its function on revision B's bench.
 grade-signoff: $(REVB_BENCH)
 
@@ -954,12 +965,20 @@ revc-signoff: $(REVC_ECO_GDS) $(REVC_NETLIST) $(REVC_BENCH)
 	$(GRADE_MAKE) views
 	$(SIGNOFF) run signoff/$(REVC).toml --out $(REVC_BUILD)/signoff
 
+# the grade's final layout with its spare cells marked
+runs/grade_100mhz_spares.png: flow/spare_picture.tcl
+	$(MAKE) --no-print-directory grade-gds
+	PICTURE_DEF=$(GRADE_FINAL)/final.def PICTURE_OUT=$@ VIEWS_DIR=$(GRADE_BUILD)/views QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -gui flow/spare_picture.tcl > $(GRADE_BUILD)/spares_picture.log 2>&1 \
+		|| (tail -20 $(GRADE_BUILD)/spares_picture.log; false)
+	@grep -E '^picture: [0-9]+ spares' $(GRADE_BUILD)/spares_picture.log
+
 # revision C's layout with the spares marked, those that its ECO took in another colour, whole and
 # around the ECO
-runs/revc.png runs/revc_eco.png &: $(REVC_ECO_DB) flow/revc_picture.tcl
+runs/revc.png runs/revc_eco.png &: $(REVC_ECO_DB) flow/spare_picture.tcl
 	PICTURE_DEF=$(REVC_ECO_DIR)/final.def PICTURE_TAKEN=$(REVC_ECO_DIR)/spares_taken.txt PICTURE_OUT=runs/revc.png \
 		PICTURE_ZOOM_OUT=runs/revc_eco.png VIEWS_DIR=$(GRADE_BUILD)/views QT_QPA_PLATFORM=offscreen \
-		$(OPENROAD) -gui flow/revc_picture.tcl > $(REVC_ECO_DIR)/picture.log 2>&1 || (tail -20 $(REVC_ECO_DIR)/picture.log; false)
+		$(OPENROAD) -gui flow/spare_picture.tcl > $(REVC_ECO_DIR)/picture.log 2>&1 || (tail -20 $(REVC_ECO_DIR)/picture.log; false)
 	@grep -E '^picture: [0-9]+ spares|^picture: zoomed area' $(REVC_ECO_DIR)/picture.log
 
 # a STATUS error against its clear through the ports of the grade's RTL, with pix_clk at 10 ns
@@ -981,7 +1000,11 @@ SIGNOFF_PARTS := gds handoff:gds check-views:handoff \
 	grade-gds grade-equiv:grade-gds grade-handoff:grade-gds grade-check-views:grade-handoff \
 	grade-scan-sim:grade-gds grade-capture-check:grade-gds grade-xprop-sim:grade-gds grade-clock-report:grade-gds \
 	grade-check-floorplan:grade-gds grade-sram-read:grade-gds grade-pins:gds:grade-gds grade-status-port-sim \
-	grade-signoff:grade-gds
+	grade-signoff:grade-gds grade-path-compare:grade-signoff \
+	revc-eco:grade-gds revc-equiv:revc-eco revc-metal-only:revc-eco revc-handoff:revc-eco revc-check-views:revc-handoff \
+	revc-scan-sim:revc-eco revc-capture-check:revc-eco revc-xprop-sim:revc-eco revc-clock-report:revc-eco \
+	revc-check-floorplan:revc-eco revc-sram-read:revc-eco revc-pins:revc-eco revc-status-port-sim \
+	revc-signoff:revc-eco
 
 signoff:
 	@failed=""; \
@@ -1002,6 +1025,6 @@ signoff:
 
 clean:
 	rm -rf $(VIEWS_DIR) $(SYNTH_DIR) $(SYNTH_R4_DIR) $(FLOW_DIR) $(HANDOFF_DIR) $(STAMPS) $(REVB_DIR) $(ECO_DIR) \
-		$(BUILD)/checks_$(LAYOUT_NAME) $(BUILD)/checks_revb $(GRADE_BUILD)
+		$(BUILD)/checks_$(LAYOUT_NAME) $(BUILD)/checks_revb $(GRADE_BUILD) $(REVC_BUILD)
 
 FORCE:

@@ -15,12 +15,13 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
 from netlist import Netlist, read_directions, BUFFER, INVERTER  # noqa: E402
 
-WORDS = 1024
+WORDS = 512
 ALL = (1 << WORDS) - 1
 REVISION_ADDRESS = 0x28
 REVISION_OLD = 0x000B
 REVISION_NEW = 0x000C
 CONE_DEPTH = 4
+CONE_NETS = 150
 # A level of logic is some 0.25 ns at the slow corner, as are some 60 um of wire on a spare gate and
 # 40 um on an existing net, whose drivers are often the smallest cells.
 WIRE_PER_LEVEL = 60.0
@@ -99,21 +100,23 @@ class Evaluator:
         return self.values[net]
 
 
-def cone(netlist, roots, functions, depth):
-    """The nets within a number of cells of the roots in their combinational fan-in."""
-    seen = set(roots)
+def cone(netlist, roots, functions, directions, depth, most):
+    """The nets within a number of cells of the roots in their combinational fan-in, nearest first,
+    at most a given count, which bounds the search below."""
+    seen = list(roots)
     frontier = list(roots)
     for _ in range(depth):
         ahead = []
         for net in frontier:
             driver = netlist.driver(net)
             if driver and netlist.master[driver[0]] in functions:
+                master = netlist.master[driver[0]]
                 for pin, each in netlist.pins[driver[0]]:
-                    if pin != driver[1] and each not in seen:
-                        seen.add(each)
+                    if directions[master][pin] != "output" and each not in seen:
+                        seen.append(each)
                         ahead.append(each)
         frontier = ahead
-    return seen
+    return seen[:most]
 
 
 GATES = {
@@ -123,7 +126,7 @@ GATES = {
 }
 
 
-def depths(netlist, functions):
+def depths(netlist, functions, directions):
     """Cells between each net and the registers or ports behind it."""
     depth = {}
 
@@ -139,7 +142,8 @@ def depths(netlist, functions):
                 depth[net] = 0
                 stack.pop()
                 continue
-            inputs = [each for pin, each in netlist.pins[driver[0]] if pin != driver[1]]
+            master = netlist.master[driver[0]]
+            inputs = [each for pin, each in netlist.pins[driver[0]] if directions[master][pin] != "output"]
             missing = [each for each in inputs if each not in depth]
             if missing:
                 stack.extend(missing)
@@ -163,7 +167,7 @@ class Synthesis:
         self.literals = {}
         self.offer(self.literals, 0, (0, 0, ("low",)))
         self.offer(self.literals, ALL, (0, 0, ("high",)))
-        for net in sorted(nets):
+        for net in nets:
             self.add(net, evaluator.value(net), depth(net))
 
     def add(self, net, value, level):
@@ -454,7 +458,7 @@ def main():
     evaluator = Evaluator(netlist, functions, directions)
     spares = Spares(netlist, directions, places)
     plan = Plan(netlist, spares, places)
-    depth = depths(netlist, functions)
+    depth = depths(netlist, functions, directions)
 
     # stage 18: the common tests and each channel's chroma test
     qualify = "u_correct.qualify_s19$_DFF_P_"
@@ -493,7 +497,7 @@ def main():
     qualify_d = netlist.pin(qualify, "D")
     if evaluator.value(qualify_d) != common & (departs_red | departs_blue):
         fail(f"{qualify} does not hold revision B's qualify")
-    synthesis = Synthesis(plan, evaluator, cone(netlist, [qualify_d], functions, CONE_DEPTH), depth)
+    synthesis = Synthesis(plan, evaluator, cone(netlist, [qualify_d], functions, directions, CONE_DEPTH, CONE_NETS), depth)
 
     # the stage 19 clock gate, whose enable the new flop's hold mux takes
     clock_gate = None
@@ -553,11 +557,6 @@ def main():
                 fail(f"{inst}/{pin} on the qualify flop feeds {sorted(reached)}")
     print(f"eco plan: {len(blue_loads)} loads of the qualify flop feed blue, {red_loads} feed red")
 
-    # red: the existing flop takes red's own test
-    synthesis.build(common & departs_red, "red's qualify", "eco_qualify_red_d", [qualify], [departs_red])
-    plan.lines.append(f"disconnect {qualify} D")
-    plan.connect(qualify, "D", "eco_qualify_red_d")
-
     # Blue: a spare flop on an ungated leaf, held while the gate's enable and test enable are both
     # low, as the gate would hold it. It is taken beside the logic that feeds it, and a spare buffer
     # takes its value to the blue loads.
@@ -586,6 +585,11 @@ def main():
         plan.lines.append(f"disconnect {inst} {pin}")
         plan.connect(inst, pin, "eco_qualify_blue_n" if inverted else "eco_qualify_blue")
 
+    # red: the existing flop takes red's own test
+    synthesis.build(common & departs_red, "red's qualify", "eco_qualify_red_d", [qualify], [departs_red])
+    plan.lines.append(f"disconnect {qualify} D")
+    plan.connect(qualify, "D", "eco_qualify_red_d")
+
     # REVISION: each bit that changes is flipped where a read of its address is loaded
     holds = {bit: f"u_regs.read_hold[{bit}]$_DFFE_PP_" for bit in range(16)}
     # addresses: REVISION's in a third of the vectors, another register's in a third, any in the rest
@@ -607,7 +611,9 @@ def main():
         & (registers["u_regs.u_request_sync.stage[2]"] ^ registers["u_regs.request_seen"]) \
         & (registers["u_regs.transfer_write"] ^ ALL)
     changed = [bit for bit in range(16) if (REVISION_OLD ^ REVISION_NEW) >> bit & 1]
-    nets = cone(netlist, [netlist.pin(holds[bit], "D") for bit in changed], functions, CONE_DEPTH)
+    # The read value's decode lies deeper than the qualify tests, behind the read mux.
+    nets = cone(netlist, [netlist.pin(holds[bit], "D") for bit in changed], functions, directions, CONE_DEPTH + 3,
+                CONE_NETS)
     for bit in range(16):
         hold_d = evaluator.value(netlist.pin(holds[bit], "D"))
         expected = REVISION_OLD >> bit & 1

@@ -10,10 +10,13 @@ read_def $::env(PICTURE_DEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# spares that the ECO took, and the rest
-set file [open $::env(PICTURE_TAKEN)]
-set taken [split [string trim [read $file]] \n]
-close $file
+# spares that the ECO took, and the rest (none taken in a base layout)
+set taken {}
+if {[info exists ::env(PICTURE_TAKEN)]} {
+    set file [open $::env(PICTURE_TAKEN)]
+    set taken [split [string trim [read $file]] \n]
+    close $file
+}
 set used {}
 set spares {}
 foreach inst [$block getInsts] {
@@ -44,9 +47,21 @@ foreach inst $used {
     gui::highlight_inst [$inst getName] 2
 }
 
-proc centre {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+# The image writer only warns when it fails, so each picture is deleted first and looked for after.
+proc picture {path args} {
+    file delete $path
+    save_image {*}$args -display_option {Nets/Power false} -display_option {Nets/Ground false} $path
+    if {![file exists $path]} {
+        error "picture: $path was not written"
+    }
+}
+
+set die [$block getDieArea]
+set die_x1 [expr {[$die xMax] / double($dbu)}]
+set die_y1 [expr {[$die yMax] / double($dbu)}]
+if {![llength $used]} {
+    picture $::env(PICTURE_OUT) -resolution 2.5 -area [list 0 0 $die_x1 $die_y1]
+    exit
 }
 
 # the zoomed area around the spares taken, with a margin
@@ -68,19 +83,7 @@ set x1 [expr {$x1 + $margin}]
 set y1 [expr {$y1 + $margin}]
 puts [format "picture: zoomed area (%.1f, %.1f) to (%.1f, %.1f)" $x0 $y0 $x1 $y1]
 
-# The image writer only warns when it fails, so each picture is deleted first and looked for after.
-proc picture {path args} {
-    file delete $path
-    save_image {*}$args -display_option {Nets/Power false} -display_option {Nets/Ground false} $path
-    if {![file exists $path]} {
-        error "picture: $path was not written"
-    }
-}
-
 # whole die, with the zoomed area framed
-set die [$block getDieArea]
-set die_x1 [expr {[$die xMax] / double($dbu)}]
-set die_y1 [expr {[$die yMax] / double($dbu)}]
 gui::add_ruler $x0 $y0 $x1 $y0 "" frame_south 0
 gui::add_ruler $x0 $y1 $x1 $y1 "" frame_north 0
 gui::add_ruler $x0 $y0 $x0 $y1 "" frame_west 0

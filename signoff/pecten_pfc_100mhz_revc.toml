@@ -193,4 +193,4 @@ max = 0
 # the change's planned nets (specification, Revision C in metal only)
 [[goal]]
 figure = "nets_rerouted"
-max = 38
+max = 31
