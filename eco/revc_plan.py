@@ -69,6 +69,31 @@ class Evaluator:
         self.random = random.Random(7)
         self.values = {}
 
+    def support(self, net):
+        """The registers, ports and undriven nets that a net's value depends on."""
+        if not hasattr(self, "supports"):
+            self.supports = {}
+        stack = [net]
+        while stack:
+            net = stack[-1]
+            if net in self.supports:
+                stack.pop()
+                continue
+            driver = self.netlist.driver(net)
+            master = self.netlist.master[driver[0]] if driver else None
+            if driver is None or master not in self.functions:
+                self.supports[net] = frozenset([net])
+                stack.pop()
+                continue
+            inputs = [each for pin, each in self.netlist.pins[driver[0]] if self.directions[master][pin] != "output"]
+            missing = [each for each in inputs if each not in self.supports]
+            if missing:
+                stack.extend(missing)
+                continue
+            self.supports[net] = frozenset().union(*(self.supports[each] for each in inputs))
+            stack.pop()
+        return self.supports[net]
+
     def set_register(self, name, value):
         net = self.netlist.pin(name, "Q")
         if net is None:
@@ -163,14 +188,17 @@ class Synthesis:
 
     def __init__(self, plan, evaluator, nets, depth):
         self.plan = plan
+        self.evaluator = evaluator
         self.depth = depth
         self.literals = {}
+        self.support = {}
         self.offer(self.literals, 0, (0, 0, ("low",)))
         self.offer(self.literals, ALL, (0, 0, ("high",)))
         for net in nets:
             self.add(net, evaluator.value(net), depth(net))
 
-    def add(self, net, value, level):
+    def add(self, net, value, level, support=None):
+        self.support[net] = support if support is not None else self.evaluator.support(net)
         self.offer(self.literals, value, (0, level, ("net", net)))
         self.offer(self.literals, value ^ ALL, (1, level + 1, ("inv", ("net", net))))
 
@@ -186,13 +214,20 @@ class Synthesis:
         return (sum(entry[0] for entry in entries) + weight, max(entry[1] for entry in entries) + weight,
                 (kind,) + tuple(entry[2] for entry in entries))
 
-    def solve(self, target):
+    def reads_only(self, expression, allowed):
+        if expression[0] == "net":
+            return self.support[expression[1]] <= allowed
+        return all(self.reads_only(each, allowed) for each in expression[1:] if isinstance(each, tuple))
+
+    def solve(self, target, allowed):
+        # Only nets of the registers that the target reads are taken: a net that also reads
+        # another register can match the target on every vector drawn and still differ.
         found = []
         inverse = target ^ ALL
-        if target in self.literals:
-            found.append(self.literals[target])
-        literals = list(self.literals.items())
-        pairs = dict(self.literals)
+        literals = [(value, entry) for value, entry in self.literals.items() if self.reads_only(entry[2], allowed)]
+        if target in dict(literals):
+            found.append(dict(literals)[target])
+        pairs = dict(literals)
         for index, (first, first_entry) in enumerate(literals):
             for second, second_entry in literals[index + 1:]:
                 for kind, gate in GATES.items():
@@ -260,17 +295,18 @@ class Synthesis:
             distance += ((place[0] - near[0]) ** 2 + (place[1] - near[1]) ** 2) ** 0.5
         return cells, distance, taps
 
-    def build(self, target, what, name, near_insts, steps=()):
-        """The target as a net, from new gates where it is not at hand. Each step is a function
-        that the circuit may take as an input, itself built of spare gates."""
+    def build(self, target, what, name, near_insts, allowed, steps=()):
+        """The target as a net, from new gates where it is not at hand, reading only the allowed
+        registers. Each step is a function that the circuit may take as an input, itself built of
+        spare gates."""
         for step in steps:
             for value in (step, step ^ ALL):
-                choices = self.solve(value)
+                choices = self.solve(value, allowed)
                 if choices:
                     entry = min(choices, key=lambda entry: (entry[1], entry[0]))
                     self.offer(self.literals, value, entry)
                     self.offer(self.literals, value ^ ALL, self.combine("inv", entry))
-        choices = self.solve(target)
+        choices = self.solve(target, allowed)
         if not choices:
             fail(f"no circuit of spare gates gives {what}")
         near = centre(self.plan.places, near_insts)
@@ -311,7 +347,7 @@ class Synthesis:
             return output
 
         net = emit(expression, name)
-        self.add(net, target, level)
+        self.add(net, target, level, allowed)
         return net
 
 
@@ -572,8 +608,10 @@ def main():
         synthesis.add(net, evaluator.value(net), depth(net))
     hold = (evaluator.value(enable) | evaluator.value(test_enable)) ^ ALL
     blue_qualify = common & departs_blue
+    tests = evaluator.support(qualify_d)
     synthesis.build((hold & evaluator.value(flop_q)) | (hold ^ ALL) & blue_qualify, "blue's qualify with its hold",
-                    "eco_qualify_blue_next", [flop], [departs_blue, blue_qualify, hold])
+                    "eco_qualify_blue_next", [flop], tests | evaluator.support(flop_q) | evaluator.support(enable) | evaluator.support(test_enable),
+                    [departs_blue, blue_qualify, hold])
     plan.lines.append(f"disconnect {flop} D")
     plan.connect(flop, "D", "eco_qualify_blue_next")
     home = SPARE.match(flop).group(1)
@@ -586,26 +624,24 @@ def main():
         plan.connect(inst, pin, "eco_qualify_blue_n" if inverted else "eco_qualify_blue")
 
     # red: the existing flop takes red's own test
-    synthesis.build(common & departs_red, "red's qualify", "eco_qualify_red_d", [qualify], [departs_red])
+    synthesis.build(common & departs_red, "red's qualify", "eco_qualify_red_d", [qualify], tests, [departs_red])
     plan.lines.append(f"disconnect {qualify} D")
     plan.connect(qualify, "D", "eco_qualify_red_d")
 
     # REVISION: each bit that changes is flipped where a read of its address is loaded
     holds = {bit: f"u_regs.read_hold[{bit}]$_DFFE_PP_" for bit in range(16)}
-    # addresses: REVISION's in a third of the vectors, another register's in a third, any in the rest
-    address = []
-    for vector in range(WORDS):
-        pick = evaluator.random.randrange(3)
-        address.append(REVISION_ADDRESS if pick == 0 else
-                       4 * evaluator.random.randrange(REVISION_ADDRESS // 4) if pick == 1 else
-                       evaluator.random.getrandbits(8))
+    # Every address is read once in the first 256 vectors, so that a decode which differs at one
+    # address only is seen, and the rest read REVISION's or any address, loaded or not.
+    address = [vector if vector < 256 else REVISION_ADDRESS if vector % 2 else evaluator.random.getrandbits(8)
+               for vector in range(WORDS)]
     set_word(evaluator, [f"u_regs.transfer_addr[{bit}]$_DFFE_PP_" for bit in range(8)], address)
     decoded = pack(value == REVISION_ADDRESS for value in address)
     registers = {}
-    for name in ("u_regs.u_reg_up_sync.stage[1]", "u_regs.u_request_sync.stage[2]", "u_regs.request_seen",
-                 "u_regs.transfer_write"):
+    first = (1 << 256) - 1
+    for name, forced in (("u_regs.u_reg_up_sync.stage[1]", first), ("u_regs.u_request_sync.stage[2]", first),
+                         ("u_regs.request_seen", 0), ("u_regs.transfer_write", 0)):
         flop_name = [each for each in netlist.master if each.startswith(name + "$")][0]
-        registers[name] = evaluator.random.getrandbits(WORDS)
+        registers[name] = (evaluator.random.getrandbits(WORDS) & ~first) | forced
         evaluator.set_register(flop_name, registers[name])
     load = registers["u_regs.u_reg_up_sync.stage[1]"] \
         & (registers["u_regs.u_request_sync.stage[2]"] ^ registers["u_regs.request_seen"]) \
@@ -621,11 +657,14 @@ def main():
             fail(f"{holds[bit]} does not load {expected} from REVISION")
     synthesis = Synthesis(plan, evaluator, nets, depth)
     near = [holds[bit] for bit in changed]
-    synthesis.build(load & decoded, "a read of REVISION", "eco_revision_read", near, [load, decoded])
+    read_registers = {netlist.pin(f"u_regs.transfer_addr[{bit}]$_DFFE_PP_", "Q") for bit in range(8)}
+    read_registers |= {netlist.pin(name, "Q") for name in netlist.master
+                       if any(name.startswith(each + "$") for each in registers)}
+    synthesis.build(load & decoded, "a read of REVISION", "eco_revision_read", near, read_registers, [load, decoded])
     for bit in changed:
-        old = evaluator.value(netlist.pin(holds[bit], "D"))
-        synthesis.build(old ^ (load & decoded), f"read_hold[{bit}]'s next state", f"eco_read_hold_{bit}_d",
-                        [holds[bit]])
+        old_net = netlist.pin(holds[bit], "D")
+        synthesis.build(evaluator.value(old_net) ^ (load & decoded), f"read_hold[{bit}]'s next state",
+                        f"eco_read_hold_{bit}_d", [holds[bit]], evaluator.support(old_net) | read_registers)
         plan.lines.append(f"disconnect {holds[bit]} D")
         plan.connect(holds[bit], "D", f"eco_read_hold_{bit}_d")
 
