@@ -16,19 +16,19 @@ pecten_pfc,timed_endpoints,31470
 pecten_pfc,wire_length_um,1.8999e+06
 pecten_pfc_100mhz,bench_latency_cycles,20
 pecten_pfc_100mhz,bench_stripe_rate_pct,100
-pecten_pfc_100mhz,cell_area_um2,326974
+pecten_pfc_100mhz,cell_area_um2,301657
 pecten_pfc_100mhz,core_area_um2,5.94152e+06
 pecten_pfc_100mhz,die_area_um2,6.05184e+06
 pecten_pfc_100mhz,excepted_endpoints,1626
 pecten_pfc_100mhz,exceptions,20
-pecten_pfc_100mhz,hold_slack_ns,0.104737
+pecten_pfc_100mhz,hold_slack_ns,0.122208
 pecten_pfc_100mhz,max_delays_ns,10
 pecten_pfc_100mhz,period_ns,10
-pecten_pfc_100mhz,power_mw,164.463
-pecten_pfc_100mhz,setup_slack_ns,0.270105
-pecten_pfc_100mhz,synth_cells,14972
-pecten_pfc_100mhz,timed_endpoints,31761
-pecten_pfc_100mhz,wire_length_um,1.94563e+06
+pecten_pfc_100mhz,power_mw,160.639
+pecten_pfc_100mhz,setup_slack_ns,0.31423
+pecten_pfc_100mhz,synth_cells,19634
+pecten_pfc_100mhz,timed_endpoints,31764
+pecten_pfc_100mhz,wire_length_um,1.95027e+06
 pecten_pfc_revb,bench_latency_cycles,20
 pecten_pfc_revb,bench_stripe_rate_pct,100
 pecten_pfc_revb,cell_area_um2,281887
