@@ -781,14 +781,6 @@ ci-grade: $(GRADE_RTL) $(REVB_BENCH)
 	$(SIGNOFF) run signoff/$(GRADE).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci_grade
 	$(MAKE) --no-print-directory grade-status-port-sim
 
-# CI: the design, bench, coverage and mutants of revision C's configuration, and its STATUS test
-# through the ports at 10 ns
-.PHONY: ci-revc
-ci-revc: $(REVC_RTL) $(REVC_BENCH)
-	$(GRADE_MAKE) views
-	$(SIGNOFF) run signoff/$(REVC).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci_revc
-	$(MAKE) --no-print-directory revc-status-port-sim
-
 # The grade's sign-off runs its function on revision B's bench.
 grade-signoff: $(REVB_BENCH)
 
@@ -835,6 +827,14 @@ $(REVC_BENCH) &: $(STAMPS)/revc-tb
 	cp -r tb $(REVC_BUILD)/tb
 	cd $(REVC_BUILD) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/revb_tb.patch
 	cd $(REVC_BUILD) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/revc_tb.patch
+
+# CI: the design, bench, coverage and mutants of revision C's configuration, and its STATUS test
+# through the ports at 10 ns (after the names of revision C's copies, which its prerequisites need)
+.PHONY: ci-revc
+ci-revc: $(REVC_RTL) $(REVC_BENCH)
+	$(GRADE_MAKE) views
+	$(SIGNOFF) run signoff/$(REVC).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci_revc
+	$(MAKE) --no-print-directory revc-status-port-sim
 
 # revision C's RTL synthesised as the grade's, the reference of its equivalence and capture checks
 REVC_NETLIST := $(REVC_BUILD)/synth/$(TOP).v
