@@ -2,7 +2,7 @@ Pecten-PFC design review
 ========================
 
 The architecture plan was reviewed against the requirements before design work began, by working concrete cases through it (DR-1 to DR-9).
-A second review of the plan added cases P-1 to P-4, a review of the test architecture for release 1.1 added DR-10 to DR-14, and a review of the 100 MHz grade for release 1.2 added DR-15 to DR-17.
+A second review of the plan added cases P-1 to P-4, a review of the test architecture for release 1.1 added DR-10 to DR-14, a review of the 100 MHz grade for release 1.2 added DR-15 to DR-17, and a review of the spare cells and revision C for release 1.3 added DR-18 to DR-22.
 Each row gives the failing case, its severity, the fix and the bench run or flow run that covers it.
 Bench runs are named by their ``+test`` argument.
 
@@ -120,3 +120,29 @@ Bench runs are named by their ``+test`` argument.
      - minor
      - The stage table is the specification's. Logic may only move between neighbouring cycles or be restructured within its cycle.
      - The locked bench on the grade: latency 20 cycles, stripe rate 100% (runs r17 and r18). No RTL change was needed.
+   * - DR-18
+     - Clusters 200 um apart over the 3,445 x 790 um spine make about 68 clusters, about 750 cells, not 300; with 300 cells they are about 320 um apart, and a NAND2_1 spare driving that far (about 55 fF) has about 0.8 ns of transition at ss, over the 0.75 ns limit. A distance that is only measured never fails.
+     - major
+     - Count and pitch are derived together in the specification: rows of clusters at most 200 um apart, odd rows set off by half a column, clusters added where registers lie beyond the grid's reach, 13 cells a cluster with a buf_4. The floorplan check fails where a register lies more than 150 um from a cluster's centre.
+     - Floorplan check on the grade's routed DEF: 86 clusters, farthest register 122.7 um (run r23); with cluster 66 removed from an earlier build of 85 clusters, 20 registers lie 153 to 166 um away and it fails (run r20)
+   * - DR-19
+     - The scan stitch connects each spare flop's SCD and Q and the tree builder its CLK, and both stop on a dont_touch instance.
+     - major
+     - Spare gates get dont_touch at creation, spare flops after the tree and its hold repair. Every spare's master, place and orientation is recorded after placement and checked at routing and at the repair stage.
+     - The grade's build to GDS with that check in its routing and repair logs, the spare flops in the seven pix_clk chains (695 or 696 flops), and the capture check comparing 86 spare flops against 0 (runs r20 and r23)
+   * - DR-20
+     - A rerouted net of a metal-only change can break the antenna rule, and a new diode is a new cell, which the base-layer check fails.
+     - major
+     - Every cluster holds two unconnected antenna diodes. The ECO mends an antenna fault by a layer jumper or a spare diode within 150 um, and fails rather than add a cell.
+     - Revision C's ECO: 0 antenna faults on its 31 rerouted nets, no diode taken, and the sign-off run's antenna and frozen items (runs r22 and r23)
+   * - DR-21
+     - The router moves neighbouring wires and clock trunks whatever their wire type, so pix_clk wiring can change while the frozen clock tree (cells, places and sinks) still passes, and spares used and layers changed are no figures of the sign-off command.
+     - major
+     - The touched nets are routed in a session that holds every other net as special wiring and are spliced into the grade's DEF. The sign-off configuration bounds cells added, removed, resized and moved at 0 and nets rerouted at the plan's 31. An own script counts the spares used, lists the layers that change, and fails where any other net's wiring differs.
+     - That script on revision C's DEF, and failing on a DEF in which one wire of the pix_clk leaf net ``clknet_leaf_3__00644_`` was moved (run r22)
+   * - DR-22
+     - If the model's, the RTL patch's and the ECO's authors all read the change as blue still qualified by either channel, the RTL, the ECO netlist, equivalence and the bench agree.
+     - major
+     - The model and bench change was written from the specification by someone other than the RTL patch's and the ECO's author and landed first. The specification gives a worked example of each case with its values, which the bench checks as typed. Mutants run on revision C's RTL.
+     - The bench on revision B's RTL failed the two single-channel examples, as did a bench whose model was given the misreading; on revision C's RTL the bench passes, and the mutant run (runs r22 and r23)
+

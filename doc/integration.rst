@@ -2,10 +2,11 @@ Pecten-PFC integration notes
 ============================
 
 Pecten-PFC is delivered as one flat sky130hd hard macro, ``pecten_pfc``, for the slot between the demosaic stage (west) and colour correction (east).
-It comes as three products with the same outline, pins, power grid and clock entry: revisions A and B at an 85 MHz pixel clock, and the 100 MHz grade ``pecten_pfc_100mhz``.
+It comes as four products with the same outline, pins, power grid and clock entry: revisions A and B at an 85 MHz pixel clock, the 100 MHz grade ``pecten_pfc_100mhz``, and its revision C ``pecten_pfc_100mhz_revc``.
 Revision A of release 1.1 is signed off on the routed layout of run r15, and run r18 rebuilt it the same.
 Revision B is built from that layout by a scripted ECO, which adds the low-light term of the regulariser and the LOWLIGHT_GAIN register, and is signed off in the same runs.
-The 100 MHz grade has revision B's function and a layout of its own, and is signed off in run r18.
+The 100 MHz grade has revision B's function and a layout of its own with spare cells, and is signed off in run r23.
+Revision C is the grade with each channel's chroma test of its own, made from the grade's spare cells in metal only, and run r23 gives its sign-off.
 
 Each figure below names the run, the make target or the file it was read from.
 The table of runs gives the commit of each run.
@@ -192,7 +193,8 @@ chain clock    flops in revision A
 
 The lengths are those that the stitch step printed for revision A (``make global``).
 Revision B's chain 2 holds its four LOWLIGHT_GAIN flops as well and is 687 flops long.
-The 100 MHz grade has its own chains, of 683 or 684 flops on pix_clk (chains 3 and 6 have 684) and 53 on reg_clk, given in its own scan view.
+The 100 MHz grade has its own chains, of 695 or 696 flops on pix_clk (chains 1, 3, 5 and 6 have 696), each with its share of the 86 spare flops, and 53 on reg_clk, given in its own scan view.
+Revision C has the grade's chains, and the spare flop that holds ``qualify_blue_s19`` (``spare_85_flop``) stays where it was in chain 1.
 
 A tester drives the block in two test modes:
 
@@ -221,15 +223,15 @@ It is traced from the netlist of the routed database rather than from the DEF, b
 For each chain it gives the scan ports, the clock, the active edge and the length, then the flops in shift order, the first fed by ``scan_in`` and the last driving ``scan_out``.
 No chain is inverted, and every flop takes the rising edge of its chain's clock.
 The view then lists the masked flops, those whose D input can see an SRAM output through logic, and counts the cells that are unobserved because their outputs reach only SRAM inputs.
-The views of run r14's layouts, those of release 1.1, give these figures, and that of the grade is from run r17.
+The views of run r14's layouts, those of release 1.1, give these figures, and that of the grade is from run r23.
 
 ================================ ============ ============ ==============
 item                             revision A   revision B   100 MHz grade
 ================================ ============ ============ ==============
 chains on pix_clk                7            7            7
-longest chain                    683          687          684
+longest chain                    683          687          696
 masked flops                     480          480          480
-unobserved cells                 745          745          753
+unobserved cells                 745          745          748
 ================================ ============ ============ ==============
 
 The masked flops are exactly the SRAM read-data registers (``u_linebuf.leave_word_s3``, ``u_linebuf.centre_word_s3`` and ``u_colsum.read_s3``), and the view's writer fails if any other flop captures an SRAM output or if one of them does not.
@@ -237,7 +239,8 @@ Cells that drive only SRAM clock pins (53) are left out of the count.
 ``make reva-scan-sim`` and ``make revb-scan-sim`` shift through the chains that the view gives, and check that every clock gate takes its test enable from ``scan_en`` through buffers, or inverters in pairs, and no other logic.
 The layouts of release 1.0 fail that check, since their gates take the OR of ``scan_en`` and ``test_mode``, although every chain shifts intact.
 ``make reva-capture-check`` and ``make revb-capture-check`` load random states through the chains of the view, pulse one capture cycle of one clock, unload, and compare every flop with the functional next state of the synthesis netlist from the same state, with the SRAM outputs unknown and the masked flops left out.
-Both revisions of run r14 and the grade of run r17 pass with 320 patterns (256 of pix_clk, 64 of reg_clk), and each of the 41 clock gates was seen closed and open.
+Both revisions of run r14 and the grade and revision C of run r23 pass with 320 patterns (256 of pix_clk, 64 of reg_clk), and each of the 41 clock gates was seen closed and open.
+A spare flop captures 0, and revision C's flops that hold other RTL registers than the grade's are compared through its map (``spare_map.txt``).
 
 ``scan_en`` and ``test_mode`` are held by case analysis in each of the three modes (func, shift and capture), so they must change only while both clocks are stopped.
 
@@ -270,7 +273,7 @@ The feed points are written by the power-grid step to ``build/flow/power_sources
 They are the only sources of the IR-drop analysis, which gave at most 0.27% (4.9 mV) static drop on each rail in run r15 against a limit of 2%.
 The analysis takes each feed as a point, so the straps' width is the chip's choice within these bounds.
 The block draws at most 139.5 mW (run r15, an estimate at 5 mW per SRAM), which is 87 mA at 1.60 V.
-The 100 MHz grade draws 162.9 mW (run r17, the same estimate), 102 mA at 1.60 V, with a static drop of 0.30% (5.3 mV).
+The 100 MHz grade draws 160.6 mW (run r23, the same estimate), 100 mA at 1.60 V, with a static drop of 0.29% (5.3 mV).
 Taken in full by the nine VSS straps, each fed from one end, that is 9.7 mA a strap, against the technology's average current limit of 10.17 mA per um of met5 width, so the minimum met5 width of 1.6 um carries it with a margin of 1.7.
 Each feed point passes 0.13 mA on average (87 mA over 695 points), against 2.49 mA for one via4, so a single via4 at each crossing is enough for current, and the 1.6 um met4 strap takes one column of via4 (0.8 um cut with 0.19 um enclosure).
 The chip's own drop in its straps adds to the block's 0.27%, and the chip's share of the supply budget has to allow for both.
@@ -323,10 +326,30 @@ In run r15 the ECO adds 143 cells (135 in release 1.0), moves none and resizes 1
 Both pictures are of run r14's layout, which run r15 rebuilt the same.
 The frame on the whole die is the enlarged area, and a cross marks each new cell that lies outside it.
 
+The four products
+-----------------
+
+All four have the same outline, 138 pins, power grid, supply pins and SRAM places, and the cell of each is named ``pecten_pfc``, so a chip takes exactly one of them.
+Software tells them apart by the REVISION register, except the grade from revision B, whose function is revision B's.
+
+================= ============ ========== ========================================= ===================================
+product           pix_clk      REVISION   layout                                    views (under ``build/``)
+================= ============ ========== ========================================= ===================================
+revision A        11.76 ns     0x000A     its own, from the whole flow              ``handoff/pecten_pfc_reva``
+revision B        11.76 ns     0x000B     revision A's with a cell ECO              ``handoff/pecten_pfc_revb``
+100 MHz grade     10.0 ns      0x000B     its own, with 86 spare cell clusters      ``pecten_pfc_100mhz/handoff/pecten_pfc_100mhz``
+revision C        10.0 ns      0x000C     the grade's base layers, new metal only   ``pecten_pfc_100mhz_revc/handoff/pecten_pfc_100mhz_revc``
+================= ============ ========== ========================================= ===================================
+
+Revision C shares every base layer (diffusion to li1, with every cell in its place) with the grade, so one set of base masks serves both, and only the masks from li1's contacts (mcon) to met4 and its vias differ.
+Its timing models, SPEF, netlists and scan chain view are its own, and its chain view names ``spare_85_flop`` where the RTL has ``qualify_blue_s19``, as the map beside its ECO (``spare_map.txt``) gives.
+A chip must take each product's own views.
+
 The 100 MHz grade
 -----------------
 
 The grade runs pix_clk at 10.0 ns and has revision B's function, so it reads 0x000B in REVISION and software treats it as revision B.
+From release 1.3 it carries 1,118 spare cells in 86 clusters, which add no function, and its base layers are frozen.
 It is built by the whole flow from revision B's RTL, not by an ECO, so its cells, placement, clock trees and routing are its own.
 Its outline, pins, power grid, supply pins and SRAM places are those of revisions A and B (``make grade-pins`` compares the outline and the 138 pins with revision A's routed DEF), and its cell is also named ``pecten_pfc``, so a chip takes one of the two revision B products.
 Everything in these notes holds for the grade except what the table below gives.
@@ -337,16 +360,16 @@ item                           revision B                               100 MHz 
 pix_clk in func                11.76 ns                                 10.0 ns
 hard macro                     revision A's layout with the ECO         its own layout, from the whole flow
 views                          ``handoff/pecten_pfc_revb``              ``pecten_pfc_100mhz/handoff/pecten_pfc_100mhz``
-timing netlist                 25,425 instances                         30,898 instances
-pix_clk insertion at ss        4.27 ns mean (run r15)                   4.01 ns mean (run r18)
-setup and hold                 +0.446 and +0.122 ns                     +0.387 and +0.126 ns
-SRAM read, ss, half a cycle    5.88 ns with +2.97 ns to spare (rev. A)  5.0 ns with +2.502 ns to spare
-power                          139.5 mW                                 162.9 mW
-static IR drop                 0.27%                                    0.30% (5.3 mV)
+timing netlist                 25,425 instances                         28,252 instances, 1,118 of them spares
+pix_clk insertion at ss        4.27 ns mean (run r15)                   4.35 ns mean (run r23)
+setup and hold                 +0.446 and +0.122 ns                     +0.314 and +0.122 ns
+SRAM read, ss, half a cycle    5.88 ns with +2.97 ns to spare (rev. A)  5.0 ns with +2.420 ns to spare
+power                          139.5 mW                                 160.6 mW
+static IR drop                 0.27%                                    0.29% (5.3 mV)
 ============================== ======================================== ========================================
 
 The chip must time the grade with the grade's own views: its timing models, SPEF and SDC differ from revision B's in the clock period, the insertion delays and every arc, though its port budgets are the same (4.7 ns in, 5.3 ns out and 16 ns on the register port, in every mode).
-The grade's power is higher for the faster clock and for its larger cells (317,881 um2 of cells against 281,890 um2 for revision B), and its supply current at 1.60 V is 102 mA.
+The grade's power is higher for the faster clock and for its larger cells (301,657 um2 of cells against 281,890 um2 for revision B), and its supply current at 1.60 V is 100 mA.
 Its SRAM read margin and its power and IR drop are estimates for the reasons below.
 
 Estimates

@@ -339,6 +339,27 @@ Both counts are far below the first estimate of 39,000 cells, so the planned siz
 The specification's cell limit of 37,000 is twice that size, and its outline limit of 6,100,000 um2 is the outline that 45% utilisation gives at the floorplan.
 Placement adds scan flops, repair buffers and the scan-enable tree, about 23,500 cells before taps.
 
+The 100 MHz grade is synthesised for 10 ns and grows by stage as follows (standard cells, taps, fill and the ten SRAMs aside, counted in each stage's DEF of the grade's build in run r20):
+
+=============================================== ========= =======
+stage                                           added     cells
+=============================================== ========= =======
+synthesis at 10 ns                                        19,634
+scan (flops swapped for their scan twins)       0         19,634
+global placement, timing-driven buffering       4,892     24,526
+spare cells                                     1,118     25,644
+placement repair (design rules and setup)       100       25,744
+clock tree (clock and port buffers)             695       26,439
+hold repair at the clock tree                   1,055     27,494
+routing repair (hold, setup, antenna diodes)    748       28,242
+repair stage on the routed database             0         28,242
+=============================================== ========= =======
+
+Release 1.2 synthesised the grade to 14,972 cells, against 18,562 for the same RTL at 11.76 ns, because its synthesis did not read the pixel clock.
+The grade's layout constraints source the project's constraint files, and the synthesis tool reads only in the folders that it is given, so every sourced file failed with a warning and synthesis mapped for area alone, with ripple adders of full-adder cells.
+Placement then rebuilt and buffered that logic to reach 10 ns, so the timing netlist held 30,898 cells, against 25,425 for revision B, whose netlist was synthesised for its clock.
+Synthesis now reads every constraint file and fails on a file that it could not run, and the grade comes to 19,634 cells at synthesis and 28,242 in the layout.
+
 Floorplan
 ---------
 
@@ -424,6 +445,43 @@ An SRAM read has half of the 10 ns cycle, 5.0 ns.
 Release 1.2 has no RTL patch for the grade, since revision B's RTL meets 10 ns once synthesised and placed for it (run r17).
 The flow's settings that differ are the fixed outline and a repair stage on the routed database, which aims for 0.25 ns of setup slack.
 
+Spare cells
+-----------
+
+The 100 MHz grade carries spare cells, so that a change after its base layers are frozen needs new metal and via masks only.
+Revisions A and B have none.
+
+A spare gate drives a new net to gates in or near its own cluster, and an existing net is tapped from its driver to the cluster, so the distance from any register to the nearest cluster bounds the wire that a change adds.
+A NAND2_1 spare driving 320 um of route (about 55 fF) has about 0.8 ns of transition at ss_100C_1v60, over the 0.75 ns limit, so no register may lie more than 150 um from the centre of a cluster.
+Clusters lie in rows over the logic spine (3,445 x 789 um), at most 200 um apart, which gives 18 columns 191.4 um apart and 4 rows 197.1 um apart.
+Odd rows are set off by half a column and hold 19 clusters, so every point of the spine lies within about 122 um of a centre, against 137 um on a square grid, and the 28 um left covers the moves of legalisation and repair.
+Registers outside the spine (the read-data strips and the gap before the column sums) get clusters of their own, each at the centre of the registers that no cluster reaches within 120 um after global placement.
+The grade has 74 clusters on the grid and 12 more, 86 in all.
+
+============ ================================================= =====
+cell         use                                               count
+============ ================================================= =====
+sdfxtp_1     a flop of the design's type, on pix_clk           1
+mux2_1       a hold mux or a select                            1
+nand2_1      logic                                             2
+nor2_1       logic                                             2
+xor2_1       logic                                             1
+inv_1        logic                                             2
+buf_4        a driver for a long or loaded net                 1
+conb_1       the tie of every spare input                      1
+diode_2      antenna repair of a rerouted net, unconnected     2
+============ ================================================= =====
+
+That is 13 cells and 85 um2 a cluster, 1,118 cells in the grade, 5.7% of its cells at synthesis, 4.0% of those placed and 0.12% of the core area.
+
+A flow stage creates the clusters after global placement of the logic and before the scan chains are stitched, and detailed placement makes them legal with the logic.
+Every input of a spare gate and the D of the spare flop are tied low by the cluster's tie cell, and every output is open.
+Spare gates and their tie nets get dont_touch when they are created.
+A spare flop is connected to pix_clk ahead of the clock tree, so the tree builder puts it on the nearest ungated leaf, and the scan stitch puts it in one of the seven pix_clk chains, which stay balanced (695 or 696 flops).
+A dont_touch flop would stop both, so spare flops get dont_touch once the tree and its hold repair are done.
+At the end of placement every spare's master, place and orientation is recorded and fixed, and routing and the repair stage fail if any of them differs.
+The floorplan check fails where a register lies more than 150 um from the centre of a cluster.
+
 Revision C
 ----------
 
@@ -464,3 +522,35 @@ neither departs    431, 600, 388 400, 600, 419 400   419   31            31     
 
 In the first two examples the channel below CHROMA_THR is left as it entered, where revision B blends it with the other.
 Red's departure in the last two lies at CHROMA_THR and one below it.
+
+Revision C in metal only
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3 the grade's base layers are frozen, and revision C is made on its routed database from spare cells and metal alone.
+Every cell, fill included, keeps its master, place and orientation, and pins, outline and power grid stay as they are.
+
+In the RTL the new register ``qualify_blue_s19`` sits behind the clock gate of stage 19.
+In the layout it is a spare flop on its ungated leaf, with a spare mux that holds its value while the gate's enable (``valid[18]``) and test enable are both low, as the gate would.
+The existing flop ``qualify_s19`` holds ``qualify_red_s19``.
+A map from each flop that the change takes to the RTL register it holds goes with the layout, and the scan view, shift and capture checks of revision C read it.
+
+The change is planned on the grade's routed netlist.
+The nets that give each channel's chroma test, the common tests, the read load and the REVISION address are found by their function, on random register values through the cells' Liberty functions, with every read address drawn, and each new next state is built from spare gates up to two deep, chosen for its depth from the registers and for the wire to the clusters that hold the gates.
+A net is taken only if it reads no register outside those of the function it stands for, since such a net can match on every value drawn and still differ.
+On the grade of release 1.3 the plan takes 13 spares:
+
+================================ ==================================================== =========
+function                         spares                                               cluster
+================================ ==================================================== =========
+``qualify_blue_s19`` and hold    flop, mux and two NOR2                               85
+blue select to 20 loads          buf_4, and an inverter for the loads that invert it  85
+``qualify_red_s19``              NOR2                                                 66
+a read of REVISION               NAND2 and NOR2                                       83
+REVISION bits 0 to 2             XOR2, mux and NOR2 with an inverter                  83
+================================ ==================================================== =========
+
+The plan routes 31 nets again: the 13 spares' inputs and outputs, the existing nets that they tap or leave, and the tie nets of the clusters whose inputs they take, so the change's sign-off bounds the rerouted nets at 31.
+The router moves neighbouring wires and clock trunks to make way, whatever their wire type, so these nets are routed on met1 to met4 in a session that holds every other net as special wiring, and only their wiring is taken into the grade's DEF.
+An antenna fault on a rerouted net is mended by a layer jumper or a cluster's spare diode, never by a new cell.
+A check of the project's own counts the spares taken, lists the layers whose shapes change, and fails where the wiring of any other net differs from the grade's.
+

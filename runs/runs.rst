@@ -31,6 +31,9 @@ r18   make signoff, revision A     SIGNOFF PASS      +0.789  0     +0.121  0    
 r18   make signoff, revision B     SIGNOFF PASS      +0.446  0     +0.122  0        0     281,890 um2   23eafbd
 r18   make signoff, 100 MHz grade  SIGNOFF PASS      +0.387  0     +0.126  0        0     317,880 um2   23eafbd
 r19   release runs, A, B, grade    SIGNOFF PASS      +0.387  0     +0.121  0        0     n/a           23eafbd
+r20   grade with spares, SDC read  SIGNOFF PASS      +0.314  0     +0.122  0        0     301,657 um2   1188552
+r21   flow against sign-off        n/a               +0.313  0     n/a     n/a      n/a   n/a           1188552
+r22   revision C, metal-only ECO   GDS               -0.941  -1.39 +0.122  n/a      0     n/a           3157666
 ===== ============================ ================= ======= ===== ======= ======== ===== ============= ========
 
 The r04 slack is that of the regulariser stage alone.
@@ -39,3 +42,9 @@ The pictures ``revb.png`` and ``revb_eco.png`` are of run r14's ECO layout, with
 The two r14 sign-off runs failed only on checks that their fixes then passed (the capture mode's crossing bounds, and the record of the figures that the capture mode changes), as the record of run r14 gives.
 The picture ``grade_100mhz.png`` is of the 100 MHz grade's repaired layout as built in run r17, drawn by ``make runs/grade_100mhz.png``.
 The r17 and later slacks of the grade are at its 10 ns period, and r19 gives the least over the three products. The r17 slack is that of the sign-off run on the repaired layout; the grade's placed slack at 10 ns, its histogram and its first sign-off run before the repair stage are in the record of run r17.
+The r20 slacks are those of the grade as released in 1.3, from its sign-off run with ``--record``; the record of run r20 gives the grade's earlier builds of that run.
+The r21 slack is the flow's own timing of that layout, which sign-off gives as +0.314 ns.
+The r22 slacks are revision C's in the flow's timing on sign-off's extraction (sign-off: -0.939 ns), with its hold at ff_n40C_1v95.
+The picture ``grade_100mhz.png`` is of the grade as built in run r20, drawn by ``make runs/grade_100mhz.png``, and ``grade_100mhz_spares.png`` marks its 86 spare clusters (``make runs/grade_100mhz_spares.png``).
+The pictures ``revc.png`` and ``revc_eco.png`` are of revision C's layout of run r22, with the grade's spares in yellow and the 13 that the ECO takes in cyan (``make runs/revc.png``).
+
