@@ -2,6 +2,91 @@
 Pecten-PFC release notes
 ========================
 
+Release 1.3
+===========
+
+Release 1.3 gives the 100 MHz grade spare cells in its base layout and freezes its base layers, and makes its first change, revision C, from those spares in metal only.
+Revisions A and B at 85 MHz are unchanged, and ``make signoff`` rebuilds both with release 1.1's figures and layouts.
+
+The four products are built by one ``make signoff`` from a fresh clone (run r23), started at commit fe5ee13 and brought to ce279e4 while revision A's parts ran, and ``signoff run --release`` is run on all four (run r24).
+The grade gives SIGNOFF PASS.
+Revision C misses 10 ns and the slew limit in metal only, so its sign-off is SIGNOFF OPEN with the misses in ``signoff/pending``, its release run fails on them, and it is not signed off.
+
+Changes
+-------
+
+- A flow stage creates spare cell clusters in the grade after global placement (``flow/spares.tcl``): 86 clusters of 13 cells, in rows over the logic spine with odd rows set off by half a column, and further clusters where registers lie outside it (design review DR-18).
+  Spare flops are stitched into the seven pix_clk chains and put on their ungated leaf by the tree, and get dont_touch after it; spare gates get it at creation (DR-19).
+  Every spare keeps its master, place and orientation from placement to the end of the flow, and the floorplan check fails where a register lies more than 150 um from a cluster.
+- The grade's synthesis now reads every constraint file: since release 1.2 it had been run with no pixel clock, because its layout constraints source the project's from a folder that synthesis was not given (run r20).
+  Every synthesis step now fails on a constraint file that it could not run.
+- The grade's routed layouts are extracted as sign-off extracts them, by OpenROAD's extractor with the kit's cut resistances, read before the constraints (run r21).
+  Its flow timing now agrees with sign-off's, and its repair stage's 0.25 ns margin is sign-off's; the grade as built needs no repair.
+- Revision C: each channel is blended only where its own chroma test holds, and REVISION reads 0x000C.
+  Its model and bench change (``eco/revc_tb.patch``, with the specification's four worked examples checked as typed) landed before its RTL patch (``eco/revc_rtl.patch``) and its ECO (DR-22).
+- Revision C's ECO (``make revc-eco``) plans the change on the grade's routed netlist, takes 13 spares, routes 31 nets in a session that holds every other net as special wiring, and splices their wiring into the grade's DEF (DR-20, DR-21).
+  Its map of the flops it took serves the scan view, shift and capture checks.
+- New checks and reports: the metal-only wiring check (``make revc-metal-only``), spare flops and an ECO's map in the capture check, spare clusters in the floorplan check, and the path-by-path comparison of the flow's timing with sign-off's (``make grade-path-compare``).
+- CI runs revision C's design, bench, coverage and mutants and its STATUS test at 10 ns.
+
+How the grade's figures moved
+-----------------------------
+
+======================================== ==================== ====================
+figure                                   release 1.2 (r18)    release 1.3 (r23)
+======================================== ==================== ====================
+setup, func at ss_100C_1v60              +0.387 ns            +0.314 ns
+setup, shift and capture                 +2.550 ns            +3.355 ns
+hold, every mode                         +0.126 ns            +0.122 ns
+cells at synthesis                       14,972               19,634
+cell area in the layout                  317,881 um2          301,657 um2
+spare cells                              none                 1,118 in 86 clusters
+repair stage on the routed layout        1 added, 93 resized  none needed
+scan chains on pix_clk                   683 or 684 flops     695 or 696 flops
+SRAM read at ss (estimate)               +2.502 ns of 5.0 ns  +2.420 ns of 5.0 ns
+power (estimate)                         162.9 mW             160.6 mW
+static IR drop (estimate)                0.30%                0.29%
+======================================== ==================== ====================
+
+Setup fell by 0.073 ns although synthesis now maps for 10 ns, because the repair stage of release 1.2 aimed for 0.25 ns on the router's extraction, which read 0.19 ns below sign-off's, and so repaired beyond its margin; the grade as built now meets the margin without repair.
+Cell area fell by 5% since placement no longer rebuilds and buffers logic that synthesis had mapped for area, and the spares add 7,300 um2.
+
+What ships
+----------
+
+Revisions A and B ship the views of release 1.1.
+The grade's views are rebuilt into ``build/pecten_pfc_100mhz/handoff/pecten_pfc_100mhz``, and revision C's into ``build/pecten_pfc_100mhz_revc/handoff/pecten_pfc_100mhz_revc``, the same 20 files each, checked against their layouts.
+Revision C ships as not signed off, for the open items below.
+The integration notes give what tells the four products apart.
+
+Verdicts
+--------
+
+========================================== ================== ================== ================== ==================
+check                                      revision A         revision B         100 MHz grade      revision C
+========================================== ================== ================== ================== ==================
+whole sign-off run, ``make signoff``       SIGNOFF PASS (r23) SIGNOFF PASS (r23) SIGNOFF PASS (r23) SIGNOFF OPEN (r23)
+``signoff run --release``                  SIGNOFF PASS (r24) SIGNOFF PASS (r24) SIGNOFF PASS (r24) SIGNOFF FAIL (r24)
+equivalence script of the ECO layout       n/a                pass               n/a                no answer
+metal-only wiring check                    n/a                n/a                n/a                pass
+scan view, SCE check and shift             pass               pass               pass               pass
+capture check                              pass               pass               pass               pass, by the map
+four-state reset simulation                pass               pass               pass               pass
+clock report                               written            written            written            written
+floorplan check on the routed DEF          pass               pass               pass               pass
+SRAM read report                           written            written            written            written
+views against the layout                   pass               pass               pass               pass
+outline and pins against revision A        n/a                pass               pass               pass (the grade's)
+========================================== ================== ================== ================== ==================
+
+Open items
+----------
+
+- Revision C misses setup in func at ss_100C_1v60 by 0.939 ns at ``spare_85_flop`` (blue's qualify) and 0.450 ns at ``u_correct.qualify_s19`` (red's), and 21 pins break the 0.75 ns slew limit and one driver its capacitance limit.
+  The ECO taps the net of the common tests, driven by a nand4_1, with 90 to 130 um of wire to two clusters, and can't resize it; the grade's base is not changed to help it (run r22, ``signoff/pending``).
+- The equivalence script gives no answer on revision C's ECO netlist against its RTL (a first plan's difference at ``reg_rdata[0]`` was found by it and mended); the sign-off command's equivalence check passes.
+- The open items of release 1.2 stand for the 85 MHz products and the grade.
+
 Release 1.2
 ===========
 
