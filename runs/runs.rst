@@ -34,6 +34,11 @@ r19   release runs, A, B, grade    SIGNOFF PASS      +0.387  0     +0.121  0    
 r20   grade with spares, SDC read  SIGNOFF PASS      +0.314  0     +0.122  0        0     301,657 um2   1188552
 r21   flow against sign-off        n/a               +0.313  0     n/a     n/a      n/a   n/a           1188552
 r22   revision C, metal-only ECO   GDS               -0.941  -1.39 +0.122  n/a      0     n/a           3157666
+r23   make signoff, revision A     SIGNOFF PASS      +0.789  0     +0.121  0        0     279,940 um2   ce279e4
+r23   make signoff, revision B     SIGNOFF PASS      +0.446  0     +0.122  0        0     281,887 um2   ce279e4
+r23   make signoff, 100 MHz grade  SIGNOFF PASS      +0.314  0     +0.122  0        0     301,657 um2   ce279e4
+r23   make signoff, revision C     SIGNOFF OPEN      -0.939  -1.39 +0.122  0        0     301,657 um2   ce279e4
+r24   release runs, four products  PASS; C FAIL      -0.939  -1.39 +0.121  0        0     n/a           ce279e4
 ===== ============================ ================= ======= ===== ======= ======== ===== ============= ========
 
 The r04 slack is that of the regulariser stage alone.
@@ -47,4 +52,4 @@ The r21 slack is the flow's own timing of that layout, which sign-off gives as +
 The r22 slacks are revision C's in the flow's timing on sign-off's extraction (sign-off: -0.939 ns), with its hold at ff_n40C_1v95.
 The picture ``grade_100mhz.png`` is of the grade as built in run r20, drawn by ``make runs/grade_100mhz.png``, and ``grade_100mhz_spares.png`` marks its 86 spare clusters (``make runs/grade_100mhz_spares.png``).
 The pictures ``revc.png`` and ``revc_eco.png`` are of revision C's layout of run r22, with the grade's spares in yellow and the 13 that the ECO takes in cyan (``make runs/revc.png``).
-
+The r23 and r24 figures are the sign-off command's; r24 gives the least slack and hold over the four products, and revision C's misses are those open in ``signoff/pending``.
