@@ -2,7 +2,7 @@ Pecten-PFC design review
 ========================
 
 The architecture plan was reviewed against the requirements before design work began, by working concrete cases through it (DR-1 to DR-9).
-A second review of the plan added cases P-1 to P-4, a review of the test architecture for release 1.1 added DR-10 to DR-14, a review of the 100 MHz grade for release 1.2 added DR-15 to DR-17, and a review of the spare cells and revision C for release 1.3 added DR-18 to DR-22.
+A second review of the plan added cases P-1 to P-4, a review of the test architecture for release 1.1 added DR-10 to DR-14, a review of the 100 MHz grade for release 1.2 added DR-15 to DR-17, and a review of the spare cells and revision C for release 1.3 added DR-18 to DR-22, whose runs are those of release 1.3 at commit ce279e4.
 Each row gives the failing case, its severity, the fix and the bench run or flow run that covers it.
 Bench runs are named by their ``+test`` argument.
 
