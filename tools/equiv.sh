@@ -1,17 +1,19 @@
 #!/bin/bash
 set -euo pipefail
 
-usage="usage: tools/equiv.sh --dir DIR --flow-netlist SYNTH.v (--db STAGE.odb | --netlist LAYOUT.v)"
+usage="usage: tools/equiv.sh --dir DIR --flow-netlist SYNTH.v (--db STAGE.odb | --netlist LAYOUT.v) [--map ECO_MAP]"
 dir=""
 flow_netlist=""
 database=""
 netlist=""
+register_map=""
 while [ $# -gt 0 ]; do
     case "$1" in
         --dir) dir="$2"; shift 2 ;;
         --flow-netlist) flow_netlist="$2"; shift 2 ;;
         --db) database="$2"; shift 2 ;;
         --netlist) netlist="$2"; shift 2 ;;
+        --map) register_map="$2"; shift 2 ;;
         *) echo "$usage" >&2; exit 2 ;;
     esac
 done
@@ -51,6 +53,16 @@ else
     cp "$netlist" "$dir/in/layout.v"
 fi
 python3 tools/remove_port.py --port scan_out "$dir/in/layout.v" "$dir/in/netlist.v"
+
+# An ECO's map, from each flop that it took to the RTL register that the flop holds, is given as a
+# register correspondence: those flops and their outputs take the names that synthesis gives the
+# registers, which guide the checker's pairing of registers.
+if [ -n "$register_map" ]; then
+    echo "equiv: register correspondence from $register_map"
+    python3 scripts/map_registers.py --map "$register_map" --synthesis "$flow_netlist" \
+        --netlist "$dir/in/netlist.v" --out "$dir/in/mapped.v"
+    mv "$dir/in/mapped.v" "$dir/in/netlist.v"
+fi
 
 # reference from the RTL
 echo "equiv: reference"
