@@ -800,12 +800,18 @@ REVC_BUILD := $(BUILD)/$(REVC)
 REVC_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(REVC_DESIGN)'))['files']))")
 REVC_BENCH := $(shell python3 -c "import json; print(' '.join(json.load(open('$(REVC_DESIGN)'))['bench']['files']))")
 
+# Revision C's register structure, which decides its RTL patch and the ECO's map together: "split",
+# the qualify register kept with each channel's chroma test held beside it, or "common", the qualify
+# register holding the common tests alone beside the two chroma tests.
+REVC_STRUCTURE := common
+REVC_PATCH := eco/revc_$(REVC_STRUCTURE)_rtl.patch
+
 .PHONY: revc-rtl revc-tb
 revc-rtl: $(REVC_RTL)
 
 # the grade's RTL, then revision C's change, in a copy
 $(STAMPS)/revc-rtl: FORCE
-	$(call stamp,$(RTL) eco/revb_rtl.patch $(GRADE_PATCH) eco/revc_rtl.patch,)
+	$(call stamp,$(RTL) eco/revb_rtl.patch $(GRADE_PATCH) $(REVC_PATCH),)
 
 $(REVC_RTL) &: $(STAMPS)/revc-rtl
 	rm -rf $(REVC_BUILD)/rtl
@@ -813,7 +819,7 @@ $(REVC_RTL) &: $(STAMPS)/revc-rtl
 	cp -r rtl $(REVC_BUILD)/rtl
 	cd $(REVC_BUILD) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/revb_rtl.patch
 	$(if $(GRADE_PATCH),cd $(REVC_BUILD) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$(GRADE_PATCH))
-	cd $(REVC_BUILD) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/revc_rtl.patch
+	cd $(REVC_BUILD) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$(REVC_PATCH)
 
 # revision B's bench, then revision C's change, in a copy
 revc-tb: $(REVC_BENCH)
@@ -860,18 +866,76 @@ REVC_ECO_INPUTS := eco/revc_plan.py eco/revc.tcl eco/revc_route.tcl eco/revc_spl
 
 revc-eco: $(REVC_ECO_GDS)
 
+# The candidate circuit that the ECO makes, by its number in the plan's list, chosen by the trial
+# timing below (run r25).
+REVC_CANDIDATE := 0
+REVC_STRUCTURES := split common
+
+# The go or no-go check before routing: each candidate of the plan made on the grade's routed
+# database by the ECO script and timed with its nets estimated from the placed pins and the grade's
+# extraction on the rest. The estimate's wire is scaled by the ratio of extracted to estimated wire
+# capacitance on release 1.3's routed revision C (run r25); revc-trial-calibrate measures it again.
+REVC_TRIAL_DIR := $(REVC_BUILD)/trial
+REVC_TRIAL_WIRE := 1.63
+REVC_TRIAL_ENV = VIEWS_DIR=$(GRADE_BUILD)/views CONSTRAINTS_DIR=$(GRADE_SOURCES) FLOW_SETTINGS=$(GRADE_SETTINGS) \
+	FLOW_BUILD=$(REVC_TRIAL_DIR)
+
+.PHONY: revc-trial revc-trial-calibrate
+revc-trial: $(GRADE_FINAL)/final.odb
+	rm -rf $(REVC_TRIAL_DIR)
+	@mkdir -p $(REVC_TRIAL_DIR)
+	NETLIST_DB=$(GRADE_FINAL)/final.odb NETLIST_OUT=$(REVC_TRIAL_DIR)/base.v VIEWS_DIR=$(GRADE_BUILD)/views $(PNR) flow/netlist.tcl \
+		> $(REVC_TRIAL_DIR)/netlist.log 2>&1 || (tail -20 $(REVC_TRIAL_DIR)/netlist.log; false)
+	python3 eco/revc_plan.py --netlist $(REVC_TRIAL_DIR)/base.v --def $(GRADE_FINAL)/final.def --models $(SIM_MODELS) \
+		--liberty $(SLOW_LIB) --plan /dev/null --map /dev/null --candidates $(REVC_TRIAL_DIR)/candidates.txt \
+		> $(REVC_TRIAL_DIR)/plan.log 2>&1 || (cat $(REVC_TRIAL_DIR)/plan.log; false)
+	@set -e; for structure in $(REVC_STRUCTURES); do for number in $$(cut -d' ' -f1 $(REVC_TRIAL_DIR)/candidates.txt); do \
+		dir=$(REVC_TRIAL_DIR)/$$structure-$$number; mkdir -p $$dir; \
+		python3 eco/revc_plan.py --netlist $(REVC_TRIAL_DIR)/base.v --def $(GRADE_FINAL)/final.def --models $(SIM_MODELS) \
+			--liberty $(SLOW_LIB) --plan $$dir/plan.txt --map $$dir/spare_map.txt --candidates $$dir/candidates.txt \
+			--structure $$structure --candidate $$number --ends $$dir/ends.txt > $$dir/plan.log 2>&1 \
+			|| { cat $$dir/plan.log; exit 1; }; \
+		ECO_START=$(GRADE_FINAL)/final.odb ECO_PLAN=$$dir/plan.txt ECO_OUT=$$dir VIEWS_DIR=$(GRADE_BUILD)/views \
+			$(PNR) eco/revc.tcl > $$dir/eco.log 2>&1 || { tail -20 $$dir/eco.log; exit 1; }; \
+		grep '^eco plan: [a-z]*_departs_s19' $$dir/plan.log | sed 's/^eco plan: /'$$structure' candidate '$$number': /'; \
+		python3 scripts/spef_filter.py --spef $(GRADE_FINAL)/reports/final_ss_100C_1v60.spef --exclude $$dir/touched.txt \
+			--new $$dir/new_nets.txt --out $$dir/grade.spef; \
+		$(REVC_TRIAL_ENV) TRIAL_DB=$$dir/patched.odb TRIAL_SPEF=$$dir/grade.spef TRIAL_NETS=$$dir/touched.txt \
+			TRIAL_ENDS=$$dir/ends.txt TRIAL_WIRE=$(REVC_TRIAL_WIRE) TRIAL_OUT=$$dir/trial.txt \
+			$(PNR) eco/revc_trial.tcl > $$dir/trial.log 2>&1 || { tail -20 $$dir/trial.log; exit 1; }; \
+	done; done
+	python3 scripts/trial_table.py --dir $(REVC_TRIAL_DIR) --structures $(REVC_STRUCTURES) --out $(REVC_TRIAL_DIR)/table.txt
+	@cat $(REVC_TRIAL_DIR)/table.txt
+
+# The trial's table on the routed ECO, its nets extracted as sign-off extracts them: the same
+# endpoints and nets as before routing.
+.PHONY: revc-routed-table
+revc-routed-table: $(REVC_ECO_DB)
+	$(REVC_TRIAL_ENV) TRIAL_DB=$(REVC_ECO_DB) TRIAL_SPEF=$(REVC_ECO_DIR)/reports/final_ss_100C_1v60.spef \
+		TRIAL_NETS=$(REVC_ECO_DIR)/rerouted.txt TRIAL_ENDS=$(REVC_ECO_DIR)/ends.txt TRIAL_WIRE=1 \
+		TRIAL_OUT=$(REVC_ECO_DIR)/routed_table.txt $(PNR) eco/revc_trial.tcl > $(REVC_ECO_DIR)/routed_table.log 2>&1 \
+		|| (tail -20 $(REVC_ECO_DIR)/routed_table.log; false)
+	@cat $(REVC_ECO_DIR)/routed_table.txt
+
+# the ratio of extracted to estimated wire capacitance on the ECO's routed nets
+revc-trial-calibrate: $(REVC_ECO_DB)
+	$(REVC_TRIAL_ENV) TRIAL_DB=$(REVC_ECO_DB) TRIAL_NETS=$(REVC_ECO_DIR)/rerouted.txt \
+		TRIAL_CALIBRATE=$(REVC_ECO_DIR)/reports/final_ss_100C_1v60.spef $(PNR) eco/revc_trial.tcl 2>&1 | grep '^trial calibration: '
+
 $(GRADE_FINAL)/final.odb: grade-gds
 
 $(STAMPS)/revc-eco: $(GRADE_FINAL)/final.odb FORCE
 	$(call stamp,$(GRADE_FINAL)/final.odb $(GRADE_FINAL)/final.def $(REVC_ECO_INPUTS) flow/corners.tcl flow/timing.tcl $(CONSTRAINTS) \
-		$(GRADE_CONSTRAINTS) $(SLOW_LIB) $(FAST_LIB),$(shell $(PNR_VERSION)))
+		$(GRADE_CONSTRAINTS) $(SLOW_LIB) $(FAST_LIB),$(shell $(PNR_VERSION)) candidate $(REVC_CANDIDATE) $(REVC_STRUCTURE))
 
 $(REVC_ECO_DB): $(STAMPS)/revc-eco
 	@mkdir -p $(@D)
 	NETLIST_DB=$(GRADE_FINAL)/final.odb NETLIST_OUT=$(@D)/base.v VIEWS_DIR=$(GRADE_BUILD)/views $(PNR) flow/netlist.tcl \
 		> $(@D)/netlist.log 2>&1 || (tail -20 $(@D)/netlist.log; false)
 	python3 eco/revc_plan.py --netlist $(@D)/base.v --def $(GRADE_FINAL)/final.def --models $(SIM_MODELS) \
-		--liberty $(SLOW_LIB) --plan $(@D)/plan.txt --map $(@D)/spare_map.txt > $(@D)/plan.log 2>&1 || (cat $(@D)/plan.log; false)
+		--liberty $(SLOW_LIB) --plan $(@D)/plan.txt --map $(@D)/spare_map.txt --candidates $(@D)/candidates.txt \
+		--structure $(REVC_STRUCTURE) --candidate $(REVC_CANDIDATE) --ends $(@D)/ends.txt > $(@D)/plan.log 2>&1 \
+		|| (cat $(@D)/plan.log; false)
 	@cat $(@D)/plan.log
 	ECO_START=$(GRADE_FINAL)/final.odb ECO_PLAN=$(@D)/plan.txt ECO_OUT=$(@D) VIEWS_DIR=$(GRADE_BUILD)/views \
 		$(PNR) eco/revc.tcl > $(@D)/eco.log 2>&1 || (tail -20 $(@D)/eco.log; false)
@@ -917,7 +981,27 @@ REVC_PARTS := revc-equiv revc-metal-only revc-scan-view revc-scan-sim revc-captu
 
 revc-equiv: $(REVC_ECO_DB) $(REVC_NETLIST)
 	@$(SYNTH_ENV) SYNTH_SDC=$(GRADE_SOURCES)/flow.sdc SYNTH_RTL="$(REVC_RTL)" SYNTH_RADIUS=$(RADIUS) \
-		$(EQUIV) --dir $(REVC_BUILD)/equiv --flow-netlist $(REVC_NETLIST) --db $(REVC_ECO_DB)
+		$(EQUIV) --dir $(REVC_BUILD)/equiv --flow-netlist $(REVC_NETLIST) --db $(REVC_ECO_DB) \
+		--map $(REVC_ECO_DIR)/spare_map.txt
+
+# The same on a copy of the ECO netlist whose map is wrong for red and blue, since their flops'
+# inputs are swapped, which must fail.
+REVC_WRONG := $(REVC_BUILD)/equiv_wrong_map
+.PHONY: revc-equiv-wrong-map
+revc-equiv-wrong-map: $(REVC_ECO_DB) $(REVC_NETLIST)
+	@mkdir -p $(REVC_WRONG)
+	NETLIST_DB=$(REVC_ECO_DB) NETLIST_OUT=$(REVC_WRONG)/layout.v VIEWS_DIR=$(GRADE_BUILD)/views $(PNR) flow/netlist.tcl \
+		> $(REVC_WRONG)/netlist.log 2>&1 || (tail -20 $(REVC_WRONG)/netlist.log; false)
+	python3 scripts/swap_inputs.py --netlist $(REVC_WRONG)/layout.v --out $(REVC_WRONG)/swapped.v --pin D \
+		--cells $$(awk '$$2 ~ /red_departs_s19$$/ {print $$1}' $(REVC_ECO_DIR)/spare_map.txt) \
+		$$(awk '$$2 ~ /blue_departs_s19$$/ {print $$1}' $(REVC_ECO_DIR)/spare_map.txt)
+	@if $(SYNTH_ENV) SYNTH_SDC=$(GRADE_SOURCES)/flow.sdc SYNTH_RTL="$(REVC_RTL)" SYNTH_RADIUS=$(RADIUS) \
+		$(EQUIV) --dir $(REVC_WRONG)/proof --flow-netlist $(REVC_NETLIST) --netlist $(REVC_WRONG)/swapped.v \
+		--map $(REVC_ECO_DIR)/spare_map.txt > $(REVC_WRONG)/equiv.log 2>&1; then cat $(REVC_WRONG)/equiv.log; \
+		echo "revc-equiv-wrong-map: FAIL, the swapped netlist passed"; false; \
+	elif grep -q 'Verdict: NOT-EQUIVALENT' $(REVC_WRONG)/equiv.log; then grep -h 'Verdict' $(REVC_WRONG)/equiv.log; \
+		echo "revc-equiv-wrong-map: pass, the equivalence script found the swapped netlist not equivalent"; \
+	else cat $(REVC_WRONG)/equiv.log; echo "revc-equiv-wrong-map: FAIL, no verdict of not equivalent"; false; fi
 
 # cells, pins, outline and grid of the grade, and no other net's wiring changed
 revc-metal-only: $(REVC_ECO_DB)
@@ -1001,7 +1085,8 @@ SIGNOFF_PARTS := gds handoff:gds check-views:handoff \
 	grade-scan-sim:grade-gds grade-capture-check:grade-gds grade-xprop-sim:grade-gds grade-clock-report:grade-gds \
 	grade-check-floorplan:grade-gds grade-sram-read:grade-gds grade-pins:gds:grade-gds grade-status-port-sim \
 	grade-signoff:grade-gds grade-path-compare:grade-signoff \
-	revc-eco:grade-gds revc-equiv:revc-eco revc-metal-only:revc-eco revc-handoff:revc-eco revc-check-views:revc-handoff \
+	revc-trial:grade-gds revc-eco:grade-gds revc-routed-table:revc-eco revc-equiv:revc-eco revc-equiv-wrong-map:revc-eco \
+	revc-metal-only:revc-eco revc-handoff:revc-eco revc-check-views:revc-handoff \
 	revc-scan-sim:revc-eco revc-capture-check:revc-eco revc-xprop-sim:revc-eco revc-clock-report:revc-eco \
 	revc-check-floorplan:revc-eco revc-sram-read:revc-eco revc-pins:revc-eco revc-status-port-sim \
 	revc-signoff:revc-eco

@@ -53,6 +53,7 @@ proc release {inst} {
     }
 }
 set held_nets {}
+set new_nets {}
 
 set plan [open $::env(ECO_PLAN)]
 set edits 0
@@ -73,6 +74,7 @@ while {[gets $plan line] >= 0} {
             set net [$block findNet $net_name]
             if {$net eq "NULL"} {
                 set net [odb::dbNet_create $block $net_name]
+                dict set ::new_nets $net_name 1
             }
             if {[$net isDoNotTouch]} {
                 dict set held_nets $net_name 1
@@ -119,6 +121,12 @@ foreach inst [$block getInsts] {
 if {$faults || [llength [$block getInsts]] != [dict size $base_insts]} {
     error "eco: the edits changed cells"
 }
+
+set list [open $out/new_nets.txt w]
+foreach name [lsort [dict keys $new_nets]] {
+    puts $list $name
+}
+close $list
 
 # the touched nets are routed again
 set list [open $out/touched.txt w]

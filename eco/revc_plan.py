@@ -2,9 +2,14 @@
 """Plans revision C of the 100 MHz grade on its routed netlist, in spare cells only.
 
 The nets that the change needs are found by their function, evaluated on random register values
-through the cells' Liberty functions, and the spares are taken from the clusters nearest to the
-pins that they join. The plan is a list of net edits for the ECO script, and a map from each
-register of revision C's RTL that moves to the flop that holds it."""
+through the cells' Liberty functions. Each channel's chroma test is held in a spare flop on its
+ungated leaf with D straight from the tested net, and each channel's select is built of spare
+gates from that flop and the qualify flop, whose fan-out keeps the grade's buffering where a branch
+serves one channel alone. With the structure "split" the qualify flop keeps its function; with
+"common" it holds the common tests alone. The candidates differ in which flop takes which channel
+and whether a long tap goes through a spare buf_4; they are listed, and the one asked for is
+planned, for the trial timing to choose among. The plan is a list of net edits for the ECO
+script, and a map from each flop that holds a register of revision C's RTL to that register."""
 
 import argparse
 import random
@@ -26,6 +31,8 @@ CONE_NETS = 150
 # 40 um on an existing net, whose drivers are often the smallest cells.
 WIRE_PER_LEVEL = 60.0
 TAP_PER_LEVEL = 40.0
+# A tap longer than this on a drive-1 driver is a candidate for a spare buffer beside the driver.
+STUB = 20.0
 SPARE = re.compile(r"^spare_(\d+)_(flop|mux|nand|nor|xor|inv|buf|tie|diode)(?:_\d)?$")
 
 
@@ -485,6 +492,11 @@ def main():
     parser.add_argument("--liberty", required=True, help="Liberty of the cells, for their functions")
     parser.add_argument("--plan", required=True)
     parser.add_argument("--map", required=True)
+    parser.add_argument("--candidates", required=True, help="where the list of candidate circuits goes")
+    parser.add_argument("--candidate", type=int, default=0, help="the candidate planned, by its number in that list")
+    parser.add_argument("--structure", choices=("split", "common"), default="split",
+                        help="split: the qualify flop keeps its function; common: it holds the common tests alone")
+    parser.add_argument("--ends", default=None, help="where the endpoints and nets that the trial timing reports go")
     args = parser.parse_args()
 
     directions = read_directions(args.models)
@@ -533,100 +545,231 @@ def main():
     qualify_d = netlist.pin(qualify, "D")
     if evaluator.value(qualify_d) != common & (departs_red | departs_blue):
         fail(f"{qualify} does not hold revision B's qualify")
-    synthesis = Synthesis(plan, evaluator, cone(netlist, [qualify_d], functions, directions, CONE_DEPTH, CONE_NETS), depth)
 
-    # the stage 19 clock gate, whose enable the new flop's hold mux takes
-    clock_gate = None
-    net = netlist.pin(qualify, "CLK")
-    for _ in range(32):
-        driver = netlist.driver(net)
-        if driver is None:
-            break
-        master = netlist.master[driver[0]]
-        if re.search(r"__sdlclkp_", master):
-            clock_gate = driver[0]
-            break
-        if not re.search(r"__(clk)?(buf|inv)_", master):
-            break
-        net = [each for pin, each in netlist.pins[driver[0]] if pin == "A"][0]
-    if clock_gate is None:
-        fail(f"no clock gate found behind {qualify}")
-    enable = netlist.pin(clock_gate, "GATE")
-    test_enable = netlist.pin(clock_gate, "SCE")
-    print(f"eco plan: clock gate {clock_gate}, enable {enable}, test enable {test_enable}")
-
-    # The qualify flop's loads by the output register that they feed, through buffers and
-    # inverters, the scan chain aside.
-    blue_loads = []
-    red_loads = 0
-    frontier = [(netlist.pin(qualify, "Q"), False)]
-    while frontier:
-        net, inverted = frontier.pop()
-        for inst, pin in netlist.loads.get(net, []):
-            master = netlist.master[inst]
-            if pin == "SCD":
-                continue
-            if BUFFER.match(master) or INVERTER.match(master):
-                frontier.extend((each, inverted ^ bool(INVERTER.match(master)))
-                                for each in netlist.outputs_of(inst, directions))
-                continue
-            reached = set()
-            ahead = list(netlist.outputs_of(inst, directions))
-            seen = set()
-            while ahead:
-                each = ahead.pop()
-                if each in seen:
-                    continue
-                seen.add(each)
-                for load, load_pin in netlist.loads.get(each, []):
-                    if load_pin == "SCD":
-                        continue
-                    if netlist.master[load] in functions:
-                        ahead.extend(netlist.outputs_of(load, directions))
-                    else:
-                        reached.add(re.sub(r"\[\d+\].*", "", load))
-            if reached == {"u_correct.blue_s20"}:
-                blue_loads.append((inst, pin, inverted))
-            elif reached == {"u_correct.red_s20"}:
-                red_loads += 1
-            else:
-                fail(f"{inst}/{pin} on the qualify flop feeds {sorted(reached)}")
-    print(f"eco plan: {len(blue_loads)} loads of the qualify flop feed blue, {red_loads} feed red")
-
-    # Blue: a spare flop on an ungated leaf, held while the gate's enable and test enable are both
-    # low, as the gate would hold it. It is taken beside the logic that feeds it, and a spare buffer
-    # takes its value to the blue loads.
-    loads_at = [inst for inst, _, _ in blue_loads]
-    # the flop of the nearest cluster whose mux is still free
-    muxes = {SPARE.match(name).group(1) for name in spares.free.get("mux", [])}
-    flop = min((name for name in spares.free["flop"] if SPARE.match(name).group(1) in muxes),
-               key=lambda name: (places[name][0] - places[qualify][0]) ** 2 + (places[name][1] - places[qualify][1]) ** 2)
-    spares.free["flop"].remove(flop)
-    plan.used.append(flop)
-    flop_q = netlist.pin(flop, "Q")
-    for net in (flop_q, enable, test_enable):
-        synthesis.add(net, evaluator.value(net), depth(net))
-    hold = (evaluator.value(enable) | evaluator.value(test_enable)) ^ ALL
-    blue_qualify = common & departs_blue
+    # Each channel's chroma test as a net of its own, in either polarity, reading only the tests'
+    # registers, nearest the qualify flop first.
     tests = evaluator.support(qualify_d)
-    synthesis.build((hold & evaluator.value(flop_q)) | (hold ^ ALL) & blue_qualify, "blue's qualify with its hold",
-                    "eco_qualify_blue_next", [flop], tests | evaluator.support(flop_q) | evaluator.support(enable) | evaluator.support(test_enable),
-                    [departs_blue, blue_qualify, hold])
-    plan.lines.append(f"disconnect {flop} D")
-    plan.connect(flop, "D", "eco_qualify_blue_next")
-    home = SPARE.match(flop).group(1)
-    plan.gate("buf", {"A": flop_q}, "X", "eco_qualify_blue", [flop] + loads_at, home)
-    if any(inverted for _, _, inverted in blue_loads):
-        plan.gate("inv", {"A": "eco_qualify_blue"}, "Y", "eco_qualify_blue_n",
-                  [inst for inst, _, inverted in blue_loads if inverted], home)
-    for inst, pin, inverted in blue_loads:
-        plan.lines.append(f"disconnect {inst} {pin}")
-        plan.connect(inst, pin, "eco_qualify_blue_n" if inverted else "eco_qualify_blue")
+    test_nets = {}
+    for channel, wanted in (("red", departs_red), ("blue", departs_blue)):
+        for net in cone(netlist, [qualify_d], functions, directions, CONE_DEPTH + 4, 4 * CONE_NETS):
+            value = evaluator.value(net)
+            if value in (wanted, wanted ^ ALL) and evaluator.support(net) <= tests and netlist.driver(net):
+                test_nets[channel] = (net, value == wanted)
+                break
+        else:
+            fail(f"no net gives {channel}'s chroma test")
+        net, true = test_nets[channel]
+        driver = netlist.driver(net)
+        print(f"eco plan: {channel}'s chroma test on {net} ({'true' if true else 'inverted'}), "
+              f"driven by {driver[0]} ({netlist.master[driver[0]].split('__')[-1]}) at "
+              f"({places[driver[0]][0]:.1f}, {places[driver[0]][1]:.1f})")
+    if test_nets["red"][1] != test_nets["blue"][1]:
+        fail("the two chroma tests have different polarities, which one RTL patch can't name")
 
-    # red: the existing flop takes red's own test
-    synthesis.build(common & departs_red, "red's qualify", "eco_qualify_red_d", [qualify], tests, [departs_red])
-    plan.lines.append(f"disconnect {qualify} D")
-    plan.connect(qualify, "D", "eco_qualify_red_d")
+    # With the structure "common", the qualify flop holds the common tests alone: the inputs of the
+    # gate that drives its D which carry a chroma test are moved to another of its inputs, chosen so
+    # that the gate's function becomes the common tests, and the tests then load only the new flops.
+    if args.structure == "common":
+        gate, output_pin = netlist.driver(qualify_d)
+        master = netlist.master[gate]
+        if master not in functions or output_pin not in functions[master]:
+            fail(f"the qualify flop's D is driven by {gate} ({master}), which has no function")
+        inputs = {pin: net for pin, net in netlist.pins[gate] if directions[master][pin] != "output"}
+        tests_at = [pin for pin, net in inputs.items() if net in (test_nets["red"][0], test_nets["blue"][0])]
+        others = [net for pin, net in inputs.items() if pin not in tests_at]
+        if len(tests_at) != 2 or not others:
+            fail(f"{gate} does not take both chroma tests beside another input")
+        for other in others:
+            scope = {pin: evaluator.value(other if pin in tests_at else net) for pin, net in inputs.items()}
+            if eval(functions[master][output_pin], {}, scope) & ALL == common:
+                break
+        else:
+            fail(f"no input of {gate} in place of the tests gives the common tests")
+        for pin in tests_at:
+            plan.lines.append(f"disconnect {gate} {pin}")
+            plan.connect(gate, pin, other)
+        print(f"eco plan: the qualify flop holds the common tests: {gate} ({master.split('__')[-1]}) takes {other} "
+              f"on {', '.join(tests_at)}")
+
+    # The qualify flop's fan-out through buffers and inverters: each end load by the output
+    # register that it feeds, and each repeater by the loads of its subtree.
+    def channel_of(inst, pin):
+        if pin == "SCD":
+            return "scan"
+        reached = set()
+        ahead = list(netlist.outputs_of(inst, directions))
+        seen = set()
+        while ahead:
+            each = ahead.pop()
+            if each in seen:
+                continue
+            seen.add(each)
+            for load, load_pin in netlist.loads.get(each, []):
+                if load_pin == "SCD":
+                    continue
+                if netlist.master[load] in functions:
+                    ahead.extend(netlist.outputs_of(load, directions))
+                else:
+                    reached.add(re.sub(r"\[\d+\].*", "", load))
+        if reached == {"u_correct.red_s20"}:
+            return "red"
+        if reached == {"u_correct.blue_s20"}:
+            return "blue"
+        fail(f"{inst}/{pin} on the qualify flop feeds {sorted(reached)}")
+
+    def is_repeater(inst):
+        master = netlist.master[inst]
+        return bool(BUFFER.match(master) or INVERTER.match(master))
+
+    subtree = {}
+
+    def count_subtree(net, inverted):
+        counts = {"red": 0, "blue": 0}
+        for inst, pin in netlist.loads.get(net, []):
+            if is_repeater(inst):
+                below = {"red": 0, "blue": 0}
+                for out in netlist.outputs_of(inst, directions):
+                    for channel, number in count_subtree(out, inverted ^ bool(INVERTER.match(netlist.master[inst]))).items():
+                        below[channel] += number
+                subtree[inst] = (below, inverted)
+                for channel in counts:
+                    counts[channel] += below[channel]
+            else:
+                channel = channel_of(inst, pin)
+                if channel != "scan":
+                    counts[channel] += 1
+        return counts
+
+    qualify_q = netlist.pin(qualify, "Q")
+    count_subtree(qualify_q, False)
+    # A repeater whose subtree holds both channels evenly stays a source of the qualify value; one
+    # with a majority is the branch of that channel, the other channel's loads inside it move to a
+    # net of their own, and so do the end loads of the source nets.
+    branches = []
+    moved = []
+    inverted_source = None
+
+    def split(net, inverted, owner):
+        nonlocal inverted_source
+        for inst, pin in netlist.loads.get(net, []):
+            if is_repeater(inst):
+                below, _ = subtree[inst]
+                output_inverted = inverted ^ bool(INVERTER.match(netlist.master[inst]))
+                majority = None if below["red"] == below["blue"] else max(below, key=below.get)
+                if owner is None and majority is None:
+                    if output_inverted and inverted_source is None:
+                        inverted_source = netlist.outputs_of(inst, directions)[0]
+                    split(netlist.outputs_of(inst, directions)[0], output_inverted, None)
+                elif owner is None:
+                    branches.append((inst, majority, inverted))
+                    split(netlist.outputs_of(inst, directions)[0], output_inverted, majority)
+                elif below[owner] == 0:
+                    fail(f"repeater {inst} in {owner}'s branch serves the other channel alone")
+                else:
+                    split(netlist.outputs_of(inst, directions)[0], output_inverted, owner)
+            else:
+                channel = channel_of(inst, pin)
+                if channel != "scan" and channel != owner:
+                    moved.append((inst, pin, channel, inverted))
+
+    split(qualify_q, False, None)
+    for inst, channel, inverted in branches:
+        print(f"eco plan: {channel}'s branch of the qualify tree at {inst} ({netlist.master[inst].split('__')[-1]}), "
+              f"{sum(subtree[inst][0].values())} loads, input {'inverted' if inverted else 'true'}")
+    for channel in ("red", "blue"):
+        for inverted in (False, True):
+            number = sum(1 for each in moved if each[2] == channel and each[3] == inverted)
+            if number:
+                print(f"eco plan: {number} {'inverted' if inverted else 'true'} loads of {channel} move to a spare buffer")
+
+    # The candidates: each channel's flop from the two clusters with a free flop nearest its test's
+    # driver, and a long tap on a drive-1 driver with or without a spare buf_4 in the cluster
+    # nearest that driver.
+    def distance(first, second):
+        return ((first[0] - second[0]) ** 2 + (first[1] - second[1]) ** 2) ** 0.5
+
+    def driver_place(channel):
+        return places[netlist.driver(test_nets[channel][0])[0]]
+
+    def flops_near(point, count):
+        return sorted(spares.free["flop"], key=lambda name: (distance(places[name], point), name))[:count]
+
+    candidates = []
+    for red_flop in flops_near(driver_place("red"), 2):
+        for blue_flop in flops_near(driver_place("blue"), 2):
+            if red_flop == blue_flop:
+                continue
+            choices = {"red": red_flop, "blue": blue_flop}
+            isolate_options = []
+            for channel in ("red", "blue"):
+                driver = netlist.driver(test_nets[channel][0])[0]
+                tap = distance(places[choices[channel]], places[driver])
+                weak = re.search(r"_(0|1)$", netlist.master[driver]) is not None
+                isolate_options.append([False, True] if tap > STUB and weak else [False])
+            for red_isolated in isolate_options[0]:
+                for blue_isolated in isolate_options[1]:
+                    candidates.append((choices, {"red": red_isolated, "blue": blue_isolated}))
+    with open(args.candidates, "w") as out:
+        for index, (choices, isolated) in enumerate(candidates):
+            line = ", ".join(f"{channel} flop {choices[channel]} ({distance(places[choices[channel]], driver_place(channel)):.0f} um"
+                             f"{', through a buf_4' if isolated[channel] else ''})" for channel in ("red", "blue"))
+            out.write(f"{index} {line}\n")
+    if args.candidate >= len(candidates):
+        fail(f"candidate {args.candidate} of {len(candidates)}")
+    choices, isolated = candidates[args.candidate]
+    print(f"eco plan: candidate {args.candidate} of {len(candidates)}")
+
+    # each channel's flop, on its ungated leaf, with D from its test, through a buffer where chosen
+    true_test = test_nets["red"][1]
+    for channel in ("red", "blue"):
+        flop = choices[channel]
+        spares.free["flop"].remove(flop)
+        plan.used.append(flop)
+        net, _ = test_nets[channel]
+        driver = netlist.driver(net)[0]
+        plan.lines.append(f"disconnect {flop} D")
+        if isolated[channel]:
+            plan.gate("buf", {"A": net}, "X", f"eco_{channel}_test", [driver])
+            plan.connect(flop, "D", f"eco_{channel}_test")
+        else:
+            plan.connect(flop, "D", net)
+        print(f"eco plan: {channel}_departs_s19 in {flop}, D from {net}"
+              f"{' through a buf_4' if isolated[channel] else ''}")
+
+    # Each channel's select: with the tests held true, a NAND2 of the qualify value and the test
+    # gives the inverted select and an inverter the true one; held inverted, a NOR2 of the inverted
+    # qualify value and the test gives the true select and an inverter the inverted one.
+    if not true_test and inverted_source is None:
+        fail("no inverted qualify value in the tree for the NOR2 of the selects")
+    for channel in ("red", "blue"):
+        flop_q = netlist.pin(choices[channel], "Q")
+        ends = [inst for inst, each, _ in branches if each == channel]
+        ends += [inst for inst, _, each, _ in moved if each == channel]
+        near = [choices[channel]] + ends
+        select, select_n = f"eco_{channel}_select", f"eco_{channel}_select_n"
+        if true_test:
+            inst = plan.gate("nand", {"A": qualify_q, "B": flop_q}, "Y", select_n, near)
+            plan.gate("inv", {"A": select_n}, "Y", select, near, SPARE.match(inst).group(1))
+        else:
+            inst = plan.gate("nor", {"A": inverted_source, "B": flop_q}, "Y", select, near)
+            plan.gate("inv", {"A": select}, "Y", select_n, near, SPARE.match(inst).group(1))
+        for inst, each, inverted in branches:
+            if each == channel:
+                pin = [pin for pin, net in netlist.pins[inst] if directions[netlist.master[inst]][pin] == "input"][0]
+                plan.lines.append(f"disconnect {inst} {pin}")
+                plan.connect(inst, pin, select_n if inverted else select)
+        for inverted in (False, True):
+            loads = [(inst, pin) for inst, pin, each, flag in moved if each == channel and flag == inverted]
+            if not loads:
+                continue
+            name = f"eco_{channel}_{'select_n' if inverted else 'select'}_load"
+            plan.gate("buf", {"A": select_n if inverted else select}, "X", name, [inst for inst, _ in loads])
+            for inst, pin in loads:
+                plan.lines.append(f"disconnect {inst} {pin}")
+                plan.connect(inst, pin, name)
+    held = {choices["red"]: "u_correct.red_departs_s19", choices["blue"]: "u_correct.blue_departs_s19"}
+    if args.structure == "common":
+        held[qualify] = "u_correct.common_s19"
 
     # REVISION: each bit that changes is flipped where a read of its address is loaded
     holds = {bit: f"u_regs.read_hold[{bit}]$_DFFE_PP_" for bit in range(16)}
@@ -670,9 +813,18 @@ def main():
 
     with open(args.plan, "w") as out:
         out.write("\n".join(plan.lines) + "\n")
+    if args.ends:
+        # the new flops, the qualify flop, the REVISION flops that change and the stage 20 colour
+        # registers that the selects reach, then the qualify flop's output net
+        with open(args.ends, "w") as out:
+            pins = [f"{flop}/D" for flop in held if flop != qualify] + [f"{qualify}/D"] + [f"{holds[bit]}/D" for bit in changed]
+            pins += sorted(f"{name}/D" for name in netlist.master
+                           if re.match(r"u_correct\.(red|blue)_s20\[\d+\]", name))
+            out.write("".join(f"pin {pin}\n" for pin in pins))
+            out.write(f"net {qualify_q}\n")
     with open(args.map, "w") as out:
-        out.write(f"{flop} u_correct.qualify_blue_s19\n")
-        out.write(f"{qualify} u_correct.qualify_red_s19\n")
+        for flop, register in held.items():
+            out.write(f"{flop} {register}\n")
     kinds = {}
     for inst in plan.used:
         kind = SPARE.match(inst).group(2)

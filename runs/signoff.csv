@@ -39,11 +39,11 @@ pecten_pfc_100mhz_revc,exceptions,20
 pecten_pfc_100mhz_revc,hold_slack_ns,0.122208
 pecten_pfc_100mhz_revc,max_delays_ns,10
 pecten_pfc_100mhz_revc,period_ns,10
-pecten_pfc_100mhz_revc,power_mw,160.647
-pecten_pfc_100mhz_revc,setup_slack_ns,-0.939358
-pecten_pfc_100mhz_revc,synth_cells,20176
-pecten_pfc_100mhz_revc,timed_endpoints,31767
-pecten_pfc_100mhz_revc,wire_length_um,1.95155e+06
+pecten_pfc_100mhz_revc,power_mw,160.644
+pecten_pfc_100mhz_revc,setup_slack_ns,0.107742
+pecten_pfc_100mhz_revc,synth_cells,19618
+pecten_pfc_100mhz_revc,timed_endpoints,31770
+pecten_pfc_100mhz_revc,wire_length_um,1.9511e+06
 pecten_pfc_revb,bench_latency_cycles,20
 pecten_pfc_revb,bench_stripe_rate_pct,100
 pecten_pfc_revb,cell_area_um2,281887

@@ -190,7 +190,7 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# the change's planned nets (specification, Revision C in metal only)
+# the change's planned nets, those of the ECO kept (specification, Revision C in metal only)
 [[goal]]
 figure = "nets_rerouted"
-max = 31
+max = 27
