@@ -146,3 +146,23 @@ Bench runs are named by their ``+test`` argument.
      - The model and bench change was written from the specification by someone other than the RTL patch's and the ECO's author and landed first. The specification gives a worked example of each case with its values, which the bench checks as typed. Mutants run on revision C's RTL.
      - The bench on revision B's RTL failed the two single-channel examples, as did a bench whose model was given the misreading; on revision C's RTL the bench passes, and the mutant run (runs r22 and r23)
 
+   * - DR-23
+     - The new flops' inputs repeat release 1.3's late blue path: the blue chroma net reaches 13.327 ns with the tap's wire against 13.318 ns at the spare flop's D, before a NOR2 and a 0.72 ns hold mux, and a go or no-go check of cycle 19 alone would show it only after routing.
+     - critical
+     - The chroma registers are written without a clock gate, exact at the ports because stage 20 loads only under ``valid[19]``; the layout needs no hold mux or enable gate, each register keeps its test in the netlist's polarity, and the go or no-go check times each new flop's D with its tap first.
+     - The trial timing before routing of both new flops' D for 16 candidates, attempt 2's best at +0.058 ns (no-go, not routed) and the kept circuit at +0.107 and +0.269 ns, +0.106 and +0.332 ns after routing; the bench with gaps inside rows and between stripes on the RTL and on the ECO netlist from four start states (run r25)
+   * - DR-24
+     - The spares have no AND2 and the scan flop no inverted output, and each channel's 20 select loads take both polarities, so one gate and one buf_4 a channel leave 10 loads on a drive-1 spare, over the 0.75 ns slew limit.
+     - major
+     - Each select is a NOR2 of the inverted qualify value and the channel's register (the tests are held inverted), with an inverter for the inverted select. Each select net is driven by a buf_4 or by the grade's branch that serves one channel alone, and the buf_4s are counted cluster by cluster.
+     - The trial's slew and capacitance of every new net before routing (worst 0.692 ns, no pin over a limit), and revision C's sign-off with no slew or capacitance item open; one buf_4 taken, in cluster 85 (run r25)
+   * - DR-25
+     - "The D cone is not touched" holds for the logic, but each chroma net gains a branch of up to about 120 um on a drive-1 driver, which put the red chroma net over the slew limit in release 1.3 and eats into the qualify flop's 0.446 ns.
+     - major
+     - A long tap on a drive-1 net may go through a spare buf_4 beside its driver, judged with the new flop's setup; the go or no-go check includes the qualify flop's D slack and both tapped nets' slew.
+     - The trial table with the qualify flop, both new flops and the tapped nets' slew before routing, and the same table after routing: the buf_4 cost 0.20 ns at the flop and broke the slew limit where it took the buf_4 that a select needed, the taps cost the qualify flop 0.49 ns (+0.446 to -0.045 ns), and the structure kept moves the tests off the qualify flop (run r25)
+   * - DR-26
+     - Attempt 2 rewrites the RTL patch to new registers while attempts 1 and 3 may build others; if another attempt is kept, make applies the rewritten patch and the map names registers that the RTL lacks, and the capture check and equivalence fail.
+     - major
+     - One setting, ``REVC_STRUCTURE``, picks both revision C's RTL patch (``eco/revc_STRUCTURE_rtl.patch``) and the plan's structure, which writes the map, and the kept attempt sets it; the goal on rerouted nets and the pending rows follow the attempt kept.
+     - The equivalence script with the map, the capture check through the map and the sign-off run on the kept attempt's netlist, in the release's ``make signoff`` (runs r25 and r26)

@@ -194,7 +194,7 @@ chain clock    flops in revision A
 The lengths are those that the stitch step printed for revision A (``make global``).
 Revision B's chain 2 holds its four LOWLIGHT_GAIN flops as well and is 687 flops long.
 The 100 MHz grade has its own chains, of 695 or 696 flops on pix_clk (chains 1, 3, 5 and 6 have 696), each with its share of the 86 spare flops, and 53 on reg_clk, given in its own scan view.
-Revision C has the grade's chains, and the spare flop that holds ``qualify_blue_s19`` (``spare_85_flop``) stays where it was in chain 1.
+Revision C has the grade's chains: the spare flops that hold ``red_departs_s19`` (``spare_85_flop``) and ``blue_departs_s19`` (``spare_66_flop``) stay where they were, in chains 1 and 2, and the grade's qualify flop holds ``common_s19``.
 
 A tester drives the block in two test modes:
 
@@ -342,7 +342,7 @@ revision C        10.0 ns      0x000C     the grade's base layers, new metal onl
 ================= ============ ========== ========================================= ===================================
 
 Revision C shares every base layer (diffusion to li1, with every cell in its place) with the grade, so one set of base masks serves both, and only the masks from li1's contacts (mcon) to met4 and its vias differ.
-Its timing models, SPEF, netlists and scan chain view are its own, and its chain view names ``spare_85_flop`` where the RTL has ``qualify_blue_s19``, as the map beside its ECO (``spare_map.txt``) gives.
+Its timing models, SPEF, netlists and scan chain view are its own, and its chain view names ``spare_85_flop`` and ``spare_66_flop`` where the RTL has ``red_departs_s19`` and ``blue_departs_s19``, and ``u_correct.qualify_s19$_DFF_P_`` where it has ``common_s19``, as the map beside its ECO (``spare_map.txt``) gives.
 A chip must take each product's own views.
 
 The 100 MHz grade

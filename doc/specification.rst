@@ -529,28 +529,53 @@ Revision C in metal only
 From release 1.3 the grade's base layers are frozen, and revision C is made on its routed database from spare cells and metal alone.
 Every cell, fill included, keeps its master, place and orientation, and pins, outline and power grid stay as they are.
 
-In the RTL the new register ``qualify_blue_s19`` sits behind the clock gate of stage 19.
-In the layout it is a spare flop on its ungated leaf, with a spare mux that holds its value while the gate's enable (``valid[18]``) and test enable are both low, as the gate would.
-The existing flop ``qualify_s19`` holds ``qualify_red_s19``.
-A map from each flop that the change takes to the RTL register it holds goes with the layout, and the scan view, shift and capture checks of revision C read it.
+Registers.
+From release 1.4 the stage 19 register that held the whole qualify test holds the common tests alone (``common_s19``), and two one-bit registers beside it hold each channel's own chroma test (``red_departs_s19`` and ``blue_departs_s19``).
+In cycle 19 each channel's select is ``common_s19`` AND that channel's test.
+The two chroma registers hold their test low where the channel departs, the polarity in which the grade's netlist has it, so that their flops take the tested nets as they are.
+They load on every pix_clk edge, without a clock gate.
+That is exact at the ports: the stage 20 registers load only under ``valid[19]``, one edge after the ``valid[18]`` edge at which ``common_s19`` and the two chroma registers take the same pixel, so a value taken at a bubble, in a gap inside a row or between stripes, or after reset is never used.
+In the layout each is a spare flop on its ungated leaf with D straight from the tested net, with no hold mux and no enable gate.
 
-The change is planned on the grade's routed netlist.
-The nets that give each channel's chroma test, the common tests, the read load and the REVISION address are found by their function, on random register values through the cells' Liberty functions, with every read address drawn, and each new next state is built from spare gates up to two deep, chosen for its depth from the registers and for the wire to the clusters that hold the gates.
-A net is taken only if it reads no register outside those of the function it stands for, since such a net can match on every value drawn and still differ.
-On the grade of release 1.3 the plan takes 13 spares:
+Layout.
+The flop of ``common_s19`` is the grade's qualify flop: the two inputs of the gate ahead of its D that took the chroma tests now take the common tests' net again, so that the gate gives the common tests alone, and each chroma net drives only its new flop.
+The qualify flop's fan-out of 40 loads keeps its buffering: a branch that serves one channel alone is driven by that channel's select, and the loads of the other channel inside it move to a spare buf_4.
+Each select is a NOR2 of the inverted common tests and the channel's register, with an inverter for the inverted select, since the spares have no AND2 and the scan flop has no inverted output.
+The ECO of release 1.4 takes 13 spares and routes 27 nets again:
 
-================================ ==================================================== =========
-function                         spares                                               cluster
-================================ ==================================================== =========
-``qualify_blue_s19`` and hold    flop, mux and two NOR2                               85
-blue select to 20 loads          buf_4, and an inverter for the loads that invert it  85
-``qualify_red_s19``              NOR2                                                 66
-a read of REVISION               NAND2 and NOR2                                       83
-REVISION bits 0 to 2             XOR2, mux and NOR2 with an inverter                  83
-================================ ==================================================== =========
+================================ ===================================================== =========
+function                         spares                                                cluster
+================================ ===================================================== =========
+``red_departs_s19``              flop, D from the red test (a nor2_1, 63 um away)       85
+red's selects                    NOR2 and inverter; buf_4 to the 11 inverted loads,     85
+                                 the grade's inv_2 branch to the 9 true loads
+``blue_departs_s19``             flop, D from the blue test (an o21a_1, 76 um away)     66
+blue's selects                   NOR2 and inverter to the grade's inv_2 branch of 20    66
+                                 loads and the inverters below it
+``common_s19``                   none: two inputs of the qualify flop's gate moved      n/a
+a read of REVISION               NAND2 and NOR2                                        83
+REVISION bits 0 to 2             XOR2, mux and NOR2 with an inverter                   83
+================================ ===================================================== =========
 
-The plan routes 31 nets again: the 13 spares' inputs and outputs, the existing nets that they tap or leave, and the tie nets of the clusters whose inputs they take, so the change's sign-off bounds the rerouted nets at 31.
-The router moves neighbouring wires and clock trunks to make way, whatever their wire type, so these nets are routed on met1 to met4 in a session that holds every other net as special wiring, and only their wiring is taken into the grade's DEF.
+One buf_4 is taken, in cluster 85; clusters 66 and 83 give none.
+The change's sign-off bounds the rerouted nets at 27: the 13 spares' inputs and outputs, the existing nets that they tap or leave, and the tie nets of the clusters whose inputs they take.
+
+Choosing the circuit.
+The nets that the change needs are found by their function on the grade's routed netlist, on random register values through the cells' Liberty functions, with every read address drawn, and a net is taken only if it reads no register outside those of the function it stands for, since such a net can match on every value drawn and still differ.
+Each candidate circuit (which flop takes which channel, from the two clusters nearest each test's driver; a tap on a drive-1 driver with or without a buf_4 beside the driver; and the two register structures) is made on a copy of the grade's routed database and timed before routing, its new and changed nets estimated from their placed pins with the wire scaled by the ratio of extracted to estimated capacitance on release 1.3's routed change (1.63), and every other net with sign-off's extraction.
+The candidate kept has the best worst slack over its new flops, ``common_s19``, the stage 20 colour registers and REVISION's flops, among those with no pin over a slew or capacitance limit; that replaces release 1.3's rule of thumb of levels and wire.
+Before routing it gave +0.107 ns at red's new flop, and after routing +0.106 ns (run r25).
+
+Routing.
+The router moves neighbouring wires and clock trunks to make way, whatever their wire type, so the change's nets are routed on met1 to met4 in a session that holds every other net as special wiring, and only their wiring is taken into the grade's DEF.
 An antenna fault on a rerouted net is mended by a layer jumper or a cluster's spare diode, never by a new cell.
 A check of the project's own counts the spares taken, lists the layers whose shapes change, and fails where the wiring of any other net differs from the grade's.
+A map from each flop that the change takes to the RTL register it holds goes with the layout; the scan view, shift and capture checks read it, and the equivalence script takes it as a register correspondence.
 
+The next base layout.
+Release 1.3's change missed 10 ns and release 1.4's meets it with 0.106 ns, and both are bound by the same few things, which the grade's next base layout would change for a change like this; none of it is built:
+
+- Spare AND2 and OR2 cells. Each select here takes a NOR2 and an inverter for want of an AND2, and the first attempt spent a NOR2 and a 0.72 ns hold mux on the same want (runs r22 and r25).
+- A higher-drive spare beside each cluster's gates. One buf_4 a cluster serves one heavy net: here red's 11 inverted select loads took cluster 85's, and release 1.3's drive-1 spare on 10 loads reached 1.04 ns of transition against the 0.75 ns limit (run r22).
+- Denser clusters, and a second flop in each, where late changes are likely, as around the qualify logic of stage 18. The nearest two flops lay 63 and 76 um from the tests that they take, whose drivers are drive-1 cells; the 63 um tap makes the red test's nor2_1 0.13 ns slower (0.194 to 0.321 ns), and the slack left is 0.106 ns (run r25). Clusters stand about 190 um apart in x and 200 um in y.
+- Spare flops on leaves of the tree that the logic they serve uses. The ungated leaf of cluster 85 gives its flop 0.32 ns less time than the gated qualify flop beside the tests, by clock latency and the common path of the tree (run r25).
