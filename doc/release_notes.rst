@@ -2,6 +2,91 @@
 Pecten-PFC release notes
 ========================
 
+Release 1.4
+===========
+
+Release 1.4 closes revision C of the 100 MHz grade in metal only, on the grade's routed database as released in 1.3, whose base layers stay frozen.
+Revisions A and B and the grade are not changed: ``make signoff`` rebuilds them with release 1.3's figures and DEF checksums.
+
+The four products are built by one ``make signoff`` from a fresh clone at commit 00e3d6f, not moved during the run (run r26), and ``signoff run --release`` is run on all four from the working checkout (run r27).
+Every part of the ``make signoff`` run passed, and all four products give SIGNOFF PASS in both runs: revision C is signed off.
+
+Changes
+-------
+
+- Revision C's registers: the stage 19 register that held the whole qualify test holds the common tests alone (``common_s19``), and two one-bit registers hold each channel's chroma test (``red_departs_s19``, ``blue_departs_s19``), low where the channel departs, as the grade's netlist has the tests.
+  They load on every pix_clk edge without a clock gate, which is exact at the ports since stage 20 loads only under ``valid[19]`` (design review DR-23).
+  The RTL patch is ``eco/revc_common_rtl.patch``; the bench patch and its four worked examples are unchanged.
+- Revision C's ECO takes 13 spares and routes 27 nets: each chroma register is a spare flop on its ungated leaf with D straight from the tested net, each select a NOR2 and an inverter driving the grade's own select branches or a spare buf_4 (one, in cluster 85), and the qualify flop's gate takes the common tests' net in place of the tests (DR-24, DR-25).
+- The ECO's circuit is chosen by timing before routing (``make revc-trial``): each candidate is made on the grade's routed database and timed with its nets estimated from the placed pins, scaled by the extracted-to-estimated ratio of release 1.3's routed change, and sign-off's extraction on the rest (DR-25).
+- ``REVC_STRUCTURE`` in the Makefile picks revision C's RTL patch and the ECO plan's register structure, and so its map, together (DR-26).
+- The equivalence script takes an ECO's map as a register correspondence (``--map``), and ``make revc-equiv-wrong-map`` sees it fail on a netlist whose two chroma flops have their inputs swapped.
+- The change's bound on rerouted nets is 27, and ``signoff/pending`` is empty.
+
+Revision C's three attempts
+---------------------------
+
+All three are metal-only changes on the same base; figures are func at ss_100C_1v60.
+
+=============================== ======================== ========================= ==========================
+figure                          attempt 1 (release 1.3)  attempt 2                 attempt 3 (kept)
+=============================== ======================== ========================= ==========================
+registers                       ``qualify_red_s19`` and  ``qualify_s19`` and the   ``common_s19`` and the
+                                ``qualify_blue_s19``     two chroma registers      two chroma registers
+blue's flop                     spare flop with a hold   spare flop on its         spare flop on its
+                                mux and NOR2             ungated leaf, no gate     ungated leaf, no gate
+how chosen                      rule of thumb of levels  timing of 8 candidates    timing of 8 candidates
+                                and wire                 before routing            before routing
+routed                          yes (run r22)            no: no-go before routing  yes (run r25)
+worst setup                     -0.939 ns (sign-off)     -0.045 ns (trial)         +0.108 ns (sign-off)
+new flops' D                    -0.939 ns (blue)         +0.058 ns (red, trial)    +0.106 ns (red), +0.332 ns (blue)
+setup endpoints failing         2                        1, the qualify flop       0
+                                                         (trial)
+pins over slew or capacitance   21 and 1                 0 (trial)                 0
+spares, nets rerouted           13, 31                   13, 26 (planned)          13, 27
+equivalence script              no answer                not run                   EQUIVALENT, with the map
+=============================== ======================== ========================= ==========================
+
+Attempt 2 kept the qualify register's function and tapped the chroma nets beside it; the taps slowed the qualify flop's D by 0.49 ns, and its new flops' D slack was not clearly positive, so it was dropped before routing.
+Attempt 3 moved the tests off the qualify flop, which then holds the common tests alone, and is kept.
+
+What ships
+----------
+
+Revisions A and B ship the views of release 1.1, and the grade those of release 1.3.
+Revision C's views are rebuilt into ``build/pecten_pfc_100mhz_revc/handoff/pecten_pfc_100mhz_revc``, the same 20 files, checked against its layout, and it ships signed off.
+
+Verdicts
+--------
+
+========================================== ================== ================== ================== ==================
+check                                      revision A         revision B         100 MHz grade      revision C
+========================================== ================== ================== ================== ==================
+whole sign-off run, ``make signoff``       SIGNOFF PASS (r26) SIGNOFF PASS (r26) SIGNOFF PASS (r26) SIGNOFF PASS (r26)
+``signoff run --release``                  SIGNOFF PASS (r27) SIGNOFF PASS (r27) SIGNOFF PASS (r27) SIGNOFF PASS (r27)
+setup func at ss_100C_1v60                 +0.789 ns          +0.446 ns          +0.314 ns          +0.108 ns
+equivalence script of the ECO layout       n/a                pass               n/a                pass, with the map
+the same on a swapped netlist              n/a                n/a                n/a                fails, as it must
+go or no-go table before routing           n/a                n/a                n/a                go (candidate
+                                                                                                    common-0)
+metal-only wiring check                    n/a                n/a                n/a                pass
+scan view, SCE check and shift             pass               pass               pass               pass
+capture check                              pass               pass               pass               pass, by the map
+four-state reset simulation                pass               pass               pass               pass
+clock report                               written            written            written            written
+floorplan check on the routed DEF          pass               pass               pass               pass
+SRAM read report                           written            written            written            written
+views against the layout                   pass               pass               pass               pass
+outline and pins against revision A        n/a                pass               pass               pass (the grade's)
+========================================== ================== ================== ================== ==================
+
+Open items
+----------
+
+- Revision C's setup slack is 0.108 ns, limited by a 63 um tap on a nor2_1 and by the ungated leaf of the spare flop; the specification gives what the grade's next base layout would change for such a change, which is not built.
+- Given a wrong map on the right netlist, the equivalence script fails because the checker gives no answer, not by a verdict of not equivalent.
+- The open items of release 1.2 stand for the 85 MHz products and the grade.
+
 Release 1.3
 ===========
 

@@ -538,7 +538,7 @@ That is exact at the ports: the stage 20 registers load only under ``valid[19]``
 In the layout each is a spare flop on its ungated leaf with D straight from the tested net, with no hold mux and no enable gate.
 
 Layout.
-The flop of ``common_s19`` is the grade's qualify flop: the two inputs of the gate ahead of its D that took the chroma tests now take the common tests' net again, so that the gate gives the common tests alone, and each chroma net drives only its new flop.
+The flop of ``common_s19`` is the grade's qualify flop: the two inputs of the gate ahead of its D (an a21oi_1) that took the chroma tests now take the net of the common tests, which its third input already takes, so that the gate gives the common tests alone, and each chroma net drives only its new flop.
 The qualify flop's fan-out of 40 loads keeps its buffering: a branch that serves one channel alone is driven by that channel's select, and the loads of the other channel inside it move to a spare buf_4.
 Each select is a NOR2 of the inverted common tests and the channel's register, with an inverter for the inverted select, since the spares have no AND2 and the scan flop has no inverted output.
 The ECO of release 1.4 takes 13 spares and routes 27 nets again:

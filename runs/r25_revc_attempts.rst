@@ -53,6 +53,17 @@ Attempt 2: dropped before routing
 
 Attempt 2 (``split``) finds the two tests as nets of their own, both inverted (``_16794_`` from a nor2_1 for red, ``_16762_`` from an o21a_1 for blue, each the only other load an a21oi_1 ahead of the qualify flop), and the qualify flop's fan-out in branches: an inv_2 whose 9 loads are all red, and an inv_2 whose subtree holds 20 blue and 11 red loads.
 Its best candidate without a pin over a limit, split-0, gives +0.058 ns at red's new flop and -0.045 ns at the qualify flop, whose D the two taps slow by 0.49 ns (the grade has +0.446 ns there).
+Its worst path in the trial is the blue test to the qualify flop, whose o21a_1 now drives the 76 um tap to cluster 66 (0.562 ns where the grade has 0.240 ns):
+
+::
+
+     0.104   12.844 ^ _31505_/Y (sky130_fd_sc_hd__nand2_1)
+     0.562   13.406 ^ _31506_/X (sky130_fd_sc_hd__o21a_1)
+     0.270   13.676 v _31541_/Y (sky130_fd_sc_hd__a21oi_1)
+     0.000   13.676 v u_correct.qualify_s19$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_1)
+             13.632   data required time
+             -0.045   slack (VIOLATED)
+
 The new flops' D slack is not clearly positive (below the 0.1 ns margin), so attempt 2 was dropped and not routed.
 Its RTL patch (``eco/revc_split_rtl.patch``) passed the bench with the worked examples and the gaps test, coverage and mutants (``make ci-revc`` with that patch as revision C's: bench 16 of 16, coverage 3 of 3, mutants 2 of 2).
 
@@ -81,6 +92,8 @@ Its candidate common-0 has the best worst slack with no pin over a limit, and it
     revision C func ss_100C_1v60: setup 0.106 (tns 0.000), hold 0.515 (tns 0.000)
     revision C func ff_n40C_1v95: setup 3.245 (tns 0.000), hold 0.122 (tns 0.000)
 
+The search for the tests' nets covered eight levels and 600 nets of the qualify flop's cone; the circuit takes the tests as nets, so it needs no gate search for them, and no signal registered in cycle 18 in their place.
+The REVISION change is release 1.3's, two spare gates deep at most over each target's 150 nearest nets.
 Blue's branch counts the 31 end loads of its subtree: 20 blue, and the 11 red that move to the buf_4, after which it serves blue alone.
 One buf_4 is taken (cluster 85, red's 11 inverted loads); the other three select nets are the grade's branches.
 The same endpoints and nets before and after routing (``make revc-routed-table``):
@@ -131,6 +144,7 @@ Sign-off
 --------
 
 The first sign-off run of this layout failed only where ``signoff/pending`` still held release 1.3's rows of revision C (slack, slew, capacitance), under which nothing fails any more, and on the record of figures; those rows were removed.
+Its bench ran the twelve runs of revision C's design file on the RTL, the gaps test among them (gaps inside rows, at row starts and between stripes, checked against the model) and the thresholds test with the four worked examples, and its gate simulation ran the same twelve on the synthesis netlist and on the ECO netlist, each from four start states (three random and all ones), with every run passing; mutants passed on the new RTL.
 The run with ``--record`` on the same layout gave SIGNOFF PASS, setup +0.108 ns (0.10774) at 10 ns, hold +0.122 ns, 160.64 mW, 19,618 cells at synthesis, 27 nets rerouted of 27, and no cell added, removed, resized or moved.
 
 The equivalence script
@@ -151,6 +165,8 @@ The pending row ``revc-equiv`` was removed.
 
 Not checked
 -----------
+
+Attempt 2 was not routed, so its ECO netlist was not simulated, proved or signed off; only its RTL ran the bench, coverage and mutants.
 
 The candidates are bounded to the two flops nearest each test's driver and to a buf_4 in the cluster nearest the driver; select gates and buffers go to the clusters nearest their loads, and no other placement of them was timed.
 The trial's wire scale comes from one routed change, attempt 1's.

@@ -39,6 +39,12 @@ r23   make signoff, revision B     SIGNOFF PASS      +0.446  0     +0.122  0    
 r23   make signoff, 100 MHz grade  SIGNOFF PASS      +0.314  0     +0.122  0        0     301,657 um2   ce279e4
 r23   make signoff, revision C     SIGNOFF OPEN      -0.939  -1.39 +0.122  0        0     301,657 um2   ce279e4
 r24   release runs, four products  PASS; C FAIL      -0.939  -1.39 +0.121  0        0     n/a           ce279e4
+r25   revision C, attempts 2 and 3 SIGNOFF PASS      +0.108  0     +0.122  0        0     301,657 um2   5f72678
+r26   make signoff, revision A     SIGNOFF PASS      +0.789  0     +0.121  0        0     279,940 um2   00e3d6f
+r26   make signoff, revision B     SIGNOFF PASS      +0.446  0     +0.122  0        0     281,887 um2   00e3d6f
+r26   make signoff, 100 MHz grade  SIGNOFF PASS      +0.314  0     +0.122  0        0     301,657 um2   00e3d6f
+r26   make signoff, revision C     SIGNOFF PASS      +0.108  0     +0.122  0        0     301,657 um2   00e3d6f
+r27   release runs, four products  SIGNOFF PASS      +0.108  0     +0.121  0        0     n/a           00e3d6f
 ===== ============================ ================= ======= ===== ======= ======== ===== ============= ========
 
 The r04 slack is that of the regulariser stage alone.
@@ -53,3 +59,6 @@ The r22 slacks are revision C's in the flow's timing on sign-off's extraction (s
 The picture ``grade_100mhz.png`` is of the grade as built in run r20, drawn by ``make runs/grade_100mhz.png``, and ``grade_100mhz_spares.png`` marks its 86 spare clusters (``make runs/grade_100mhz_spares.png``).
 The pictures ``revc.png`` and ``revc_eco.png`` are of revision C's layout of run r22, with the grade's spares in yellow and the 13 that the ECO takes in cyan (``make runs/revc.png``).
 The r23 and r24 figures are the sign-off command's; r24 gives the least slack and hold over the four products, and revision C's misses are those open in ``signoff/pending``.
+The r25 figures are those of revision C's sign-off run with ``--record`` on the layout of attempt 3, kept; the record of run r25 gives the trial table of 16 candidates, attempt 2 dropped before routing, and the routed figures before sign-off.
+The r26 and r27 figures are the sign-off command's; r27 gives the least slack and hold over the four products.
+The pictures ``revc.png`` and ``revc_eco.png`` are now of run r25's layout, with the 13 spares that it takes in cyan (``make runs/revc.png``).
