@@ -999,7 +999,7 @@ revc-equiv-wrong-map: $(REVC_ECO_DB) $(REVC_NETLIST)
 		$(EQUIV) --dir $(REVC_WRONG)/proof --flow-netlist $(REVC_NETLIST) --netlist $(REVC_WRONG)/swapped.v \
 		--map $(REVC_ECO_DIR)/spare_map.txt > $(REVC_WRONG)/equiv.log 2>&1; then cat $(REVC_WRONG)/equiv.log; \
 		echo "revc-equiv-wrong-map: FAIL, the swapped netlist passed"; false; \
-	elif grep -q 'Verdict: NOT-EQUIVALENT' $(REVC_WRONG)/equiv.log; then grep -h 'Verdict' $(REVC_WRONG)/equiv.log; \
+	elif grep -q '^equiv: FAIL, exit 1 ' $(REVC_WRONG)/equiv.log; then grep -h '^equiv: FAIL' $(REVC_WRONG)/equiv.log; \
 		echo "revc-equiv-wrong-map: pass, the equivalence script found the swapped netlist not equivalent"; \
 	else cat $(REVC_WRONG)/equiv.log; echo "revc-equiv-wrong-map: FAIL, no verdict of not equivalent"; false; fi
 

@@ -44,7 +44,7 @@ setup endpoints failing         2                        1, the qualify flop    
                                                          (trial)
 pins over slew or capacitance   21 and 1                 0 (trial)                 0
 spares, nets rerouted           13, 31                   13, 26 (planned)          13, 27
-equivalence script              no answer                not run                   EQUIVALENT, with the map
+equivalence script              no answer                not run                   pass, with the map
 =============================== ======================== ========================= ==========================
 
 Attempt 2 kept the qualify register's function and tapped the chroma nets beside it; the taps slowed the qualify flop's D by 0.49 ns, and its new flops' D slack was not clearly positive, so it was dropped before routing.

@@ -151,17 +151,28 @@ The equivalence script
 ----------------------
 
 The equivalence script now takes the ECO's map as a register correspondence (``--map``): in its copy of the layout netlist it names each mapped flop and its output as synthesis names the RTL register (``scripts/map_registers.py``).
-On this ECO it gives EQUIVALENT, with the map and, as a probe, without it.
-With red's and blue's flops swapped in the map of the right netlist, the checker gave no answer, so the script failed: once INCONCLUSIVE after 7 minutes ("no relation between the registers was found"), and once, on a loaded machine, at its budget of 30 minutes ("47 compare points are not decided").
-On a copy of the ECO netlist with the D inputs of the two flops swapped, so that the map is wrong for both, it gives NOT-EQUIVALENT (``make revc-equiv-wrong-map``, 3 minutes):
+On this ECO the checker proves the layout equal to the RTL, with the map and, as a probe, without it, and the script passes.
+With red's and blue's flops swapped in the map of the right netlist, the checker gave no answer, so the script failed: once after 7 minutes, finding no relation between the registers, and once, on a loaded machine, at its budget of 30 minutes with 47 compare points undecided.
+On a copy of the ECO netlist with the D inputs of the two flops swapped, so that the map is wrong for both, the checker finds the two designs not equivalent (``make revc-equiv-wrong-map``, 3 minutes):
 
 ::
 
     swap inputs: spare_85_flop/D now on _16762_, spare_66_flop/D on _16794_
-    Verdict: NOT-EQUIVALENT (exit 1)
+    equiv: FAIL, exit 1 (0 equivalent, 1 not equivalent, 2 no answer, 3 to 5 refused or broken)
     revc-equiv-wrong-map: pass, the equivalence script found the swapped netlist not equivalent
 
 The pending row ``revc-equiv`` was removed.
+
+Bad inputs
+----------
+
+Each new script was seen to fail on a bad input:
+
+- ``scripts/spef_filter.py`` on a list of attempt 1's touched nets without its new nets named as new: ``spef filter: FAIL, 13 named nets are not in the file``.
+- ``scripts/trial_table.py`` on a candidate's trial file without its worst-slack line: ``trial table: FAIL, ... lacks a figure``.
+- ``scripts/map_registers.py`` on a map naming a register that synthesis lacks (``synthesis has no flop whose Q is u_correct.no_such_register``), and, after a check was added for it, on a map that gives two flops the same register (``the map names a register twice``).
+- ``scripts/swap_inputs.py`` on a cell that the netlist lacks (``spare_99_flop with pin D found 0 times``).
+- The equivalence script on the swapped netlist, above.
 
 Not checked
 -----------

@@ -52,9 +52,9 @@ The clone's trial table equals run r25's byte for byte, and its ECO took the sam
     eco: 69 edits, 13 spare cells taken, 27 nets to route
     eco route: 27 nets routed, 0 spare diodes taken, 0 violations
     revision C func ss_100C_1v60: setup 0.106 (tns 0.000), hold 0.515 (tns 0.000)
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free ...
+    equiv: register correspondence from build/pecten_pfc_100mhz_revc/eco/spare_map.txt
+    map registers: 3 flops named as their registers, 15 names replaced
     equiv: pass
-    Verdict: NOT-EQUIVALENT (exit 1)
     revc-equiv-wrong-map: pass, the equivalence script found the swapped netlist not equivalent
     metal only: pass
     capture: pass

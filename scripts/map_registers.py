@@ -5,7 +5,8 @@ correspondence for the equivalence script.
 The map has one line a flop: its instance in the ECO netlist and the RTL register that it holds.
 Each register's flop and output net are named as the synthesis of the RTL names them, found in
 that netlist by the register's name on a flop's Q. A register that synthesis lacks, a flop that
-the ECO netlist lacks and a name that the ECO netlist already uses all fail."""
+the ECO netlist lacks, a flop or register named twice in the map and a name that the ECO netlist
+already uses all fail."""
 
 import argparse
 import re
@@ -57,6 +58,11 @@ def main():
     entries = [line.split() for line in open(args.map) if line.strip()]
     if not entries or any(len(entry) != 2 for entry in entries):
         fail(f"{args.map} is empty or has a line that is not a flop and a register")
+    for column, what in ((0, "flop"), (1, "register")):
+        names = [entry[column] for entry in entries]
+        twice = sorted({name for name in names if names.count(name) > 1})
+        if twice:
+            fail(f"the map names a {what} twice: {', '.join(twice)}")
     renames = []
     for flop, register in entries:
         new_flop = flop_of(synthesis, register)
