@@ -10,6 +10,7 @@ Revisions A and B and the grade are not changed: ``make signoff`` rebuilds them 
 
 The four products are built by one ``make signoff`` from a fresh clone at commit 00e3d6f, not moved during the run (run r26), and ``signoff run --release`` is run on all four from the working checkout (run r27).
 Every part of the ``make signoff`` run passed, and all four products give SIGNOFF PASS in both runs: revision C is signed off.
+Later commits change documents and run records, the line that ``make revc-equiv-wrong-map`` looks for in the equivalence script's output, and a check of ``scripts/map_registers.py`` against a map that names a flop or register twice; none of them changes a layout, netlist or view.
 
 Changes
 -------
