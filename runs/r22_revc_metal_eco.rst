@@ -19,12 +19,7 @@ The plan now builds each new next state from the nets within reach, up to two sp
 With the address drawn uniformly, an early plan took a net that matched REVISION's read only on the addresses that the vectors had drawn; the drawn addresses found it.
 
 On the grade synthesised with its constraints (run r20), the OR of the two chroma tests is built of two nets again.
-The first such plan drew the read address at random in a third of the vectors, and the equivalence script found it wrong after a read of 0x2E:
-
-::
-
-    Verdict: NOT-EQUIVALENT (exit 1)
-    the designs differ at reg_rdata[0] in frame 26; suspect cell _31176_ (sky130_fd_sc_hd__a22oi_1)
+The first such plan drew the read address at random in a third of the vectors, and the equivalence script found it wrong after a read of 0x2E: the checker proved the designs different at ``reg_rdata[0]`` in frame 26 and named the cell ``_31176_`` (an a22oi_1) as the suspect, and the script failed with exit 1.
 
 A second plan drew every address once with the read loaded, and took for the address decode a net (``_16431_``) that also reads ``cfg_strength[0]``; it matched on every vector drawn, since each address came with one value of that register, and the script again found a difference, after a read of 0xE8 (suspect ``spare_83_xor``).
 The plan now offers a net to a target only where every register behind it is one that the target reads, and its result is:

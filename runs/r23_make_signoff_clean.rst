@@ -38,7 +38,7 @@ From the log:
     metal only: pass
     sram: worst read slack 2.420 ns at ss_100C_1v60                           (the grade and revision C)
     status_port: pass, 840 trials over 21 request phases                      (the grade and revision C)
-    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found   (revision C's equivalence script)
+    equiv: FAIL, exit 2 (0 equivalent, 1 not equivalent, 2 no answer, 3 to 5 refused or broken)   (revision C's equivalence script)
 
 The lock is not applicable in a clone outside the working tree; the release runs of run r24 compared it.
 
