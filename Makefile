@@ -31,7 +31,10 @@ FLOW_SETTINGS ?=
 # sign-off modes, each with constraints/MODE.sdc
 MODES := func shift capture
 FLOW_SDC := constraints/flow.sdc
-FLOORPLAN_TCL := flow/setup.tcl flow/constraints.tcl flow/settings.tcl $(FLOW_SETTINGS) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl
+# a derivative's own floorplan additions, sourced by flow/floorplan.tcl
+FLOORPLAN_EXTRA ?=
+FLOORPLAN_TCL := flow/setup.tcl flow/constraints.tcl flow/settings.tcl $(FLOW_SETTINGS) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl \
+	$(FLOORPLAN_EXTRA)
 PLACE_TCL := flow/setup.tcl flow/constraints.tcl flow/settings.tcl $(FLOW_SETTINGS) flow/scan.tcl flow/spares.tcl flow/place.tcl
 CTS_TCL := flow/corners.tcl flow/constraints.tcl flow/settings.tcl $(FLOW_SETTINGS) flow/spares.tcl flow/extract.tcl flow/cts.tcl flow/timing.tcl
 ROUTE_TCL := flow/corners.tcl flow/constraints.tcl flow/settings.tcl $(FLOW_SETTINGS) flow/spares.tcl flow/extract.tcl flow/route.tcl flow/timing.tcl
@@ -54,7 +57,7 @@ SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 # the name of the layout that the flow builds, in the names of its hand-off and check folders
 LAYOUT_NAME ?= reva
 
-export THREADS PLATFORM_DIR VIEWS_DIR FLOW_SDC CONSTRAINTS_DIR FLOW_SETTINGS SLOW_LIB TYPICAL_LIB FAST_LIB
+export THREADS PLATFORM_DIR VIEWS_DIR FLOW_SDC CONSTRAINTS_DIR FLOW_SETTINGS FLOORPLAN_EXTRA SLOW_LIB TYPICAL_LIB FAST_LIB
 export DONT_USE_CELLS := $(DONT_USE_CELLS)
 export FLOW_BUILD := $(FLOW_DIR)
 
@@ -216,11 +219,21 @@ $(FINAL_DB): $(STAMPS)/repair
 	done; done
 endif
 
-# CI: bench, coverage and mutants, the register file's STATUS test, then the flow through global
-# placement with its checks
+# CI in three lanes side by side: revision A's bench, coverage and mutants, the register file's
+# STATUS tests, then its flow through global placement with its checks; the grade's and revision
+# C's configurations; the compact derivative's flow and checks
+.PHONY: ci-reva ci-grades
 ci:
+	$(MAKE) --no-print-directory -j3 ci-reva ci-grades ci-compact
+
+ci-reva:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
-	$(MAKE) status-sim status-port-sim ci-flow equiv early check-floorplan ci-capture ci-grade ci-revc
+	$(MAKE) --no-print-directory status-sim status-port-sim ci-flow equiv early check-floorplan ci-capture
+
+# The lane's sources are made before it starts, so that no two lanes make them at once.
+ci-grades: $(GRADE_RTL) $(REVB_BENCH) $(REVC_RTL) $(REVC_BENCH)
+	$(MAKE) --no-print-directory ci-grade
+	$(MAKE) --no-print-directory ci-revc
 
 # CI: the scan view and the capture check on the placed netlist
 .PHONY: ci-capture
@@ -349,6 +362,21 @@ path-compare: $(FINAL_DB)
 		> $(COMPARE_DIR)/compare.txt || (tail -20 $(COMPARE_DIR)/compare.txt; false)
 	@tail -18 $(COMPARE_DIR)/compare.txt
 
+# a global route of a placed stage with the routing stage's settings, its overflow, and the demand
+# against capacity across the channels, the gap and the logic spine, with a map of it
+CONGESTION_STAGE ?= place
+CONGESTION_DIR ?= $(FLOW_DIR)/congestion_$(CONGESTION_STAGE)
+
+.PHONY: congestion
+congestion: $(FLOW_DIR)/$(CONGESTION_STAGE).odb
+	@mkdir -p $(CONGESTION_DIR)
+	CONGESTION_STAGE=$(CONGESTION_STAGE) CONGESTION_OUT=$(CONGESTION_DIR) $(PNR) flow/congestion.tcl \
+		> $(CONGESTION_DIR)/route.log 2>&1 || (tail -20 $(CONGESTION_DIR)/route.log; false)
+	@grep -E 'GRT-9038|^(met[1-4]|Total) ' $(CONGESTION_DIR)/route.log | tail -n 6
+	python3 scripts/route_demand.py --guide $(CONGESTION_DIR)/route.guide --plan $(FLOW_DIR)/floorplan.json \
+		--tech-lef $(TECH_LEF) --map $(CONGESTION_DIR)/demand.png > $(CONGESTION_DIR)/demand.txt
+	@cat $(CONGESTION_DIR)/demand.txt
+
 # constraints and taps of the placed layout, by signoff
 early: $(PLACED)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def
@@ -357,11 +385,13 @@ early: $(PLACED)
 # where the layout has spares (SPARE_REACH in um)
 CHECK_DEF ?= $(FLOW_DIR)/place.def
 SPARE_REACH ?=
+# a derivative's own targets for the check (utilisation, slot, spare clusters)
+CHECK_FLOORPLAN_ARGS ?=
 
 check-floorplan: $(PLACED)
 	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --floorplan-def $(FLOW_DIR)/floorplan.def \
 		--tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) $(addprefix --macro-lef ,$(filter %.lef,$(SRAM_VIEWS))) \
-		--plan $(FLOW_DIR)/floorplan.json $(if $(SPARE_REACH),--spare-reach $(SPARE_REACH))
+		--plan $(FLOW_DIR)/floorplan.json $(if $(SPARE_REACH),--spare-reach $(SPARE_REACH)) $(CHECK_FLOORPLAN_ARGS)
 
 # a picture of each stage, drawn from its DEF
 PICTURES := $(FLOW_DIR)/floorplan.png $(FLOW_DIR)/global.png $(FLOW_DIR)/place.png $(FLOW_DIR)/cts.png $(FLOW_DIR)/final.png
@@ -1070,9 +1100,79 @@ runs/revc.png runs/revc_eco.png &: $(REVC_ECO_DB) flow/spare_picture.tcl
 grade-status-port-sim: $(GRADE_RTL)
 	$(MAKE) --no-print-directory status-port-sim STATUS_PORT_RTL="$(GRADE_RTL)" \
 		STATUS_PORT_SIM_DIR=$(GRADE_BUILD)/status_port_sim STATUS_PORT_DEFINES="PIX_PERIOD_NS=10.0"
+
+# The compact derivative: revision B's function at 85 MHz, built by the whole flow in a smaller
+# slot, in a build folder of its own, from a copy of revision B's RTL under the 85 MHz constraints
+# and the derivative's flow settings and floorplan additions. compact-TARGET makes TARGET of that
+# build, as grade-TARGET does for the grade.
+COMPACT := $(TOP)_compact
+COMPACT_SOURCES := compact
+COMPACT_DESIGN := $(COMPACT_SOURCES)/design.json
+COMPACT_BUILD := $(BUILD)/$(COMPACT)
+COMPACT_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(COMPACT_DESIGN)'))['files']))")
+COMPACT_SETTINGS := $(COMPACT_SOURCES)/flow.tcl
+COMPACT_FLOORPLAN := $(COMPACT_SOURCES)/floorplan.tcl
+
+# the floorplan check holds the derivative to its slot, its own utilisation, the next base's spare
+# clusters and the register block in the gap
+COMPACT_CHECK_ARGS := --utilisation 71 --slot 3330 1189 --next-base-spares --register-block-in-gap
+
+COMPACT_MAKE = $(MAKE) --no-print-directory GRADE_BUILD_OF=$(COMPACT) BUILD=$(COMPACT_BUILD) LAYOUT_NAME=compact REPAIR=1 \
+	RTL="$(COMPACT_RTL)" SPARE_REACH=150 FLOW_SETTINGS=$(COMPACT_SETTINGS) FLOORPLAN_EXTRA=$(COMPACT_FLOORPLAN) \
+	CHECK_FLOORPLAN_ARGS="$(COMPACT_CHECK_ARGS)" SIGNOFF_CONFIG=signoff/$(COMPACT).toml
+
+.PHONY: compact-rtl
+compact-rtl: $(COMPACT_RTL)
+
+$(STAMPS)/compact-rtl: FORCE
+	$(call stamp,$(RTL) eco/revb_rtl.patch,)
+
+$(COMPACT_RTL) &: $(STAMPS)/compact-rtl
+	rm -rf $(COMPACT_BUILD)/rtl
+	@mkdir -p $(COMPACT_BUILD)
+	cp -r rtl $(COMPACT_BUILD)/rtl
+	cd $(COMPACT_BUILD) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/revb_rtl.patch
+
+# The derivative's sign-off runs its function on revision B's bench.
+compact-signoff: $(REVB_BENCH)
+
+COMPACT_FINAL := $(COMPACT_BUILD)/repair
+
+# the derivative's pin map for the integration notes, from its final DEF, and the committed map
+# against the layout
+doc/pin_map_compact.rst: scripts/pin_map.py
+	$(MAKE) --no-print-directory compact-gds
+	python3 scripts/pin_map.py --def $(COMPACT_FINAL)/final.def --out $@
+
+.PHONY: compact-pins
+compact-pins: compact-gds
+	python3 scripts/pin_map.py --def $(COMPACT_FINAL)/final.def --out $(COMPACT_BUILD)/pin_map.rst
+	@tail -n +2 doc/pin_map_compact.rst > $(COMPACT_BUILD)/pin_map_committed.rst
+	@tail -n +2 $(COMPACT_BUILD)/pin_map.rst | diff -u $(COMPACT_BUILD)/pin_map_committed.rst - \
+		|| (echo "compact-pins: doc/pin_map_compact.rst differs from the layout"; false)
+	@echo "compact-pins: doc/pin_map_compact.rst matches the layout"
+
+# a STATUS error against its clear through the ports of the derivative's RTL
+.PHONY: compact-status-port-sim
+compact-status-port-sim: $(COMPACT_RTL)
+	$(MAKE) --no-print-directory status-port-sim STATUS_PORT_RTL="$(COMPACT_RTL)" \
+		STATUS_PORT_SIM_DIR=$(COMPACT_BUILD)/status_port_sim
+
+# CI: the derivative's flow through placement with the flow's own checks, its early sign-off run,
+# the floorplan check on the placed layout and the globally placed netlist against the RTL
+.PHONY: ci-compact
+ci-compact: $(COMPACT_RTL) $(REVB_BENCH)
+	$(COMPACT_MAKE) ci-flow
+	$(COMPACT_MAKE) early
+	$(COMPACT_MAKE) check-floorplan
+	$(COMPACT_MAKE) equiv
+
+compact-%: $(COMPACT_RTL) FORCE
+	$(COMPACT_MAKE) $(or $(GRADE_INNER_$*),$*)
 endif
 
-# Both revisions and the 100 MHz grade from the RTL, then their whole sign-off runs, one after the
+# Both revisions, the 100 MHz grade, its revision C and the compact derivative from the RTL, then
+# their whole sign-off runs, one after the
 # other. Every part runs and a failure stops none of the others. A part whose inputs failed (named after its colons) is
 # listed as failed without being tried, since it would only build them again.
 SIGNOFF_PARTS := gds handoff:gds check-views:handoff \
@@ -1089,7 +1189,11 @@ SIGNOFF_PARTS := gds handoff:gds check-views:handoff \
 	revc-metal-only:revc-eco revc-handoff:revc-eco revc-check-views:revc-handoff \
 	revc-scan-sim:revc-eco revc-capture-check:revc-eco revc-xprop-sim:revc-eco revc-clock-report:revc-eco \
 	revc-check-floorplan:revc-eco revc-sram-read:revc-eco revc-pins:revc-eco revc-status-port-sim \
-	revc-signoff:revc-eco
+	revc-signoff:revc-eco \
+	compact-gds compact-equiv:compact-gds compact-handoff:compact-gds compact-check-views:compact-handoff \
+	compact-scan-sim:compact-gds compact-capture-check:compact-gds compact-xprop-sim:compact-gds \
+	compact-clock-report:compact-gds compact-check-floorplan:compact-gds compact-sram-read:compact-gds \
+	compact-pins:compact-gds compact-status-port-sim compact-signoff:compact-gds
 
 signoff:
 	@failed=""; \
@@ -1110,6 +1214,6 @@ signoff:
 
 clean:
 	rm -rf $(VIEWS_DIR) $(SYNTH_DIR) $(SYNTH_R4_DIR) $(FLOW_DIR) $(HANDOFF_DIR) $(STAMPS) $(REVB_DIR) $(ECO_DIR) \
-		$(BUILD)/checks_$(LAYOUT_NAME) $(BUILD)/checks_revb $(GRADE_BUILD) $(REVC_BUILD)
+		$(BUILD)/checks_$(LAYOUT_NAME) $(BUILD)/checks_revb $(GRADE_BUILD) $(REVC_BUILD) $(COMPACT_BUILD)
 
 FORCE:

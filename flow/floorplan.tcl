@@ -51,7 +51,7 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set utilisation 0.45
+set utilisation $settings::utilisation
 set core_target [expr {($cell_area + $macro_area) / $utilisation}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core for %.0f%% %.0f um2" \
     $cell_area $macro_area [expr {100 * $utilisation}] $core_target]
@@ -61,20 +61,22 @@ puts [format "floorplan: cells %.0f um2, macros %.0f um2, core for %.0f%% %.0f u
 # vertical layers. A channel between two macros carries the 35 far-side pins of one (dout1, two
 # address bits, clk1) and the 16 side pins of both, 51 wires on met2 and met4 (3.26 tracks per
 # um, half of them usable): 31 um, which with both halos gives 51 um, rounded up to 60 um.
+# A derivative in a smaller slot sizes each kind of channel to its own wires (settings).
 # The far-side edges of the macro rows keep a strip of standard-cell rows to the core edge, since
 # the read data pins drive at most 27.6 fF and need their buffers and registers within some 50 um.
 # The strip carries the 35 far-side wires of a macro along met3 (0.68 um pitch, half usable),
 # which takes 48 um.
 set halo 10.0
-set channel 60.0
+set line_channel $settings::line_channel
+set column_channel $settings::column_channel
 set strip 48.0
 set margin 10.0
 
 # core about twice as wide as high, for the utilisation
 set core_height [expr {round(sqrt($core_target / 2.0) / $row_height) * $row_height}]
-set line_group [expr {3 * $line_width + 2 * $channel}]
-set column_group [expr {2 * $column_width + $channel}]
-set core_width [expr {max($core_target / $core_height, $line_group + $column_group + $channel)}]
+set line_group [expr {3 * $line_width + 2 * $line_channel}]
+set column_group [expr {2 * $column_width + $column_channel}]
+set core_width [expr {max($core_target / $core_height, $line_group + $column_group + $line_channel)}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_x0 [expr {ceil($margin / $site_width) * $site_width}]
 set core_y0 [expr {ceil($margin / $row_height) * $row_height}]
@@ -122,7 +124,7 @@ foreach row {north south} group [list [lrange $line_buffers 0 2] [lrange $line_b
         set orient [expr {$row eq "north" ? "R0" : "MX"}]
         place_sram $inst $x $y $orient
         lappend macro_plan [list [$inst getName] $x $y $orient]
-        set x [expr {$x + $line_width + $channel}]
+        set x [expr {$x + $line_width + $line_channel}]
     }
 }
 foreach row {north south} group [list [lrange $column_sums 0 1] [lrange $column_sums 2 3]] {
@@ -132,7 +134,7 @@ foreach row {north south} group [list [lrange $column_sums 0 1] [lrange $column_
         set orient [expr {$row eq "north" ? "R0" : "MX"}]
         place_sram $inst $x $y $orient
         lappend macro_plan [list [$inst getName] $x $y $orient]
-        set x [expr {$x + $column_width + $channel}]
+        set x [expr {$x + $column_width + $column_channel}]
     }
 }
 set gap_x0 [expr {$core_x0 + $line_group}]
@@ -146,15 +148,15 @@ foreach row [list [list [expr {$north_top - $line_height}] $north_top] \
                   [list $south_bottom [expr {$south_bottom + $line_height}]]] {
     lassign $row y0 y1
     for {set i 0} {$i < 2} {incr i} {
-        set x0 [expr {$core_x0 + ($i + 1) * $line_width + $i * $channel}]
-        lappend keepouts [list $x0 $y0 [expr {$x0 + $channel}] $y1]
+        set x0 [expr {$core_x0 + ($i + 1) * $line_width + $i * $line_channel}]
+        lappend keepouts [list $x0 $y0 [expr {$x0 + $line_channel}] $y1]
     }
 }
 foreach row [list [list [expr {$north_top - $column_height}] $north_top] \
                   [list $south_bottom [expr {$south_bottom + $column_height}]]] {
     lassign $row y0 y1
-    set x0 [expr {$core_x1 - $column_width - $channel}]
-    lappend keepouts [list $x0 $y0 [expr {$x0 + $channel}] $y1]
+    set x0 [expr {$core_x1 - $column_width - $column_channel}]
+    lappend keepouts [list $x0 $y0 [expr {$x0 + $column_channel}] $y1]
 }
 foreach box $keepouts {
     lassign $box x0 y0 x1 y1
@@ -211,6 +213,12 @@ place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 100 -min_distance
 scan_replace
 setup_design
 
+# placement regions of a derivative (FLOORPLAN_EXTRA), which adds each to plan_regions
+set plan_regions {}
+if {[info exists ::env(FLOORPLAN_EXTRA)] && $::env(FLOORPLAN_EXTRA) ne ""} {
+    source $::env(FLOORPLAN_EXTRA)
+}
+
 # plan, for the checks
 proc json_list {values} {
     return "\[[join $values {, }]\]"
@@ -233,10 +241,18 @@ puts $plan "\{"
 puts $plan [format {  "utilisation": %.3f, "cell_area": %.1f, "macro_area": %.1f,} $utilisation $cell_area $macro_area]
 puts $plan "  \"core\": [json_numbers [list $core_x0 $core_y0 $core_x1 $core_y1]],"
 puts $plan "  \"die\": [json_numbers [list 0 0 $die_x1 $die_y1]],"
-puts $plan [format {  "halo": %.1f, "channel": %.1f, "strip": %.1f,} $halo $channel $strip]
+if {$line_channel == $column_channel} {
+    puts $plan [format {  "halo": %.1f, "channel": %.1f, "strip": %.1f,} $halo $line_channel $strip]
+} else {
+    puts $plan [format {  "halo": %.1f, "line_channel": %.1f, "column_channel": %.1f, "strip": %.1f,} \
+        $halo $line_channel $column_channel $strip]
+}
 puts $plan "  \"gap\": [json_numbers [list $gap_x0 $gap_x1]],"
 puts $plan "  \"routing_layers\": [json_list $layers],"
 puts $plan "  \"keepouts\": [json_list [lmap box $keepouts {json_numbers $box}]],"
+if {[llength $plan_regions]} {
+    puts $plan "  \"regions\": [json_list $plan_regions],"
+}
 puts $plan "  \"macros\": [json_list $macro_rows]"
 puts $plan "\}"
 close $plan

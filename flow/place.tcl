@@ -19,7 +19,11 @@ if {$step eq "global"} {
     set_routing_layers -signal met1-met4 -clock met3-met4
 
     # first placement, then the scan chains by location
-    global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+    set options {}
+    if {$settings::place_routability} {
+        lappend options -routability_driven
+    }
+    global_placement -timing_driven {*}$options -density $settings::place_density -pad_left 1 -pad_right 1
     if {$settings::spares} {
         create_spares $settings::spare_pitch $settings::spare_reach $build/spares.txt
     }

@@ -1,5 +1,5 @@
-# Flow settings of a speed grade, given as FLOW_SETTINGS, which sets only what differs from the
-# 85 MHz products (settings::core, the outline of a given core).
+# Flow settings of a speed grade or a derivative, given as FLOW_SETTINGS, which sets only what
+# differs from the 85 MHz products (settings::core, the outline of a given core).
 namespace eval settings {
     # slack that the repair stage on the routed database aims for
     variable repair_setup_margin 0.0
@@ -14,6 +14,20 @@ namespace eval settings {
     variable spares 0
     variable spare_pitch 200.0
     variable spare_reach 150.0
+
+    # cells that every spare cluster holds beyond the base set, as role and master pairs, and
+    # registers (name patterns) around which clusters stand at half the pitch
+    variable spare_extra_cells {}
+    variable spare_dense {}
+
+    # the utilisation that sizes the core, and the channels between two line buffers and between
+    # two column sums
+    variable utilisation 0.45
+    # the target density of global placement, and whether it swells cells where routes crowd
+    variable place_density 0.6
+    variable place_routability 0
+    variable line_channel 60.0
+    variable column_channel 60.0
 }
 
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {

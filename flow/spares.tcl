@@ -104,6 +104,42 @@ proc spare_centres {block pitch reach} {
         incr added
     }
     puts "spares: $added clusters added for registers beyond the grid's reach"
+
+    # Where late changes are likely (settings::spare_dense), clusters stand at half the pitch over
+    # the registers, on grid points that no cluster holds within a quarter of the pitch.
+    set dense {}
+    foreach inst [$block getInsts] {
+        if {![spare_register $inst]} continue
+        foreach pattern $settings::spare_dense {
+            if {[string match $pattern [$inst getName]]} {
+                set box [$inst getBBox]
+                lappend dense [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+                break
+            }
+        }
+    }
+    if {[llength $dense]} {
+        set step [expr {$pitch / 2.0}]
+        set xs [lmap point $dense {lindex $point 0}]
+        set ys [lmap point $dense {lindex $point 1}]
+        set dense_x0 [tcl::mathfunc::min {*}$xs]
+        set dense_y0 [tcl::mathfunc::min {*}$ys]
+        set dense_columns [expr {int(ceil(([tcl::mathfunc::max {*}$xs] - $dense_x0) / $step))}]
+        set dense_rows [expr {int(ceil(([tcl::mathfunc::max {*}$ys] - $dense_y0) / $step))}]
+        set added 0
+        for {set row 0} {$row <= $dense_rows} {incr row} {
+            for {set column 0} {$column <= $dense_columns} {incr column} {
+                set point [list [expr {$dense_x0 + $column * $step}] [expr {$dense_y0 + $row * $step}]]
+                if {[nearest_centre $centres $point] > $pitch / 4.0} {
+                    lappend centres $point
+                    incr added
+                }
+            }
+        }
+        puts [format "spares: %d clusters added at %.1f um over %d registers where changes are likely" \
+            $added $step [llength $dense]]
+    }
     return $centres
 }
 
@@ -126,6 +162,15 @@ proc create_spares {pitch reach plan_file} {
     set enable [[$block findBTerm scan_en] getNet]
     set centres [spare_centres $block $pitch $reach]
 
+    # the base set, with any further cells of the settings beside the buffer
+    set cells {}
+    foreach {role master_name} $::spare_cells {
+        lappend cells $role $master_name
+        if {$role eq "buf"} {
+            lappend cells {*}$settings::spare_extra_cells
+        }
+    }
+
     set gates {}
     set ties {}
     set plan [open $plan_file w]
@@ -137,7 +182,7 @@ proc create_spares {pitch reach plan_file} {
         puts $plan [format "%s %.2f %.2f" $prefix $cx $cy]
 
         set width 0
-        foreach {role master_name} $::spare_cells {
+        foreach {role master_name} $cells {
             incr width [[$db findMaster $master_name] getWidth]
         }
         set x [expr {round($cx * $dbu) - $width / 2}]
@@ -145,7 +190,7 @@ proc create_spares {pitch reach plan_file} {
         set low [odb::dbNet_create $block ${prefix}_low]
         lappend ties $low
 
-        foreach {role master_name} $::spare_cells {
+        foreach {role master_name} $cells {
             set master [$db findMaster $master_name]
             set inst [odb::dbInst_create $block $master ${prefix}_$role]
             $inst setLocation $x $y
@@ -184,7 +229,7 @@ proc create_spares {pitch reach plan_file} {
         $net setDoNotTouch 1
     }
     global_connect
-    puts "spares: [llength $centres] clusters, [expr {[llength $centres] * [llength $::spare_cells] / 2}] cells"
+    puts "spares: [llength $centres] clusters, [expr {[llength $centres] * [llength $cells] / 2}] cells"
 }
 
 # Spare flops are free until the stitch and the tree have connected them.

@@ -24,6 +24,27 @@ SPARE_CLUSTER = {
     "diode_0": "sky130_fd_sc_hd__diode_2", "diode_1": "sky130_fd_sc_hd__diode_2",
 }
 
+# the cells that the next base's clusters add (specification, Spare cells)
+NEXT_BASE_CELLS = {
+    "and": "sky130_fd_sc_hd__and2_1", "or": "sky130_fd_sc_hd__or2_1", "buf_8": "sky130_fd_sc_hd__buf_8",
+}
+PIN_SPACING = 2.0
+
+# each interface in the order of the floorplan
+def bus(name, width, low_first=False):
+    bits = range(width) if low_first else range(width - 1, -1, -1)
+    return [f"{name}[{bit}]" for bit in bits]
+
+
+PIN_ORDER = {
+    "pixel input": ["pix_clk", "pix_rst_n", "s_axis_tvalid", "s_axis_tuser", "s_axis_tlast", "s_axis_tready"]
+    + bus("s_axis_tdata", 32),
+    "pixel output": ["m_axis_tvalid", "m_axis_tuser", "m_axis_tlast"] + bus("m_axis_tdata", 32),
+    "register port": ["reg_clk", "reg_rst_n", "reg_req", "reg_write", "reg_ack"]
+    + bus("reg_addr", 8) + bus("reg_wdata", 16) + bus("reg_rdata", 16),
+    "test port": ["scan_en", "test_mode"] + [pin for bit in range(8) for pin in (f"scan_in[{bit}]", f"scan_out[{bit}]")],
+}
+
 PIN_SIDES = [
     (r"^(s_axis_\w+|pix_clk|pix_rst_n)", "west"),
     (r"^m_axis_\w+", "east"),
@@ -240,7 +261,51 @@ def chains(layout, directions, uses):
     return found
 
 
-def spares(layout, sizes, directions, reach):
+def pin_order(layout):
+    """Each interface in its planned order along its edge, either way, and pins at least PIN_SPACING apart."""
+    problems = []
+    for interface, names in PIN_ORDER.items():
+        places = [layout.pins.get(name, (None, None))[1] for name in names]
+        if None in places:
+            problems.append(f"{interface}: {names[places.index(None)]} is not placed")
+            continue
+        along = [y if x <= layout.die[0] + 1 or x >= layout.die[2] - 1 else x for x, y in places]
+        steps = [b - a for a, b in zip(along, along[1:])]
+        if not (all(step > 0 for step in steps) or all(step < 0 for step in steps)):
+            problems.append(f"{interface}: pins out of order")
+    for edge in ("west", "east", "south", "north"):
+        coordinates = []
+        for name, (layers, location) in layout.pins.items():
+            if location is None:
+                continue
+            x, y = location
+            actual = "west" if x <= layout.die[0] + 1 else "east" if x >= layout.die[2] - 1 else \
+                "south" if y <= layout.die[1] + 1 else "north" if y >= layout.die[3] - 1 else None
+            if actual == edge:
+                coordinates.append((y if edge in ("west", "east") else x, name))
+        coordinates.sort()
+        for (a, first), (b, second) in zip(coordinates, coordinates[1:]):
+            if b - a < PIN_SPACING - 0.005:
+                problems.append(f"{first} and {second} on the {edge} edge {b - a:.2f} um apart, under {PIN_SPACING} um")
+    return problems
+
+
+def check_register_block(check, layout, sizes, plan):
+    problems = []
+    gap_x0, gap_x1 = plan["gap"]
+    registers = 0
+    for name, (master, x, y, *_) in layout.components.items():
+        if name.startswith("u_regs.") and is_flop(master) and x is not None:
+            registers += 1
+            width = sizes[master][0]
+            if x < gap_x0 - 0.01 or x + width > gap_x1 + 0.01:
+                problems.append(f"{name} at x {x:.1f} um, outside the gap ({gap_x0:.1f} to {gap_x1:.1f} um)")
+    if registers == 0:
+        problems.append("no register of u_regs found")
+    check.result("register block", problems, f" ({registers} registers in the gap)")
+
+
+def spares(layout, sizes, directions, reach, planned):
     """Spare clusters: their cells, ties and open outputs, and their reach over the registers."""
     problems = []
     clusters = defaultdict(dict)
@@ -257,7 +322,7 @@ def spares(layout, sizes, directions, reach):
     for cluster, cells in sorted(clusters.items()):
         # the flop may have been sized before the tree was built
         masters = {role: re.sub(r"(__sdfxtp)_\d+$", r"\1", cell[1]) for role, cell in cells.items()}
-        if masters != SPARE_CLUSTER:
+        if masters != planned:
             problems.append(f"cluster {cluster} holds {sorted(masters.items())}, not the planned cells")
             continue
         centres.append(((min(c[2] for c in cells.values()) + max(c[4] for c in cells.values())) / 2,
@@ -296,6 +361,11 @@ def main():
     parser.add_argument("--macro-lef", action="append", default=[])
     parser.add_argument("--plan", required=True, help="the floorplan's record of its settings")
     parser.add_argument("--spare-reach", type=float, help="the farthest a register may lie from a spare cluster (um)")
+    parser.add_argument("--next-base-spares", action="store_true", help="clusters with the next base's further cells")
+    parser.add_argument("--utilisation", type=float, default=UTILISATION, help="planned utilisation at the floorplan (%%)")
+    parser.add_argument("--register-block-in-gap", action="store_true",
+                        help="the register block's registers between the macro groups")
+    parser.add_argument("--slot", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"), help="the largest die (um)")
     args = parser.parse_args()
 
     sizes, directions, uses = read_lef([args.cell_lef] + args.macro_lef)
@@ -307,9 +377,17 @@ def main():
     # utilisation at the floorplan, standard cells and macros over the core
     value = utilisation(floorplan, sizes)
     problems = []
-    if abs(value - UTILISATION) > UTILISATION_TOLERANCE:
-        problems.append(f"{value:.1f}% at the floorplan, {UTILISATION:.0f}% +- {UTILISATION_TOLERANCE:.0f} planned")
+    if abs(value - args.utilisation) > UTILISATION_TOLERANCE:
+        problems.append(f"{value:.1f}% at the floorplan, {args.utilisation:.0f}% +- {UTILISATION_TOLERANCE:.0f} planned")
     check.result("utilisation", problems, f" ({value:.1f}% with taps and scan flops)")
+
+    # the die within its slot
+    if args.slot:
+        width, height = layout.die[2] - layout.die[0], layout.die[3] - layout.die[1]
+        problems = []
+        if width > args.slot[0] + 1e-6 or height > args.slot[1] + 1e-6:
+            problems.append(f"die {width:.2f} x {height:.2f} um, beyond the slot of {args.slot[0]:.0f} x {args.slot[1]:.0f} um")
+        check.result("slot", problems, f" (die {width:.2f} x {height:.2f} um in {args.slot[0]:.0f} x {args.slot[1]:.0f} um)")
 
     # macros: kind by region, orientation by row
     x0, y0, x1, y1 = layout.core()
@@ -336,6 +414,9 @@ def main():
         for left, right in zip(row, row[1:]):
             gap = right[0] - left[1]
             if gap <= 0 or gap > CHANNEL_MAX:
+                continue
+            # the gap between the macro groups holds the register block, and is no channel
+            if abs(left[1] - plan["gap"][0]) < 0.01 and abs(right[0] - plan["gap"][1]) < 0.01:
                 continue
             channels += 1
             low, high = max(left[2], right[2]), min(left[3], right[3])
@@ -365,6 +446,11 @@ def main():
         elif side in ("west", "east") and not (die_y1 / 3 <= y <= 2 * die_y1 / 3):
             problems.append(f"{name} at y {y:.1f}, outside the middle third")
     check.result("pin sides", problems)
+    check.result("pin order", pin_order(layout), f" ({len(PIN_ORDER)} interfaces, {PIN_SPACING} um apart at least)")
+
+    # the register block's registers in the gap between the macro groups, under the register pins
+    if args.register_block_in_gap:
+        check_register_block(check, layout, sizes, plan)
 
     # routing layers
     problems = []
@@ -412,7 +498,8 @@ def main():
     check.result("scan chains", problems, f" ({' '.join(summary)})")
 
     if args.spare_reach is not None:
-        problems, note = spares(layout, sizes, directions, args.spare_reach)
+        planned = dict(SPARE_CLUSTER, **NEXT_BASE_CELLS) if args.next_base_spares else SPARE_CLUSTER
+        problems, note = spares(layout, sizes, directions, args.spare_reach, planned)
         check.result("spare cells", problems, note)
 
     if check.failures:
