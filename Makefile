@@ -219,21 +219,21 @@ $(FINAL_DB): $(STAMPS)/repair
 	done; done
 endif
 
-# CI in three lanes side by side: revision A's bench, coverage and mutants, the register file's
-# STATUS tests, then its flow through global placement with its checks; the grade's and revision
-# C's configurations; the compact derivative's flow and checks
+# CI in three lanes side by side, each lane one job at a time: revision A's bench, coverage and
+# mutants, the register file's STATUS tests, then its flow through global placement with its
+# checks; the grade's and revision C's configurations; the compact derivative's flow and checks
 .PHONY: ci-reva ci-grades
 ci:
 	$(MAKE) --no-print-directory -j3 ci-reva ci-grades ci-compact
 
 ci-reva:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
-	$(MAKE) --no-print-directory status-sim status-port-sim ci-flow equiv early check-floorplan ci-capture
+	$(MAKE) -j1 --no-print-directory status-sim status-port-sim ci-flow equiv early check-floorplan ci-capture
 
 # The lane's sources are made before it starts, so that no two lanes make them at once.
 ci-grades: $(GRADE_RTL) $(REVB_BENCH) $(REVC_RTL) $(REVC_BENCH)
-	$(MAKE) --no-print-directory ci-grade
-	$(MAKE) --no-print-directory ci-revc
+	$(MAKE) -j1 --no-print-directory ci-grade
+	$(MAKE) -j1 --no-print-directory ci-revc
 
 # CI: the scan view and the capture check on the placed netlist
 .PHONY: ci-capture
@@ -1117,7 +1117,7 @@ COMPACT_FLOORPLAN := $(COMPACT_SOURCES)/floorplan.tcl
 # clusters and the register block in the gap
 COMPACT_CHECK_ARGS := --utilisation 71 --slot 3330 1189 --next-base-spares --register-block-in-gap
 
-COMPACT_MAKE = $(MAKE) --no-print-directory GRADE_BUILD_OF=$(COMPACT) BUILD=$(COMPACT_BUILD) LAYOUT_NAME=compact REPAIR=1 \
+COMPACT_MAKE = $(MAKE) -j1 --no-print-directory GRADE_BUILD_OF=$(COMPACT) BUILD=$(COMPACT_BUILD) LAYOUT_NAME=compact REPAIR=1 \
 	RTL="$(COMPACT_RTL)" SPARE_REACH=150 FLOW_SETTINGS=$(COMPACT_SETTINGS) FLOORPLAN_EXTRA=$(COMPACT_FLOORPLAN) \
 	CHECK_FLOORPLAN_ARGS="$(COMPACT_CHECK_ARGS)" SIGNOFF_CONFIG=signoff/$(COMPACT).toml
 
@@ -1152,6 +1152,18 @@ compact-pins: compact-gds
 		|| (echo "compact-pins: doc/pin_map_compact.rst differs from the layout"; false)
 	@echo "compact-pins: doc/pin_map_compact.rst matches the layout"
 
+# the derivative's final layout at the scale of runs/final.png, and the map of its first global
+# route against capacity
+runs/compact.png: flow/pictures.tcl
+	$(MAKE) --no-print-directory compact-gds
+	PICTURE_STAGE=final PICTURE_RESOLUTION=5 PICTURE_OUT=$@ FLOW_BUILD=$(COMPACT_FINAL) VIEWS_DIR=$(COMPACT_BUILD)/views \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/pictures.tcl > $(COMPACT_BUILD)/record_picture.log 2>&1 \
+		|| (tail -20 $(COMPACT_BUILD)/record_picture.log; false)
+
+runs/compact_congestion.png: scripts/route_demand.py
+	$(MAKE) --no-print-directory compact-congestion
+	cp $(COMPACT_BUILD)/flow/congestion_place/demand.png $@
+
 # a STATUS error against its clear through the ports of the derivative's RTL
 .PHONY: compact-status-port-sim
 compact-status-port-sim: $(COMPACT_RTL)
@@ -1172,32 +1184,38 @@ compact-%: $(COMPACT_RTL) FORCE
 endif
 
 # Both revisions, the 100 MHz grade, its revision C and the compact derivative from the RTL, then
-# their whole sign-off runs, one after the
-# other. Every part runs and a failure stops none of the others. A part whose inputs failed (named after its colons) is
-# listed as failed without being tried, since it would only build them again.
-SIGNOFF_PARTS := gds handoff:gds check-views:handoff \
+# their whole sign-off runs, in three lanes side by side, each lane one part after the other. Every
+# part runs and a failure stops none of the others. A part whose inputs failed (named after its
+# colons) is listed as failed without being tried, since it would only build them again. Parts that
+# need the layouts of two lanes run once the lanes have ended.
+SIGNOFF_LANES := reva grades compact
+SIGNOFF_LANE_reva := gds handoff:gds check-views:handoff \
 	eco:gds revb-equiv:eco revb-handoff:eco revb-check-views:revb-handoff \
 	reva-scan-sim:gds reva-capture-check:gds reva-xprop-sim:gds reva-clock-report:gds \
 	revb-scan-sim:eco revb-capture-check:eco revb-xprop-sim:eco revb-clock-report:eco \
 	reva-check-floorplan:gds reva-sram-read:gds revb-check-floorplan:eco revb-sram-read:eco revb-pins:eco \
-	reva-signoff:gds revb-signoff:eco \
-	grade-gds grade-equiv:grade-gds grade-handoff:grade-gds grade-check-views:grade-handoff \
+	reva-signoff:gds revb-signoff:eco
+SIGNOFF_LANE_grades := grade-gds grade-equiv:grade-gds grade-handoff:grade-gds grade-check-views:grade-handoff \
 	grade-scan-sim:grade-gds grade-capture-check:grade-gds grade-xprop-sim:grade-gds grade-clock-report:grade-gds \
-	grade-check-floorplan:grade-gds grade-sram-read:grade-gds grade-pins:gds:grade-gds grade-status-port-sim \
+	grade-check-floorplan:grade-gds grade-sram-read:grade-gds grade-status-port-sim \
 	grade-signoff:grade-gds grade-path-compare:grade-signoff \
 	revc-trial:grade-gds revc-eco:grade-gds revc-routed-table:revc-eco revc-equiv:revc-eco revc-equiv-wrong-map:revc-eco \
 	revc-metal-only:revc-eco revc-handoff:revc-eco revc-check-views:revc-handoff \
 	revc-scan-sim:revc-eco revc-capture-check:revc-eco revc-xprop-sim:revc-eco revc-clock-report:revc-eco \
 	revc-check-floorplan:revc-eco revc-sram-read:revc-eco revc-pins:revc-eco revc-status-port-sim \
-	revc-signoff:revc-eco \
-	compact-gds compact-equiv:compact-gds compact-handoff:compact-gds compact-check-views:compact-handoff \
-	compact-scan-sim:compact-gds compact-capture-check:compact-gds compact-xprop-sim:compact-gds \
-	compact-clock-report:compact-gds compact-check-floorplan:compact-gds compact-sram-read:compact-gds \
-	compact-pins:compact-gds compact-status-port-sim compact-signoff:compact-gds
+	revc-signoff:revc-eco
+SIGNOFF_LANE_compact := compact-gds compact-equiv:compact-gds compact-handoff:compact-gds \
+	compact-check-views:compact-handoff compact-scan-sim:compact-gds compact-capture-check:compact-gds \
+	compact-xprop-sim:compact-gds compact-clock-report:compact-gds compact-check-floorplan:compact-gds \
+	compact-sram-read:compact-gds compact-pins:compact-gds compact-status-port-sim compact-signoff:compact-gds
+SIGNOFF_JOINT := grade-pins:gds:grade-gds
+SIGNOFF_FAILED := $(BUILD)/signoff_parts
 
-signoff:
-	@failed=""; \
-	for entry in $(SIGNOFF_PARTS); do \
+# each part of $(1) in turn, and the failed ones added to the file $(2); a part's own make runs
+# one job at a time, as it does outside the lanes
+define signoff_parts
+	@touch $(2); failed="$$(cat $(2))"; \
+	for entry in $(1); do \
 		part=$${entry%%:*}; \
 		missing=""; \
 		for need in $$(echo $${entry#$$part} | tr ':' ' '); do \
@@ -1207,9 +1225,27 @@ signoff:
 			echo "signoff: $$part not run, it needs$$missing"; failed="$$failed $$part"; continue; \
 		fi; \
 		echo "signoff: $$part"; \
-		$(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
+		$(MAKE) -j1 --no-print-directory $$part || failed="$$failed $$part"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: FAIL,$$failed"; exit 1; fi; \
+	echo "$$failed" > $(2)
+endef
+
+# (a pattern rule, which make never applies to a phony target)
+signoff-lane-%:
+	$(call signoff_parts,$(SIGNOFF_LANE_$*),$(SIGNOFF_FAILED)/$*.failed)
+
+# The sources that two lanes read are made before the lanes start.
+signoff: $(REVB_BENCH) $(GRADE_RTL) $(REVC_RTL) $(REVC_BENCH) $(COMPACT_RTL)
+	@rm -rf $(SIGNOFF_FAILED) && mkdir -p $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory --output-sync=line -j$(words $(SIGNOFF_LANES)) $(addprefix signoff-lane-,$(SIGNOFF_LANES)) \
+		|| echo "signoff: a lane stopped"
+	@for lane in $(SIGNOFF_LANES); do \
+		[ -f $(SIGNOFF_FAILED)/$$lane.failed ] || echo "lane-$$lane" >> $(SIGNOFF_FAILED)/lanes.failed; \
+	done
+	@cat $(SIGNOFF_FAILED)/*.failed > $(SIGNOFF_FAILED)/joint.failed
+	$(call signoff_parts,$(SIGNOFF_JOINT),$(SIGNOFF_FAILED)/joint.failed)
+	@failed="$$(cat $(SIGNOFF_FAILED)/joint.failed | xargs)"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL, $$failed"; exit 1; fi; \
 	echo "signoff: every part passed"
 
 clean:

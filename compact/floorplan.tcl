@@ -58,11 +58,11 @@ proc register_cone {block patterns} {
     return [dict values $cone]
 }
 
-proc add_region {name box cells} {
+proc add_region {name box cells type} {
     global block plan_regions
     lassign $box x0 y0 x1 y1
     set region [odb::dbRegion_create $block $name]
-    $region setRegionType INCLUSIVE
+    $region setRegionType $type
     odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
     set area 0.0
     foreach inst $cells {
@@ -90,8 +90,13 @@ if {[info exists ::env(COMPACT_PRODUCTS_REGION)] && $::env(COMPACT_PRODUCTS_REGI
 }
 if {$products_region} {
     set products [register_cone $block {u_stats.enter_terms_s4* u_stats.leave_terms_s4*}]
-    add_region products [list $gap_x0 $column_spine_y0 [expr {$gap_x1 + $column_width}] $column_spine_y1] $products
+    add_region products [list $gap_x0 $column_spine_y0 [expr {$gap_x1 + $column_width}] $column_spine_y1] $products INCLUSIVE
 }
 
-# The register block is left to the placer, which puts it in the gap's own rows under the
-# register pins; a region for it there or at the gap's foot crowded the routes around it (run r28).
+# The register block takes the gap's own rows and its foot in the spine, under the register pins
+# (DR-28). The region is as wide as the gap inside its halos and leaves the placer the height.
+set registers [lmap inst [$block getInsts] {
+    expr {[string match u_regs.* [$inst getName]] ? $inst : [continue]}
+}]
+set spine_y0 [expr {$south_bottom + $line_height}]
+add_region registers [list [expr {$gap_x0 + $halo}] $spine_y0 [expr {$gap_x1 - $halo}] $core_y1] $registers EXCLUSIVE

@@ -35,6 +35,14 @@ if {$step eq "global"} {
     read_db $build/global.odb
     setup_design
     set_routing_layers -signal met1-met4 -clock met3-met4
+
+    # Regions hold their cells through global placement only. Buffers that repair adds later join
+    # no region, and kept out of an exclusive one they crowd against its edge (run r28).
+    foreach region [[ord::get_db_block] getRegions] {
+        puts "place: region [$region getName] released after global placement"
+        odb::dbRegion_destroy $region
+    }
+
     estimate_parasitics -placement
     report_timing_summary "global placement"
 

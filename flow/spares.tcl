@@ -190,9 +190,22 @@ proc create_spares {pitch reach plan_file} {
         set low [odb::dbNet_create $block ${prefix}_low]
         lappend ties $low
 
+        # A cluster in a placement region joins it, or legalisation would move it out.
+        set region NULL
+        foreach candidate [$block getRegions] {
+            foreach box [$candidate getBoundaries] {
+                if {$cx * $dbu >= [$box xMin] && $cx * $dbu <= [$box xMax] && $cy * $dbu >= [$box yMin] && $cy * $dbu <= [$box yMax]} {
+                    set region $candidate
+                }
+            }
+        }
+
         foreach {role master_name} $cells {
             set master [$db findMaster $master_name]
             set inst [odb::dbInst_create $block $master ${prefix}_$role]
+            if {$region ne "NULL"} {
+                $region addInst $inst
+            }
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED
             incr x [$master getWidth]
