@@ -10,6 +10,10 @@ set settings::utilisation 0.69
 set settings::line_channel 52.0
 set settings::column_channel 50.0
 
+# Synthesis gives the constant bits of the products' registers one tie cell, which placement put
+# 2.4 mm west of them, over the slew limit (run r29); each load gets a tie of its own.
+set settings::tie_separation 2.0
+
 # The products of the statistics front end are left to the placer, which forms them beside the
 # column-sum unit on its own; a region for them made the first global route far worse (run r28).
 set settings::products_region 0

@@ -43,6 +43,12 @@ if {$step eq "global"} {
         odb::dbRegion_destroy $region
     }
 
+    # A tie cell shared by far loads drives its wire with no buffer that repair may add at its
+    # source, so each load can get a tie of its own (settings::tie_separation).
+    if {$settings::tie_separation > 0} {
+        repair_tie_fanout -separation $settings::tie_separation
+    }
+
     estimate_parasitics -placement
     report_timing_summary "global placement"
 

@@ -113,6 +113,43 @@ proc first_stage {inst domain domains} {
     return 0
 }
 
+# A stage of a synchroniser that feeds a further stage: a first stage, or a flop that takes its D
+# straight from such a stage and drives the D of another flop straight. It must feed that stage
+# alone, so no chain may end on it, where scan_out would be a second load.
+proc inner_stage {inst domain domains {depth 0}} {
+    if {[first_stage $inst $domain $domains]} {
+        return 1
+    }
+    if {$depth >= 3} {
+        return 0
+    }
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || [string match "*dbBTerm*" $driver]} {
+        return 0
+    }
+    set source [$driver getInst]
+    if {![dict exists $domains [$source getName]] || [dict get $domains [$source getName]] ne $domain} {
+        return 0
+    }
+    if {![inner_stage $source $domain $domains [expr {$depth + 1}]]} {
+        return 0
+    }
+    set q [[$inst findITerm Q] getNet]
+    if {$q eq "NULL"} {
+        return 0
+    }
+    foreach load [$q getITerms] {
+        if {[[$load getMTerm] getName] eq "D" && [dict exists $domains [[$load getInst] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Flops in bands of rising or falling y, each band walked alternately east and west.
 proc snake {flops band upward} {
     set keyed {}
@@ -190,10 +227,10 @@ proc scan_stitch {plan band} {
             set members [lmap entry [lrange $flops $first $last] {lindex $entry 1}]
             set order [chain_order $members $band]
 
-            # keep a synchroniser's first stage off the end of the chain
+            # keep a synchroniser's first and middle stages off the end of the chain
             set last [expr {[llength $order] - 1}]
             set keep $last
-            while {$keep > 0 && [first_stage [lindex $order $keep] $clock $domains]} {
+            while {$keep > 0 && [inner_stage [lindex $order $keep] $clock $domains]} {
                 incr keep -1
             }
             if {$keep != $last} {

@@ -23,6 +23,10 @@ namespace eval settings {
     # the utilisation that sizes the core, and the channels between two line buffers and between
     # two column sums
     variable utilisation 0.45
+    # the distance from each load to a tie cell of its own, 0 to leave the ties as synthesis gave
+    # them
+    variable tie_separation 0.0
+
     # the target density of global placement, and whether it swells cells where routes crowd
     variable place_density 0.6
     variable place_routability 0

@@ -338,6 +338,9 @@ def spares(layout, sizes, directions, reach, planned):
                 continue
             used += 1
 
+    if not centres:
+        return problems + ["no cluster holds the planned cells, so no register is within reach"], ""
+
     worst = (0.0, None)
     for name, (master, x, y, *_) in layout.components.items():
         if not is_flop(master) or name.startswith("spare_"):
