@@ -2,7 +2,7 @@ Pecten-PFC design review
 ========================
 
 The architecture plan was reviewed against the requirements before design work began, by working concrete cases through it (DR-1 to DR-9).
-A second review of the plan added cases P-1 to P-4, a review of the test architecture for release 1.1 added DR-10 to DR-14, a review of the 100 MHz grade for release 1.2 added DR-15 to DR-17, and a review of the spare cells and revision C for release 1.3 added DR-18 to DR-22, whose runs are those of release 1.3 at commit ce279e4.
+A second review of the plan added cases P-1 to P-4, a review of the test architecture for release 1.1 added DR-10 to DR-14, a review of the 100 MHz grade for release 1.2 added DR-15 to DR-17, and a review of the spare cells and revision C for release 1.3 added DR-18 to DR-22, whose runs are those of release 1.3 at commit ce279e4. Revision C's attempts for release 1.4 added DR-23 to DR-26, and the compact derivative of release 1.5 added DR-27 to DR-29.
 Each row gives the failing case, its severity, the fix and the bench run or flow run that covers it.
 Bench runs are named by their ``+test`` argument.
 
@@ -166,3 +166,18 @@ Bench runs are named by their ``+test`` argument.
      - major
      - One setting, ``REVC_STRUCTURE``, picks both revision C's RTL patch (``eco/revc_STRUCTURE_rtl.patch``) and the plan's structure, which writes the map, and the kept attempt sets it; the goal on rerouted nets and the pending rows follow the attempt kept.
      - The equivalence script with the map, the capture check through the map and the sign-off run on the kept attempt's netlist, in the release's ``make signoff`` (runs r25 and r26)
+   * - DR-27
+     - With five macros and four 60 um channels in a row of the 3,330 um slot, the channel between the last line buffer and the first column sum must carry both far sides (35 + 34 wires), their side pins and the register port's 45 wires, 129 wires that need about 99 um; a 60 um channel holds 65, and across the north row 278 wires meet 279 wires of capacity.
+     - critical
+     - Every channel is sized from the wires that cross it (52 um between line buffers for 51 wires, 50 um between column sums for 47), the macros sit flush with the core's west and east edges, and the gap between the groups takes the rest, 146.84 um.
+     - The global route of the first placement with the nets crossing each channel and the gap against their tracks: 124 of 367 in the north gap, 151 of 367 in the south gap, at most 75 of 130 in a channel, and 7 tracks of overflow in all; 16 at the routing stage, after the clock trees, and a clean detailed route (runs r28 and r29)
+   * - DR-28
+     - The register port's 45 pins at 2 um need 88 um, against 50.5 um of edge inside the halos of a 70.5 um channel, and the register block has lost the 256 um gap where it sat.
+     - major
+     - The pins go over the 146.84 um gap (126.84 um inside its halos), and global placement holds the register block in an exclusive region as wide as the gap inside its halos, in the gap's own rows and at its foot; spare clusters that fall in it join it, and it is released after global placement so that later buffers sit with their cells. Regions under the pins alone or at the foot alone crowded the routes around them, and the region kept to routing left 226 tracks of overflow at its edge.
+     - The floorplan check's pin sides, pin order and spacing, and its check that every register of the register block lies in the gap; the STATUS test through the ports and the bench's register tests on the derivative's RTL (runs r28 and r29)
+   * - DR-29
+     - With the statistics front end at the west end, its products with G cross to the column sums beside the pixels, about 285 wires over 2,200 um of a spine with about 160 usable met3 tracks.
+     - major
+     - The products are formed beside the column-sum unit. The placer puts them there without help (half of their 2,022 cells lie east of x = 2,664 um), and a placement region that held them there made the first global route worse, so none is set. At the released density the logic crowded the west end of the gap, so global placement runs at a density of 0.45 and swells cells where routes crowd.
+     - The first global route with and without the region: 1,412 against 345 tracks of overflow at the released density, 183 against 11 at the density built, with met3 in the spine west of the gap at 70% at most against 67% (run r28)

@@ -3,6 +3,7 @@ Pecten-PFC integration notes
 
 Pecten-PFC is delivered as one flat sky130hd hard macro, ``pecten_pfc``, for the slot between the demosaic stage (west) and colour correction (east).
 It comes as four products with the same outline, pins, power grid and clock entry: revisions A and B at an 85 MHz pixel clock, the 100 MHz grade ``pecten_pfc_100mhz``, and its revision C ``pecten_pfc_100mhz_revc``.
+A fifth, the compact derivative ``pecten_pfc_compact``, has revision B's function at 85 MHz in a smaller outline of its own (The compact derivative).
 Revision A of release 1.1 is signed off on the routed layout of run r15, and run r18 rebuilt it the same.
 Revision B is built from that layout by a scripted ECO, which adds the low-light term of the regulariser and the LOWLIGHT_GAIN register, and is signed off in the same runs.
 The 100 MHz grade has revision B's function and a layout of its own with spare cells, and is signed off in run r23.
@@ -371,6 +372,35 @@ static IR drop                 0.27%                                    0.29% (5
 The chip must time the grade with the grade's own views: its timing models, SPEF and SDC differ from revision B's in the clock period, the insertion delays and every arc, though its port budgets are the same (4.7 ns in, 5.3 ns out and 16 ns on the register port, in every mode).
 The grade's power is higher for the faster clock and for its larger cells (301,657 um2 of cells against 281,890 um2 for revision B), and its supply current at 1.60 V is 100 mA.
 Its SRAM read margin and its power and IR drop are estimates for the reasons below.
+
+The compact derivative
+----------------------
+
+``pecten_pfc_compact`` is revision B's function at 85 MHz in a smaller outline, for a chip whose slot is 3,330 x 1,189 um.
+Its REVISION register reads 0x000B, so software treats it as revision B, and its ports, port budgets, modes, clocks and resets are those of revisions A and B.
+It is a hard macro of its own, built by the whole flow, with its own outline, pin places, power grid, SRAM places and views, and its cell is named ``pecten_pfc_compact``.
+Everything in these notes holds for it except what the table below gives.
+
+============================== ========================================== ============================================
+item                           revision B                                 compact derivative
+============================== ========================================== ============================================
+die                            3465.64 x 1746.24 um                       3329.94 x 1188.64 um
+core                           3445.40 x 1724.48 um at (10.12, 10.88)     3309.70 x 1166.88 um at (10.12, 10.88)
+west pins (``pix_clk``,        y = 896.58 to 972.06 um                    within 100 um of y = 594.32 um
+``s_axis_*``)
+east pins (``m_axis_*``)       y = 902.70 to 972.06 um                    within 100 um of y = 594.32 um
+north pins (``reg_*``)         over the gap at x = 2191 to 2292 um        over the gap, x = 2173.42 to 2300.26 um
+south pins (scan and test)     below the gap                              below the gap, x = 2173.42 to 2300.26 um
+supply pins                    met4 straps, 1.6 um at 27.14 um            the same straps over the new height
+met5 feed points (VDD, VSS)    at the chip's straps, y = 45 and 135 um    the same straps, 292 and 288 points inside
+                               + 180k um                                  the slot
+views                          ``handoff/pecten_pfc_revb``                ``pecten_pfc_compact/handoff/pecten_pfc_compact``
+============================== ========================================== ============================================
+
+The pin map below is generated from the derivative's final DEF by ``make doc/pin_map_compact.rst``, and ``make compact-pins`` fails where the layout differs from it.
+The chip must time the derivative with its own views, whose clock insertion, SPEF and timing models differ from revision B's, though its port budgets are the same.
+
+.. include:: pin_map_compact.rst
 
 Estimates
 ---------

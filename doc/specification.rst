@@ -579,3 +579,118 @@ Release 1.3's change missed 10 ns and release 1.4's meets it with 0.106 ns, and 
 - A higher-drive spare beside each cluster's gates. One buf_4 a cluster serves one heavy net: here red's 11 inverted select loads took cluster 85's, and release 1.3's drive-1 spare on 10 loads reached 1.04 ns of transition against the 0.75 ns limit (run r22).
 - Denser clusters, and a second flop in each, where late changes are likely, as around the qualify logic of stage 18. The nearest two flops lay 63 and 76 um from the tests that they take, whose drivers are drive-1 cells; the 63 um tap makes the red test's nor2_1 0.13 ns slower (0.194 to 0.321 ns), and the slack left is 0.106 ns (run r25). Clusters stand about 190 um apart in x and 200 um in y.
 - Spare flops on leaves of the tree that the logic they serve uses. The ungated leaf of cluster 85 gives its flop 0.32 ns less time than the gated qualify flop beside the tests, by clock latency and the common path of the tree (run r25).
+
+Compact derivative
+------------------
+
+A third product, ``pecten_pfc_compact``, is a hard macro of its own for a smaller slot of 3,330 x 1,189 um (3,959,370 um2), 35% less than the released outline.
+Its function is revision B's at 85 MHz and its REVISION register reads 0x000B.
+It is built by the whole flow from a copy of revision B's RTL, under the 85 MHz constraints of revisions A and B in the func, shift and capture modes, with the same ports, port budgets, latency of 20 cycles and stripe rate.
+The pixel input and pix_clk stay on the west edge, the pixel output on the east edge, the register port on the north edge and the scan and test pins on the south edge.
+The flow's settings that differ are the outline, the channels, the register block's region, a placement density of 0.45 with routability-driven global placement, the next base's spare clusters, extraction by OpenROAD's extractor and a repair stage on the routed database aiming for 0.1 ns of setup slack.
+
+Outline and macros
+~~~~~~~~~~~~~~~~~~
+
+============================ =============================================================
+item                         value
+============================ =============================================================
+die                          3329.94 x 1188.64 um (3,958,100 um2)
+core                         3309.70 x 1166.88 um (7,195 sites, 429 rows) at (10.12, 10.88)
+utilisation                  69.3% at the floorplan with the synthesised cells, 70.6% with
+                             taps and scan flops (cells and macros over the core)
+rows outside macros, halos   1.185 mm2
+macros                       as released: line buffers in the western two thirds, column
+                             sums in the eastern third, north row R0, south row MX, flush
+                             with the core's west and east edges
+channel between line buffers 52 um
+channel between column sums  50 um
+gap between the groups       146.84 um (2163.42 to 2310.26 um)
+spine                        229.52 um high at the line buffers (479.44 to 708.96 um),
+                             209.5 um inside the halos, and 267.6 um at the column sums
+outer strips                 52.3 um (north) and 52.0 um (south)
+============================ =============================================================
+
+The die is the slot trimmed to the site and row grid inside the released margins of 10.12 um in x and 10.88 um in y.
+Each row holds 3 x 683.1 + 2 x 479.78 = 3,008.86 um of macros, which leaves 300.84 um of the core's width for the four gaps of a row.
+
+Channel width: a channel carries one macro's far side and the side pins of its two macros, 35 + 16 = 51 wires between two line buffers and 34 + 13 = 47 between two column sums.
+At 1.63 usable wires per um on met2 and met4 they need 31.3 and 28.8 um, and two halos of 10 um make 52 and 50 um.
+The gap between the groups takes what is left, 146.84 um.
+In the north row it carries the far sides of the last line buffer and the first column sum (35 + 34), their side pins (15) and the register port's 45 wires, 129 wires that need 99 um, and in the south row the far sides, side pins and the 18 test wires, 102 wires.
+
+Height: the core's 429 rows less the two macro rows of 416.5 um leave 333.9 um, of which the two outer strips keep 48 um each for the read-data registers and the far-side wires, as released.
+The far-side edges of the macros follow the released grid (0.8 um above a multiple of 6.9 um), which makes the strips 52.3 and 52.0 um and leaves a spine of 229.52 um at the line buffers, against 789 um in the released products.
+
+Routing
+~~~~~~~
+
+The spine has 338 met3 tracks at the line buffers, 304 after the routing stage's adjustment of 0.1, and every macro's port-0 pins and the whole west-to-east datapath meet in it.
+Each floorplan idea was judged by a global route of the first placement with the routing stage's layer settings (``make congestion``), which counts the nets that cross each channel and the spine against the adjusted tracks.
+The floorplan built gave these figures at its first placement (``runs/compact_congestion.png``, run r28):
+
+================================= ======= ========= =====
+crossing                          nets    capacity  use
+================================= ======= ========= =====
+north channels, line buffers      75, 66  130       58%, 51%
+north gap                         124     367       34%
+north channel, column sums        51      125       41%
+south channels, line buffers      55, 47  130       42%, 36%
+south gap                         151     367       41%
+south channel, column sums        48      125       38%
+spine on met3, west of the gap    194     338       57% at most, 49% on average
+================================= ======= ========= =====
+
+The global route of that placement ended with 7 tracks of overflow on 980,296 tracks of capacity.
+At the routing stage, after the clock trees and their repair, it ended with 16, and detailed routing ended with no violation (runs r28 and r29).
+
+The statistics front end's products of the entering and leaving pixels with G are read only by the column-sum unit.
+The placer forms them beside that unit without help: after placement half of the 2,022 cells that feed ``u_stats.enter_terms_s4`` and ``u_stats.leave_terms_s4`` lie east of x = 2,664 um, between the column-sum macros, so only the pixels and their control cross the line-buffer part of the spine.
+A placement region that held those cells beside the column sums made the first global route worse in both settings tried (1,412 against 345 tracks of overflow at the released density, 183 against 11 at the density built), so it is left out (``settings::products_region``).
+
+At the released placement density of 0.6 the logic crowded met1 and met3 at the west end of the gap, where the coefficient and correction units meet the products.
+A density of 0.45 and routability-driven global placement spread it over the spine's length.
+
+Pins and register block
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The pixel input and pix_clk lie within 100 um of mid-height (594.32 um) on the west edge and the pixel output likewise on the east edge, each interface in the released order and 2 um apart at least.
+The register port and reg_clk lie on the north edge over the gap inside its halos (2173.42 to 2300.26 um, 126.84 um for 45 pins at 2 um), and the scan and test pins on the south edge below it.
+The register block's cells are held in an exclusive region as wide as the gap inside its halos, from the top of the south macro row to the top of the core, so that global placement puts them in the gap's own rows and at its foot in the spine, under their pins, and leaves the rest of the logic out of the gap.
+Spare clusters that fall in the region join it.
+The region is released once global placement is done, so that the port, repair and hold buffers added later can sit beside the cells that they serve; kept, it held them against its west edge, where the routing stage's global route overflowed by 226 tracks against 16 without it (run r28).
+The floorplan check fails where a register of the register block lies outside the gap, or where the die exceeds the slot.
+The pin map of the integration notes is generated from the final layout.
+
+Power
+~~~~~
+
+The grid is the released one: met1 rails and met4 straps of 1.6 um at 27.14 um, which are the supply pins.
+The straps are vertical, so the smaller height changes only their length, and each one runs the core's height wherever no macro lies, in the channels, the gap, the strips at their ends and the spine.
+The chip's met5 straps fall inside the slot at y = 45, 225, ..., 1125 um for VDD and 135, 315, ..., 1035 um for VSS, and their crossings with the met4 straps give 292 feed points for VDD and 288 for VSS.
+
+Clock trees
+~~~~~~~~~~~
+
+The trees are built as in the released products, for skew alone and bounded at 150 ps, from the shape of the derivative's placement.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative is a new base layout, so it carries spare clusters with the next base's changes: every cluster holds an AND2_1, an OR2_1 and a BUF_8 beside its BUF_4, 16 cells and about 113 um2 in all, and clusters stand closer where late changes are likely.
+
+============ ================================================= =====
+cell         use                                               count
+============ ================================================= =====
+and2_1       a select without a NOR2 and an inverter           1
+or2_1        a select without a NAND2 and an inverter          1
+buf_8        a driver for a heavy net                          1
+============ ================================================= =====
+
+The cells of the released cluster (Spare cells) stay as they are.
+Clusters lie in rows over the logic spine (3,309.70 x 229.52 um) at most 200 um apart, which gives 17 columns 194.7 um apart and 2 rows 114.8 um apart, the odd row set off by half a column with 18 clusters.
+Every point of the spine then lies within 113 um of a centre, inside the 120 um that leaves 30 um for legalisation and repair within the 150 um limit.
+Registers in the outer strips and the gap's rows, out of the grid's reach, get clusters of their own as in the grade.
+Stages 18 and 19 of the correction unit, where the qualify logic of revision C's change lies, get clusters at half the pitch, 100 um, on grid points that no cluster holds within 50 um.
+The derivative has 35 clusters on the grid, 35 for the strips and the gap and 8 over stages 18 and 19, 78 clusters and 1,248 cells in all (run r28).
+Spare flops are on the scan chains and capture 0, as in the grade.
