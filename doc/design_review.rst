@@ -170,7 +170,7 @@ Bench runs are named by their ``+test`` argument.
      - With five macros and four 60 um channels in a row of the 3,330 um slot, the channel between the last line buffer and the first column sum must carry both far sides (35 + 34 wires), their side pins and the register port's 45 wires, 129 wires that need about 99 um; a 60 um channel holds 65, and across the north row 278 wires meet 279 wires of capacity.
      - critical
      - Every channel is sized from the wires that cross it (52 um between line buffers for 51 wires, 50 um between column sums for 47), the macros sit flush with the core's west and east edges, and the gap between the groups takes the rest, 146.84 um.
-     - The global route of the first placement with the nets crossing each channel and the gap against their tracks: 124 of 367 in the north gap, 151 of 367 in the south gap, at most 75 of 130 in a channel, and 7 tracks of overflow in all; 16 at the routing stage, after the clock trees, and a clean detailed route (runs r28 and r29)
+     - The global route of the first placement with the nets crossing each channel and the gap against their tracks: 124 of 367 in the north gap, 151 of 367 in the south gap, at most 75 of 130 in a channel, and 1 track of overflow in all; 16 at the routing stage, after the clock trees, and a clean detailed route (runs r28 and r29)
    * - DR-28
      - The register port's 45 pins at 2 um need 88 um, against 50.5 um of edge inside the halos of a 70.5 um channel, and the register block has lost the 256 um gap where it sat.
      - major

@@ -327,10 +327,10 @@ In run r15 the ECO adds 143 cells (135 in release 1.0), moves none and resizes 1
 Both pictures are of run r14's layout, which run r15 rebuilt the same.
 The frame on the whole die is the enlarged area, and a cross marks each new cell that lies outside it.
 
-The four products
+The five products
 -----------------
 
-All four have the same outline, 138 pins, power grid, supply pins and SRAM places, and the cell of each is named ``pecten_pfc``, so a chip takes exactly one of them.
+The first four have the same outline, 138 pins, power grid, supply pins and SRAM places, and the derivative its own outline with the same 138 pins; the cell of each is named ``pecten_pfc``, so a chip takes exactly one of them.
 Software tells them apart by the REVISION register, except the grade from revision B, whose function is revision B's.
 
 ================= ============ ========== ========================================= ===================================
@@ -340,6 +340,8 @@ revision A        11.76 ns     0x000A     its own, from the whole flow          
 revision B        11.76 ns     0x000B     revision A's with a cell ECO              ``handoff/pecten_pfc_revb``
 100 MHz grade     10.0 ns      0x000B     its own, with 86 spare cell clusters      ``pecten_pfc_100mhz/handoff/pecten_pfc_100mhz``
 revision C        10.0 ns      0x000C     the grade's base layers, new metal only   ``pecten_pfc_100mhz_revc/handoff/pecten_pfc_100mhz_revc``
+compact           11.76 ns     0x000B     its own in a smaller outline, with 78     ``pecten_pfc_compact/handoff/pecten_pfc_compact``
+derivative                                spare cell clusters
 ================= ============ ========== ========================================= ===================================
 
 Revision C shares every base layer (diffusion to li1, with every cell in its place) with the grade, so one set of base masks serves both, and only the masks from li1's contacts (mcon) to met4 and its vias differ.
@@ -378,7 +380,7 @@ The compact derivative
 
 ``pecten_pfc_compact`` is revision B's function at 85 MHz in a smaller outline, for a chip whose slot is 3,330 x 1,189 um.
 Its REVISION register reads 0x000B, so software treats it as revision B, and its ports, port budgets, modes, clocks and resets are those of revisions A and B.
-It is a hard macro of its own, built by the whole flow, with its own outline, pin places, power grid, SRAM places and views, and its cell is named ``pecten_pfc_compact``.
+It is a hard macro of its own, built by the whole flow, with its own outline, pin places, power grid, SRAM places and views; its cell is named ``pecten_pfc`` like the others', and a chip takes it in place of them.
 Everything in these notes holds for it except what the table below gives.
 
 ============================== ========================================== ============================================
@@ -395,10 +397,17 @@ supply pins                    met4 straps, 1.6 um at 27.14 um            the sa
 met5 feed points (VDD, VSS)    at the chip's straps, y = 45 and 135 um    the same straps, 292 and 288 points inside
                                + 180k um                                  the slot
 views                          ``handoff/pecten_pfc_revb``                ``pecten_pfc_compact/handoff/pecten_pfc_compact``
+cells after layout             25,415                                     29,542, 1,248 of them spares
+pix_clk insertion at ss        4.27 ns mean (run r15)                     4.21 ns mean (run r29)
+setup and hold                 +0.446 and +0.122 ns                       +0.661 and +0.129 ns (run r29)
+SRAM read, ss, half a cycle    5.88 ns with +2.97 ns to spare (rev. A)    5.88 ns with +2.99 ns to spare
+power                          139.5 mW                                   151.2 mW
+static IR drop                 0.27%                                      0.25% (4.5 mV)
 ============================== ========================================== ============================================
 
 The pin map below is generated from the derivative's final DEF by ``make doc/pin_map_compact.rst``, and ``make compact-pins`` fails where the layout differs from it.
 The chip must time the derivative with its own views, whose clock insertion, SPEF and timing models differ from revision B's, though its port budgets are the same.
+Its SRAM read margin, power and IR drop are estimates for the reasons below.
 
 .. include:: pin_map_compact.rst
 

@@ -587,7 +587,8 @@ A third product, ``pecten_pfc_compact``, is a hard macro of its own for a smalle
 Its function is revision B's at 85 MHz and its REVISION register reads 0x000B.
 It is built by the whole flow from a copy of revision B's RTL, under the 85 MHz constraints of revisions A and B in the func, shift and capture modes, with the same ports, port budgets, latency of 20 cycles and stripe rate.
 The pixel input and pix_clk stay on the west edge, the pixel output on the east edge, the register port on the north edge and the scan and test pins on the south edge.
-The flow's settings that differ are the outline, the channels, the register block's region, a placement density of 0.45 with routability-driven global placement, the next base's spare clusters, extraction by OpenROAD's extractor and a repair stage on the routed database aiming for 0.1 ns of setup slack.
+The flow's settings that differ are the outline, the channels, the register block's region, a placement density of 0.45 with routability-driven global placement, a tie cell of its own for each constant load, the next base's spare clusters, extraction by OpenROAD's extractor and a repair stage on the routed database aiming for 0.1 ns of setup slack.
+Synthesis gives the constant bits of the products' registers one tie cell, which placement put 2.4 mm from them, and the tie's own wire then reached 1.44 ns of transition against the limit of 0.75 ns (run r29).
 
 Outline and macros
 ~~~~~~~~~~~~~~~~~~
@@ -627,21 +628,21 @@ Routing
 
 The spine has 338 met3 tracks at the line buffers, 304 after the routing stage's adjustment of 0.1, and every macro's port-0 pins and the whole west-to-east datapath meet in it.
 Each floorplan idea was judged by a global route of the first placement with the routing stage's layer settings (``make congestion``), which counts the nets that cross each channel and the spine against the adjusted tracks.
-The floorplan built gave these figures at its first placement (``runs/compact_congestion.png``, run r28):
+The floorplan built gave these figures at its first placement (``runs/compact_congestion.png``, run r29):
 
 ================================= ======= ========= =====
 crossing                          nets    capacity  use
 ================================= ======= ========= =====
-north channels, line buffers      75, 66  130       58%, 51%
+north channels, line buffers      75, 65  130       58%, 50%
 north gap                         124     367       34%
-north channel, column sums        51      125       41%
+north channel, column sums        49      125       39%
 south channels, line buffers      55, 47  130       42%, 36%
 south gap                         151     367       41%
-south channel, column sums        48      125       38%
-spine on met3, west of the gap    194     338       57% at most, 49% on average
+south channel, column sums        46      125       37%
+spine on met3, west of the gap    205     338       61% at most, 49% on average
 ================================= ======= ========= =====
 
-The global route of that placement ended with 7 tracks of overflow on 980,296 tracks of capacity.
+The global route of that placement ended with 1 track of overflow on 980,292 tracks of capacity.
 At the routing stage, after the clock trees and their repair, it ended with 16, and detailed routing ended with no violation (runs r28 and r29).
 
 The statistics front end's products of the entering and leaving pixels with G are read only by the column-sum unit.
@@ -673,6 +674,20 @@ Clock trees
 ~~~~~~~~~~~
 
 The trees are built as in the released products, for skew alone and bounded at 150 ps, from the shape of the derivative's placement.
+The clock report of the final layout (``make compact-clock-report``, run r29) gives, in the func mode, the arrival at the sinks and the worst transition on any pin of the tree:
+
+====== =========== ====== ================ ========= =================
+clock  corner      sinks  insertion (mean) spread    clock-path slew
+====== =========== ====== ================ ========= =================
+pix    ss_100C     4,881  4.21 ns          0.375 ns  0.287 ns
+pix    tt_025C     4,881  2.33 ns          0.268 ns  0.182 ns
+pix    ff_n40C     4,881  1.55 ns          0.181 ns  0.132 ns
+reg    ss_100C     53     0.64 ns          0.011 ns  0.128 ns
+reg    tt_025C     53     0.36 ns          0.010 ns  0.080 ns
+reg    ff_n40C     53     0.25 ns          0.008 ns  0.059 ns
+====== =========== ====== ================ ========= =================
+
+The spread is that of the arrivals over every sink, gated branches and SRAM clock pins included, and the shift and capture modes give the same trees.
 
 Spare cells
 ~~~~~~~~~~~
@@ -694,3 +709,35 @@ Registers in the outer strips and the gap's rows, out of the grid's reach, get c
 Stages 18 and 19 of the correction unit, where the qualify logic of revision C's change lies, get clusters at half the pitch, 100 um, on grid points that no cluster holds within 50 um.
 The derivative has 35 clusters on the grid, 35 for the strips and the gap and 8 over stages 18 and 19, 78 clusters and 1,248 cells in all (run r28).
 Spare flops are on the scan chains and capture 0, as in the grade.
+
+Compared with revision B
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B's figures are those of its sign-off in run r26 on the layout of run r18, and its global route's that of revision A's routing stage, which its ECO keeps; the derivative's are those of its sign-off in run r29, which run r30 reproduced.
+
+=================================== ============================= =============================
+figure                              revision B                    compact derivative
+=================================== ============================= =============================
+die                                 3465.64 x 1746.24 um,         3329.94 x 1188.64 um,
+                                    6,051,840 um2                 3,958,100 um2
+utilisation at the floorplan        45.0% (revision A's)          69.3%, 70.6% with taps and
+                                                                  scan flops
+cells at sign-off, share of the     281,887 um2 of 3,272,243 um2, 309,918 um2 of 1,184,740 um2,
+rows outside the macros and halos   8.6%                          26.2%
+cells after layout                  25,415                        29,542, 1,248 of them spares
+wire on met1                        698,043 um                    968,051 um
+wire on met2                        518,407 um                    586,074 um
+wire on met3                        433,760 um                    606,015 um
+wire on met4                        264,086 um                    211,326 um
+wire in all                         1,914,296 um                  2,371,465 um
+global-route overflow, routing      0 tracks                      16 tracks
+stage
+setup, func, ss_100C_1v60           +0.446 ns                     +0.661 ns
+hold, ff_n40C_1v95                  +0.122 ns                     +0.129 ns
+power                               139.5 mW, an estimate         151.2 mW, an estimate
+static IR drop                      0.27% (4.9 mV), an estimate   0.25% (4.5 mV), an estimate
+=================================== ============================= =============================
+
+The derivative's wire is 24% longer, most of it on met1 and met3 along the spine, where every west-to-east net runs in a third of the released height, and its cells are 10% more in area, for the spare clusters (about 8,800 um2) and the repair buffers on the longer wires.
+Its power is 8% higher for the same reasons, and its static IR drop is about the same, since the straps, their pitch and the feed pitch along them are the released ones.
+

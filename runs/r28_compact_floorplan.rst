@@ -54,21 +54,21 @@ An exclusive region (trial 10) was kept, but the clusters placed for its registe
 With the clusters that fall in a region joined to it (trial 11), every floorplan check passes, with the farthest register 119.5 um from a cluster centre.
 
 Trial 11's floorplan was built, with the region released after global placement (trial 13, below).
-The first global route's demand map (``runs/compact_congestion.png``, ``make runs/compact_congestion.png``) shows each gcell's fullest edge against its adjusted capacity, red at or over it, with the macros grey.
+The first global route's demand map of the layout as finally built (``runs/compact_congestion.png``, ``make runs/compact_congestion.png``) shows each gcell's fullest edge against its adjusted capacity, red at or over it, with the macros grey.
 
 ::
 
     north channel u_lb0-u_lb1 52 um       75 of    130 ( 57.7%)  met2 55/79 met4 20/51
-    north channel u_lb1-u_lb2 52 um       66 of    130 ( 50.8%)  met2 52/79 met4 14/51
-    north gap u_lb2-u_cs0 147 um         124 of    367 ( 33.8%)  met2 98/223 met4 26/144
-    north channel u_cs0-u_cs1 50 um       51 of    125 ( 40.8%)  met2 40/76 met4 11/49
-    south channel u_lb3-u_lb4 52 um       55 of    130 ( 42.3%)  met2 43/79 met4 12/51
+    north channel u_lb1-u_lb2 52 um       65 of    130 ( 50.0%)  met2 53/79 met4 12/51
+    north gap u_lb2-u_cs0 147 um         124 of    367 ( 33.8%)  met2 99/223 met4 25/144
+    north channel u_cs0-u_cs1 50 um       49 of    125 ( 39.2%)  met2 38/76 met4 11/49
+    south channel u_lb3-u_lb4 52 um       55 of    130 ( 42.3%)  met2 44/79 met4 11/51
     south channel u_lb4-u_lb5 52 um       47 of    130 ( 36.2%)  met2 37/79 met4 10/51
-    south gap u_lb5-u_cs2 147 um         151 of    367 ( 41.1%)  met2 114/223 met4 37/144
-    south channel u_cs2-u_cs3 50 um       48 of    125 ( 38.4%)  met2 39/76 met4 9/49
-    met3 in the spine west of the gap: 57.5% of its tracks at most, 48.6% on average
+    south gap u_lb5-u_cs2 147 um         151 of    367 ( 41.1%)  met2 113/223 met4 38/144
+    south channel u_cs2-u_cs3 50 um       46 of    125 ( 36.8%)  met2 38/76 met4 8/49
+    met3 in the spine west of the gap: 60.7% of its tracks at most, 49.1% on average
 
-These are the built layout's (trial 13's) first placement, whose global route ended with 7 tracks of overflow.
+These are the first placement of the layout as finally built, with the fixes of run r29 (a tie cell for each load), whose global route ended with 1 track of overflow at +0.695 ns; trial 13 as first built here gave 7 tracks.
 The gap carries 124 and 151 nets where the plan counted 129 and 102 wires, within a third of its 367 adjusted tracks, and no channel is over 60%.
 
 Routing
