@@ -2,6 +2,70 @@
 Pecten-PFC release notes
 ========================
 
+Release 1.5
+===========
+
+Release 1.5 adds the compact derivative ``pecten_pfc_compact``, revision B's function at 85 MHz as a hard macro of its own for a slot of 3,330 x 1,189 um, 35% smaller than the released outline.
+It is built by the whole flow from a copy of revision B's RTL under the 85 MHz constraints, with the floorplan, placement settings, spare cells and checks that the specification derives (Compact derivative).
+Revisions A and B, the grade and revision C are not changed: their flow scripts gain settings whose defaults leave their layouts as they were, and ``make signoff`` rebuilds them with the DEF checksums of run r26.
+
+The five products are built by one ``make signoff`` from a fresh clone at commit 4b67819, not moved during the run (run r30), and ``signoff run --release`` is run on all five from the working checkout (run r31).
+Every part of the ``make signoff`` run passed, the four released products came out with the DEF checksums of run r26, and all five give SIGNOFF PASS: the derivative is signed off.
+Later commits change documents and run records only.
+
+Changes
+-------
+
+- The derivative's design file, flow settings and floorplan additions are in ``compact/``, its sign-off configuration in ``signoff/pecten_pfc_compact.toml`` with the locked limits (the die at most 3,960,000 um2), and it builds in ``build/pecten_pfc_compact``.
+- Its floorplan keeps the released arrangement in a die of 3329.94 x 1188.64 um: channels of 52 um between line buffers and 50 um between column sums, sized from the wires that cross them, a gap of 146.84 um between the groups for the register port and both far sides, and a spine of 229.5 um (design review DR-27).
+- The register port's pins lie over the gap, and global placement holds the register block in the gap's rows and at its foot by a region, released afterwards so that later buffers sit with their cells (DR-28).
+- The statistics front end's products are formed beside the column-sum unit by the placer; a region to hold them there made the first global route worse and is left out (DR-29). Global placement runs at a density of 0.45, routability-driven.
+- Each load of a tie cell gets a tie of its own in the derivative, and no scan chain ends on a synchroniser's middle stage; both were sign-off failures of its first build (run r29).
+- The derivative carries the next base's spare clusters: an AND2, an OR2 and a BUF_8 beside each BUF_4, and clusters at half the pitch over stages 18 and 19 of the correction unit, 78 clusters and 1,248 cells.
+- ``make congestion`` globally routes a placed stage and counts the nets that cross each channel, the gap and the spine against their tracks, with a map.
+- The floorplan check holds the derivative to its slot, its utilisation, the next base's clusters and the register block in the gap, and checks every product's pin order and spacing.
+- ``make signoff`` runs in three lanes side by side, and CI in three lanes with the derivative's flow through placement, its early sign-off run, its floorplan check and its equivalence.
+
+What ships
+----------
+
+Revisions A and B ship the views of release 1.1, the grade those of release 1.3 and revision C those of release 1.4.
+The derivative's views are built into ``build/pecten_pfc_compact/handoff/pecten_pfc_compact`` and checked against its layout.
+
+Verdicts
+--------
+
+================================= ============ ============ ============ ============ ============
+check                             revision A   revision B   grade        revision C   compact
+================================= ============ ============ ============ ============ ============
+whole sign-off run, make signoff  PASS (r30)   PASS (r30)   PASS (r30)   PASS (r30)   PASS (r30)
+``signoff run --release``         PASS (r31)   PASS (r31)   PASS (r31)   PASS (r31)   PASS (r31)
+setup func at ss_100C_1v60        +0.789 ns    +0.446 ns    +0.314 ns    +0.108 ns    +0.661 ns
+hold at ff_n40C_1v95              +0.121 ns    +0.122 ns    +0.122 ns    +0.122 ns    +0.129 ns
+DEF checksum                      ``fc417ff0`` ``6b3c6d1b`` ``48084b45`` ``1ace2c42`` ``ddcc94a0``
+scan shift, capture, reset sims   pass         pass         pass         pass         pass
+clock report, SRAM read report    written      written      written      written      written
+floorplan check on the final DEF  pass         pass         pass         pass         pass, with
+                                                                                      the slot
+views against the layout          pass         pass         pass         pass         pass
+pins                              n/a          as A         as A         as the grade pin map, order
+                                                                                      and spacing
+================================= ============ ============ ============ ============ ============
+
+The derivative compared with revision B
+---------------------------------------
+
+The specification's table (Compact derivative, Compared with revision B) gives die area, utilisation, cells, wire length by layer, global-route overflow, setup and hold, power and IR drop, each with its run.
+In short: 35% less die area (3,958,100 against 6,051,840 um2), 69% utilisation at the floorplan against 45%, 24% more wire, 16 tracks of global-route overflow at the routing stage against none, +0.661 against +0.446 ns of setup, and 151.2 against 139.5 mW.
+
+Open items
+----------
+
+- ``signoff/pending`` is empty; no limit was found to misstate the requirements.
+- The derivative's routing stage starts detailed routing from a global route with 16 tracks of overflow, which detailed routing clears (run r28).
+- The derivative's products region (DR-29) is not set, since the placer forms the products beside the column-sum unit and the region made global routing worse (run r28).
+- The open items of release 1.4 stand: revision C's slack of 0.108 ns and the equivalence script's failure by no answer on a wrong map.
+
 Release 1.4
 ===========
 

@@ -47,6 +47,12 @@ r26   make signoff, revision C     SIGNOFF PASS      +0.108  0     +0.122  0    
 r27   release runs, four products  SIGNOFF PASS      +0.108  0     +0.121  0        0     n/a           00e3d6f
 r28   derivative, 13 floorplans    GDS               +0.576  0     +0.117  16       0     n/a           4dc1833
 r29   derivative, sign-off         SIGNOFF PASS      +0.661  0     +0.129  16       0     309,918 um2   a2c75e0
+r30   make signoff, revision A     SIGNOFF PASS      +0.789  0     +0.121  0        0     279,940 um2   4b67819
+r30   make signoff, revision B     SIGNOFF PASS      +0.446  0     +0.122  0        0     281,887 um2   4b67819
+r30   make signoff, 100 MHz grade  SIGNOFF PASS      +0.314  0     +0.122  0        0     301,657 um2   4b67819
+r30   make signoff, revision C     SIGNOFF PASS      +0.108  0     +0.122  0        0     301,657 um2   4b67819
+r30   make signoff, derivative     SIGNOFF PASS      +0.661  0     +0.129  16       0     309,918 um2   4b67819
+r31   release runs, five products  SIGNOFF PASS      +0.108  0     +0.121  n/a      0     n/a           4b67819
 ===== ============================ ================= ======= ===== ======= ======== ===== ============= ========
 
 The r04 slack is that of the regulariser stage alone.
@@ -67,4 +73,5 @@ The pictures ``revc.png`` and ``revc_eco.png`` are now of run r25's layout, with
 The r28 figures are the flow's, of trial 13 as built then, and the overflow is that of its routing stage's global route; the record of run r28 gives every trial's figures at placement and global route.
 The r29 figures are the derivative's sign-off run with ``--record`` after the two fixes that its first run called for; its first run failed on the crossings and slew checks, as the record of run r29 gives.
 The pictures ``compact.png`` and ``compact_congestion.png`` are of the derivative's final layout of run r29, at the scale of ``final.png`` (``make runs/compact.png``), and of the demand of its first global route against capacity (``make runs/compact_congestion.png``).
+The r30 and r31 figures are the sign-off command's, and r31 gives the least slack and hold over the five products; the derivative's overflow is that of its routing stage's global route, which detailed routing clears.
 
