@@ -8,6 +8,7 @@ Revision A of release 1.1 is signed off on the routed layout of run r15, and run
 Revision B is built from that layout by a scripted ECO, which adds the low-light term of the regulariser and the LOWLIGHT_GAIN register, and is signed off in the same runs.
 The 100 MHz grade has revision B's function and a layout of its own with spare cells, and is signed off in run r23.
 Revision C is the grade with each channel's chroma test of its own, made from the grade's spare cells in metal only, and run r23 gives its sign-off.
+The compact derivative is signed off in run r29, and run r30 rebuilt it the same with the other four.
 
 Each figure below names the run, the make target or the file it was read from.
 The table of runs gives the commit of each run.
@@ -425,7 +426,7 @@ The clock insertion delays at the SRAM clock pins come from the clock tree's own
 Views
 -----
 
-``make handoff`` builds the views of revision A from its routed layout, and ``make revb-handoff`` those of revision B from the ECO layout, each revision into a folder of its own.
+``make handoff`` builds the views of revision A from its routed layout, and ``make revb-handoff`` those of revision B from the ECO layout, each revision into a folder of its own; ``make compact-handoff`` builds the derivative's the same way.
 Each folder holds 20 files:
 
 ================================== ============================================================================
