@@ -10,6 +10,9 @@ top_layer = "met4"
 top_supply_layer = "met4"
 
 [power]
+mode = "func"
+corner = "tt_025C_1v80"
+workload = "test=workload"
 macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 5.0
 macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 5.0
 
@@ -107,3 +110,7 @@ max = 20
 [[goal]]
 figure = "die_area_um2"
 max = 3960000
+
+[[goal]]
+figure = "power_mw"
+max = 135
