@@ -25,5 +25,8 @@ EQUIV = tools/equiv.sh
 # four-state simulation of a netlist from an unknown start
 FOUR_STATE_SIM = tools/xprop_sim.sh
 
+# switching activity of a netlist's instance over a testbench's run, or the window that it prints
+ACTIVITY_SIM = tools/activity_sim.sh
+
 # four-state simulation of a testbench on two netlists side by side, for the capture check
 CAPTURE_SIM = tools/capture_sim.sh
