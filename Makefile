@@ -713,6 +713,54 @@ layout-signoff: $(FINAL_GDS)
 revb-signoff: $(ECO_GDS) $(REVB_NETLIST) $(REVB_BENCH)
 	$(SIGNOFF) run $(REVB_SIGNOFF_CONFIG) --out $(BUILD)/signoff_revb
 
+# Power of the final layout in func at the typical corner, by the flow's own report with activity
+# simulated on the layout's netlist: the whole of the bench's workload run, and the window of the
+# peak stripe. Each is split by unit, by the flow's additions and by drive strength, with the power
+# that the limits add to each SRAM. layout-power-signoff splits a sign-off run's own table the same
+# way (POWER_SIGNOFF_OUT, the run's folder).
+POWER_DIR := $(BUILD)/power_$(LAYOUT_NAME)
+POWER_SRAM_MW := 5.0
+POWER_SIGNOFF_OUT ?= $(BUILD)/signoff_$(LAYOUT_NAME)
+# the typical corner's parasitics, the flow's own unless a file is given (such as a sign-off run's)
+POWER_SPEF ?=
+BENCH_DIR := $(dir $(firstword $(REVB_BENCH)))
+PEAK_HEIGHT := 48
+POWER_MODELS := $(filter %.v,$(SIM_MODELS))
+
+define power_run
+	FLOW_BUILD=$(FINAL_DIR) POWER_STAGE=final POWER_SAIF=$(POWER_DIR)/$(1)/activity.saif POWER_SCOPE=$(2) POWER_SPEF=$(POWER_SPEF) \
+		POWER_OUT=$(POWER_DIR)/$(1)/power $(PNR) flow/power.tcl > $(POWER_DIR)/$(1)/power.log 2>&1 \
+		|| (tail -20 $(POWER_DIR)/$(1)/power.log; false)
+	python3 scripts/power_breakdown.py --instances $(POWER_DIR)/$(1)/power/instances.tsv \
+		--netlist $(POWER_DIR)/netlist.v --models $(POWER_MODELS) --macro-mw $(POWER_SRAM_MW) \
+		--saif $$(ls $(POWER_DIR)/$(1)/window.saif 2>/dev/null || echo $(POWER_DIR)/$(1)/run.saif) \
+		--label "$(LAYOUT_NAME), $(1), flow report" \
+		--json $(POWER_DIR)/$(1)/breakdown.json --rst $(POWER_DIR)/$(1)/breakdown.rst
+endef
+
+.PHONY: layout-power layout-power-signoff
+layout-power: SIM_DB = $(FINAL_DB)
+layout-power: $(FINAL_DB) $(REVB_BENCH)
+	$(call sim_netlist,$(POWER_DIR))
+	PASS_LINE='^BENCH PASS' $(ACTIVITY_SIM) $(POWER_DIR)/workload $(BENCH_DIR)pecten_pfc_tb.sv $(POWER_DIR)/netlist.v \
+		pecten_pfc_tb.dut $(SIM_MODELS) $(BENCH_DIR)pfc_model.sv +test=workload
+	$(call power_run,workload,pecten_pfc_tb/dut)
+	@mkdir -p $(POWER_DIR)/peak
+	python3 scripts/peak_scene.py --height $(PEAK_HEIGHT) --hex $(POWER_DIR)/peak/peak_scene.hex \
+		--counts $(POWER_DIR)/peak/peak_counts.txt
+	$(ACTIVITY_SIM) $(POWER_DIR)/peak tests/peak_tb.sv $(POWER_DIR)/netlist.v peak_tb.dut $(SIM_MODELS) \
+		+incdir+$(BENCH_DIR) +peak_dir=$(POWER_DIR)/peak
+	$(call power_run,peak,peak_tb/dut)
+
+layout-power-signoff: SIM_DB = $(FINAL_DB)
+layout-power-signoff: $(FINAL_DB)
+	$(call sim_netlist,$(POWER_DIR))
+	python3 scripts/power_breakdown.py --instances $(POWER_SIGNOFF_OUT)/power/instances.tsv \
+		--report $(POWER_SIGNOFF_OUT)/report.json --netlist $(POWER_DIR)/netlist.v --models $(POWER_MODELS) \
+		--synth $(NETLIST) --macro-mw $(POWER_SRAM_MW) $(if $(wildcard $(POWER_DIR)/workload/run.saif),--saif $(POWER_DIR)/workload/run.saif) \
+		--label "$(LAYOUT_NAME), workload, sign-off report" \
+		--json $(POWER_DIR)/signoff_breakdown.json --rst $(POWER_DIR)/signoff_breakdown.rst
+
 # the routed layout against the floorplan and scan plan
 .PHONY: layout-check-floorplan
 layout-check-floorplan: $(FINAL_DB)
@@ -800,6 +848,8 @@ GRADE_INNER_xprop-sim := layout-xprop-sim
 GRADE_INNER_clock-report := layout-clock-report
 GRADE_INNER_capture-check := layout-capture-check
 GRADE_INNER_signoff := layout-signoff
+GRADE_INNER_power := layout-power
+GRADE_INNER_power-signoff := layout-power-signoff
 GRADE_INNER_sram-read := layout-sram-read
 GRADE_INNER_check-floorplan := layout-check-floorplan
 
@@ -1174,10 +1224,23 @@ compact-status-port-sim: $(COMPACT_RTL)
 # the floorplan check on the placed layout and the globally placed netlist against the RTL
 .PHONY: ci-compact
 ci-compact: $(COMPACT_RTL) $(REVB_BENCH)
+	$(MAKE) --no-print-directory compact-peak-sim
 	$(COMPACT_MAKE) ci-flow
 	$(COMPACT_MAKE) early
 	$(COMPACT_MAKE) check-floorplan
 	$(COMPACT_MAKE) equiv
+
+# the peak stripe on the derivative's RTL: a full-rate stripe of a bright, textured scene whose
+# every interior pixel passes the brightness and variance tests
+PEAK_SIM_DIR := $(COMPACT_BUILD)/peak_sim
+
+.PHONY: compact-peak-sim
+compact-peak-sim: $(COMPACT_RTL) $(REVB_BENCH)
+	@mkdir -p $(PEAK_SIM_DIR)
+	python3 scripts/peak_scene.py --height $(PEAK_HEIGHT) --hex $(PEAK_SIM_DIR)/peak_scene.hex \
+		--counts $(PEAK_SIM_DIR)/peak_counts.txt
+	scripts/unit_sim.sh $(PEAK_SIM_DIR) tests/peak_tb.sv '+define+PEAK_DIR="$(PEAK_SIM_DIR)"' +incdir+$(BENCH_DIR) \
+		$(COMPACT_RTL) $(foreach sram,$(SRAMS),tb/models/$(sram).v) $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v
 
 compact-%: $(COMPACT_RTL) FORCE
 	$(COMPACT_MAKE) $(or $(GRADE_INNER_$*),$*)
