@@ -1175,13 +1175,14 @@ COMPACT_MAKE = $(MAKE) -j1 --no-print-directory GRADE_BUILD_OF=$(COMPACT) BUILD=
 compact-rtl: $(COMPACT_RTL)
 
 $(STAMPS)/compact-rtl: FORCE
-	$(call stamp,$(RTL) eco/revb_rtl.patch,)
+	$(call stamp,$(RTL) eco/revb_rtl.patch compact/slope_hold.patch,)
 
 $(COMPACT_RTL) &: $(STAMPS)/compact-rtl
 	rm -rf $(COMPACT_BUILD)/rtl
 	@mkdir -p $(COMPACT_BUILD)
 	cp -r rtl $(COMPACT_BUILD)/rtl
 	cd $(COMPACT_BUILD) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/revb_rtl.patch
+	cd $(COMPACT_BUILD) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/compact/slope_hold.patch
 
 # The derivative's sign-off runs its function on revision B's bench.
 compact-signoff: $(REVB_BENCH)
@@ -1224,11 +1225,23 @@ compact-status-port-sim: $(COMPACT_RTL)
 # the floorplan check on the placed layout and the globally placed netlist against the RTL
 .PHONY: ci-compact
 ci-compact: $(COMPACT_RTL) $(REVB_BENCH)
+	$(MAKE) --no-print-directory compact-slope-hold-compare
 	$(MAKE) --no-print-directory compact-peak-sim
 	$(COMPACT_MAKE) ci-flow
 	$(COMPACT_MAKE) early
 	$(COMPACT_MAKE) check-floorplan
 	$(COMPACT_MAKE) equiv
+
+# the derivative's RTL against revision B's at the ports, with threshold writes in flight
+SLOPE_HOLD_DIR := $(COMPACT_BUILD)/slope_hold_compare
+SLOPE_HOLD_DEFINES ?=
+
+.PHONY: compact-slope-hold-compare
+compact-slope-hold-compare: $(COMPACT_RTL) $(REVB_RTL)
+	python3 scripts/prefix_modules.py --prefix reference_ --out $(SLOPE_HOLD_DIR)/reference $(REVB_RTL)
+	scripts/unit_sim.sh $(SLOPE_HOLD_DIR) tests/slope_hold_compare_tb.sv $(addprefix +define+,$(SLOPE_HOLD_DEFINES)) \
+		$(COMPACT_RTL) $(addprefix $(SLOPE_HOLD_DIR)/reference/,$(notdir $(REVB_RTL))) \
+		$(foreach sram,$(SRAMS),tb/models/$(sram).v) $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v
 
 # the peak stripe on the derivative's RTL: a full-rate stripe of a bright, textured scene whose
 # every interior pixel passes the brightness and variance tests
