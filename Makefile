@@ -761,6 +761,20 @@ layout-power-signoff: $(FINAL_DB)
 		--label "$(LAYOUT_NAME), workload, sign-off report" \
 		--json $(POWER_DIR)/signoff_breakdown.json --rst $(POWER_DIR)/signoff_breakdown.rst
 
+# Setup through the stages where the spare clusters stand dense, with the drives on their worst
+# paths, and what a spare BUF_4 tapped into each stage's worst path at the clusters' reach costs
+.PHONY: layout-dense-stages
+layout-dense-stages: $(FINAL_DB)
+	@mkdir -p $(BUILD)/checks_$(LAYOUT_NAME)
+	FLOW_BUILD=$(FINAL_DIR) DENSE_STAGE=final $(PNR) flow/dense_stages.tcl > $(BUILD)/checks_$(LAYOUT_NAME)/dense_stages.log 2>&1 \
+		|| (tail -20 $(BUILD)/checks_$(LAYOUT_NAME)/dense_stages.log; false)
+	@grep '^dense: ' $(BUILD)/checks_$(LAYOUT_NAME)/dense_stages.log
+	@set -f; for pattern in $$(echo 'source flow/settings.tcl; puts $$settings::spare_dense' | FLOW_SETTINGS=$(FLOW_SETTINGS) tclsh); do \
+		FLOW_BUILD=$(FINAL_DIR) TAP_STAGE=final TAP_PATTERN="$$pattern" $(PNR) flow/spare_tap.tcl \
+			> $(BUILD)/checks_$(LAYOUT_NAME)/spare_tap.log 2>&1 || { tail -20 $(BUILD)/checks_$(LAYOUT_NAME)/spare_tap.log; exit 1; }; \
+		grep '^tap: ' $(BUILD)/checks_$(LAYOUT_NAME)/spare_tap.log; \
+	done
+
 # the routed layout against the floorplan and scan plan
 .PHONY: layout-check-floorplan
 layout-check-floorplan: $(FINAL_DB)
@@ -850,6 +864,7 @@ GRADE_INNER_capture-check := layout-capture-check
 GRADE_INNER_signoff := layout-signoff
 GRADE_INNER_power := layout-power
 GRADE_INNER_power-signoff := layout-power-signoff
+GRADE_INNER_dense-stages := layout-dense-stages
 GRADE_INNER_sram-read := layout-sram-read
 GRADE_INNER_check-floorplan := layout-check-floorplan
 
@@ -1283,7 +1298,9 @@ SIGNOFF_LANE_grades := grade-gds grade-equiv:grade-gds grade-handoff:grade-gds g
 SIGNOFF_LANE_compact := compact-gds compact-equiv:compact-gds compact-handoff:compact-gds \
 	compact-check-views:compact-handoff compact-scan-sim:compact-gds compact-capture-check:compact-gds \
 	compact-xprop-sim:compact-gds compact-clock-report:compact-gds compact-check-floorplan:compact-gds \
-	compact-sram-read:compact-gds compact-pins:compact-gds compact-status-port-sim compact-signoff:compact-gds
+	compact-sram-read:compact-gds compact-pins:compact-gds compact-status-port-sim compact-slope-hold-compare \
+	compact-peak-sim compact-dense-stages:compact-gds compact-power:compact-gds compact-signoff:compact-gds \
+	compact-power-signoff:compact-signoff
 SIGNOFF_JOINT := grade-pins:gds:grade-gds
 SIGNOFF_FAILED := $(BUILD)/signoff_parts
 

@@ -27,6 +27,10 @@ set settings::place_routability 1
 # repair on the routed database, which leaves some slack for sign-off's extraction
 set settings::repair_setup_margin 0.1
 
+# Hold is repaired to 0.08 ns, which left 0.09 ns at the fast corner on extracted wires and 240
+# fewer hold buffers than 0.15 ns (run r33).
+set settings::hold_margin 0.08
+
 # A new base layout, with the next base's spare clusters (specification, Spare cells).
 set settings::spares 1
 set settings::spare_extra_cells {
@@ -35,6 +39,9 @@ set settings::spare_extra_cells {
     buf_8   sky130_fd_sc_hd__buf_8
 }
 set settings::spare_dense {u_correct.*_s18* u_correct.*_s19*}
+# A spare BUF_4 tapped into the worst path of stage 18 or 19 at the clusters' reach cost up to
+# 1.23 ns of setup (run r32), so those stages keep 1.25 ns.
+set settings::spare_reserve 1.25
 
 # routed layouts extracted by OpenROAD's extractor, as sign-off extracts them
 set settings::extraction openrcx

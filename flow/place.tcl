@@ -18,6 +18,22 @@ if {$step eq "global"} {
     setup_design
     set_routing_layers -signal met1-met4 -clock met3-met4
 
+    # nets with the highest switching power pull their cells closer
+    if {$settings::power_nets ne ""} {
+        set block [ord::get_db_block]
+        set weighted 0
+        foreach line [split [read [open $settings::power_nets]] \n] {
+            if {$line eq "" || [string index $line 0] eq "#"} continue
+            set net [$block findNet $line]
+            if {$net eq "NULL"} {
+                error "place: net $line of $settings::power_nets is not in the design"
+            }
+            $net setWeight $settings::power_net_weight
+            incr weighted
+        }
+        puts "place: $weighted nets weighted $settings::power_net_weight for their switching power"
+    }
+
     # first placement, then the scan chains by location
     set options {}
     if {$settings::place_routability} {

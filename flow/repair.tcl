@@ -23,6 +23,7 @@ set_propagated_clock [all_clocks]
 foreach corner $corners {
     read_spef -corner $corner $build/reports/final_$corner.spef
 }
+keep_spare_reserve
 
 proc worst {side} {
     return [expr {[sta::worst_slack_cmd $side] * 1e9}]

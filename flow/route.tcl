@@ -34,10 +34,11 @@ estimate_parasitics -global_routing
 report_stage "global route"
 
 # repair on the routes
+keep_spare_reserve
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 0.15
+repair_timing -hold -hold_margin $settings::hold_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

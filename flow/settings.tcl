@@ -4,6 +4,8 @@ namespace eval settings {
     # slack that the repair stage on the routed database aims for
     variable repair_setup_margin 0.0
     variable repair_hold_margin 0.0
+    # hold slack that repair aims for after the trees and on global routes
+    variable hold_margin 0.15
 
     # the extractor of routed layouts (router or openrcx) and, for openrcx, each cut layer's
     # resistance in ohms
@@ -19,6 +21,8 @@ namespace eval settings {
     # registers (name patterns) around which clusters stand at half the pitch
     variable spare_extra_cells {}
     variable spare_dense {}
+    # setup slack that the stages of spare_dense keep for a spare tapped in there
+    variable spare_reserve 0.0
 
     # the utilisation that sizes the core, and the channels between two line buffers and between
     # two column sums
@@ -32,6 +36,26 @@ namespace eval settings {
     variable place_routability 0
     variable line_channel 60.0
     variable column_channel 60.0
+
+    # nets that global placement weights for their switching power (a file of their names, empty
+    # for none) and their weight
+    variable power_nets ""
+    variable power_net_weight 1
+
+    # the share of paths with slack whose cells are downsized for power once the trees are built (0
+    # for none), and the setup slack that they keep; the stages of spare_dense and the clock gates
+    # keep their sizes
+    variable recover_power 0
+    variable recover_setup_margin 0.0
+
+    # clock trees: the skew that bounds them, clock gates moved to the centre of their registers
+    # before the trees are built, the slew that the leaves aim at (0 for the libraries' own), and
+    # the sinks and span of a leaf cluster (0 for the tree builder's own)
+    variable clock_max_skew 0.15
+    variable clock_gates_at_sinks 0
+    variable clock_slew_aim 0.0
+    variable clock_cluster_size 0
+    variable clock_cluster_diameter 0.0
 }
 
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {

@@ -298,3 +298,37 @@ proc check_spares {record_file} {
     }
     puts "spares: all $count spare cells keep their master, place and orientation"
 }
+
+# data inputs of the registers of the stages where spare clusters stand dense (settings::spare_dense)
+proc dense_stage_pins {} {
+    set pins {}
+    foreach pin [get_pins -quiet -of_objects [get_cells -quiet $settings::spare_dense] -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] in {D DE}} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# cells of those stages: their registers and the logic that feeds them from the registers before
+proc dense_stage_cells {} {
+    set pins [dense_stage_pins]
+    if {[llength $pins] == 0} {
+        return {}
+    }
+    return [get_fanin -to $pins -flat -only_cells]
+}
+
+# The stages where spare clusters stand dense keep settings::spare_reserve of setup slack, the
+# cost of a spare BUF_4 tapped into their worst path at the clusters' reach, so repair times the
+# paths into their registers against a period shortened by that much.
+proc keep_spare_reserve {} {
+    if {$settings::spare_reserve <= 0.0} {
+        return
+    }
+    set pins [dense_stage_pins]
+    set period [get_property [get_clocks pix_clk] period]
+    set_max_delay [expr {$period - $settings::spare_reserve}] -to $pins
+    puts [format "spares: %d registers of the dense stages timed against %.3f ns" [llength $pins] \
+        [expr {$period - $settings::spare_reserve}]]
+}
