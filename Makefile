@@ -1226,6 +1226,13 @@ runs/compact.png: flow/pictures.tcl
 		QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/pictures.tcl > $(COMPACT_BUILD)/record_picture.log 2>&1 \
 		|| (tail -20 $(COMPACT_BUILD)/record_picture.log; false)
 
+# the derivative's power density on the workload, from its sign-off run's per-instance table, over
+# 20 um tiles at the scale of runs/final.png
+runs/compact_power.png: scripts/power_map.py
+	python3 scripts/power_map.py --instances $(COMPACT_BUILD)/signoff_compact/power/instances.tsv \
+		--def $(COMPACT_FINAL)/final.def --lef $(CELL_LEF) $(foreach sram,$(SRAMS),$(COMPACT_BUILD)/views/$(sram).lef) \
+		--macro-mw $(POWER_SRAM_MW) --top 400 --out $@
+
 runs/compact_congestion.png: scripts/route_demand.py
 	$(MAKE) --no-print-directory compact-congestion
 	cp $(COMPACT_BUILD)/flow/congestion_place/demand.png $@
