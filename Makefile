@@ -1243,10 +1243,13 @@ compact-status-port-sim: $(COMPACT_RTL)
 	$(MAKE) --no-print-directory status-port-sim STATUS_PORT_RTL="$(COMPACT_RTL)" \
 		STATUS_PORT_SIM_DIR=$(COMPACT_BUILD)/status_port_sim
 
-# CI: the derivative's flow through placement with the flow's own checks, its early sign-off run,
-# the floorplan check on the placed layout and the globally placed netlist against the RTL
+# CI: the lock, design, bench, coverage and mutants of the derivative's configuration, its RTL
+# against revision B's, the peak stripe on its RTL, its flow through placement with the flow's own
+# checks, its early sign-off run, the floorplan check on the placed layout and the globally placed
+# netlist against the RTL
 .PHONY: ci-compact
 ci-compact: $(COMPACT_RTL) $(REVB_BENCH)
+	$(SIGNOFF) run signoff/$(COMPACT).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci_compact
 	$(MAKE) --no-print-directory compact-slope-hold-compare
 	$(MAKE) --no-print-directory compact-peak-sim
 	$(COMPACT_MAKE) ci-flow
