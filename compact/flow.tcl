@@ -24,8 +24,10 @@ set settings::products_region 0
 set settings::place_density 0.45
 set settings::place_routability 1
 
-# repair on the routed database, which leaves some slack for sign-off's extraction
+# repair on the routed database, which leaves some slack for sign-off's extraction and mends slew
+# and capacitance where the routes came out longer than their estimate (run r34)
 set settings::repair_setup_margin 0.1
+set settings::repair_electrical 1
 
 # Hold is repaired to 0.08 ns, which left 0.09 ns at the fast corner on extracted wires and 240
 # fewer hold buffers than 0.15 ns (run r33).

@@ -33,7 +33,15 @@ set setup [worst max]
 set hold [worst min]
 puts [format "repair: routed setup %.3f ns, hold %.3f ns, against margins of %.3f and %.3f ns" \
     $setup $hold $setup_margin $hold_margin]
-if {$setup >= $setup_margin && $hold >= $hold_margin} {
+
+# Routes longer than their estimate can leave a small driver over the slew or capacitance limit,
+# such as a hold buffer of the routing stage in a crowded area (run r34).
+set electrical 0
+if {$settings::repair_electrical} {
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts "repair: $electrical pins over a slew or capacitance limit"
+}
+if {$setup >= $setup_margin && $hold >= $hold_margin && $electrical == 0} {
     puts "repair: nothing to mend, the routed layout is kept as it is"
     puts "repair: cells added 0, resized 0, moved 0"
     if {$settings::spares} {
@@ -67,6 +75,9 @@ foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK"} {
         $net setDoNotTouch 1
     }
+}
+if {$electrical > 0} {
+    repair_design
 }
 repair_timing -setup -setup_margin $setup_margin -sequence {size swap buffer} -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin

@@ -4,6 +4,8 @@ namespace eval settings {
     # slack that the repair stage on the routed database aims for
     variable repair_setup_margin 0.0
     variable repair_hold_margin 0.0
+    # whether the repair stage on the routed database also mends slew and capacitance
+    variable repair_electrical 0
     # hold slack that repair aims for after the trees and on global routes
     variable hold_margin 0.15
 
