@@ -41,6 +41,9 @@ set settings::spare_extra_cells {
     buf_8   sky130_fd_sc_hd__buf_8
 }
 set settings::spare_dense {u_correct.*_s18* u_correct.*_s19*}
+# The next base's 78 clusters, which the registers' places in release 1.5 called for, stay when
+# the registers move (run r34).
+set settings::spare_clusters 78
 # A spare BUF_4 tapped into the worst path of stage 18 or 19 at the clusters' reach cost up to
 # 1.23 ns of setup (run r32), so those stages keep 1.25 ns.
 set settings::spare_reserve 1.25

@@ -23,6 +23,8 @@ namespace eval settings {
     # registers (name patterns) around which clusters stand at half the pitch
     variable spare_extra_cells {}
     variable spare_dense {}
+    # the number of clusters that the layout must carry at least, 0 for those that the reach needs
+    variable spare_clusters 0
     # setup slack that the stages of spare_dense keep for a spare tapped in there
     variable spare_reserve 0.0
 

@@ -140,6 +140,26 @@ proc spare_centres {block pitch reach} {
         puts [format "spares: %d clusters added at %.1f um over %d registers where changes are likely" \
             $added $step [llength $dense]]
     }
+
+    # A layout that must carry a given number of clusters (settings::spare_clusters) gets the rest
+    # over the register farthest from any cluster, one at a time.
+    set added 0
+    while {[llength $centres] < $settings::spare_clusters && [llength $registers]} {
+        set farthest [lindex $registers 0]
+        set distance -1.0
+        foreach point $registers {
+            set gap [nearest_centre $centres $point]
+            if {$gap > $distance} {
+                set distance $gap
+                set farthest $point
+            }
+        }
+        lappend centres $farthest
+        incr added
+    }
+    if {$added} {
+        puts "spares: $added clusters added over the registers farthest from a cluster, for $settings::spare_clusters in all"
+    }
     return $centres
 }
 
