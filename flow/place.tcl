@@ -54,7 +54,11 @@ if {$step eq "global"} {
 
     # Regions hold their cells through global placement only. Buffers that repair adds later join
     # no region, and kept out of an exclusive one they crowd against its edge (run r28).
+    set held {}
     foreach region [[ord::get_db_block] getRegions] {
+        set box [lindex [$region getBoundaries] 0]
+        lappend held [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [lmap inst [$region getRegionInsts] {$inst getName}]]
         puts "place: region [$region getName] released after global placement"
         odb::dbRegion_destroy $region
     }
@@ -79,6 +83,37 @@ if {$step eq "global"} {
     # setup repair at the slow corner
     repair_timing -setup
     detailed_placement
+
+    # A cell that legalisation put outside its region's box goes back inside, and only it is placed
+    # again: one register of the derivative's register block left the gap by 2 um (run r34).
+    set strays {}
+    foreach region $held {
+        lassign $region x0 y0 x1 y1 members
+        foreach name $members {
+            set inst [[ord::get_db_block] findInst $name]
+            if {$inst eq "NULL"} continue
+            set box [$inst getBBox]
+            if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} continue
+            set x [expr {min(max([$box xMin], $x0), $x1 - [$box getDX])}]
+            set y [expr {min(max([$box yMin], $y0), $y1 - [$box getDY])}]
+            $inst setLocation $x $y
+            lappend strays $inst
+        }
+    }
+    if {[llength $strays]} {
+        set locked {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $strays} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        puts "place: [llength $strays] cells put back inside their region"
+    }
     check_placement -verbose
     estimate_parasitics -placement
     report_timing_summary "placement"
