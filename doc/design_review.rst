@@ -2,7 +2,7 @@ Pecten-PFC design review
 ========================
 
 The architecture plan was reviewed against the requirements before design work began, by working concrete cases through it (DR-1 to DR-9).
-A second review of the plan added cases P-1 to P-4, a review of the test architecture for release 1.1 added DR-10 to DR-14, a review of the 100 MHz grade for release 1.2 added DR-15 to DR-17, and a review of the spare cells and revision C for release 1.3 added DR-18 to DR-22, whose runs are those of release 1.3 at commit ce279e4. Revision C's attempts for release 1.4 added DR-23 to DR-26, and the compact derivative of release 1.5 added DR-27 to DR-29.
+A second review of the plan added cases P-1 to P-4, a review of the test architecture for release 1.1 added DR-10 to DR-14, a review of the 100 MHz grade for release 1.2 added DR-15 to DR-17, and a review of the spare cells and revision C for release 1.3 added DR-18 to DR-22, whose runs are those of release 1.3 at commit ce279e4. Revision C's attempts for release 1.4 added DR-23 to DR-26, the compact derivative of release 1.5 added DR-27 to DR-29, and the derivative's power recovery for release 1.6 added DR-30 to DR-36.
 Each row gives the failing case, its severity, the fix and the bench run or flow run that covers it.
 Bench runs are named by their ``+test`` argument.
 
@@ -181,3 +181,38 @@ Bench runs are named by their ``+test`` argument.
      - major
      - The products are formed beside the column-sum unit. The placer puts them there without help (half of their 2,022 cells lie east of x = 2,664 um), and a placement region that held them there made the first global route worse, so none is set. At the released density the logic crowded the west end of the gap, so global placement runs at a density of 0.45 and swells cells where routes crowd.
      - The first global route with and without the region: 1,412 against 345 tracks of overflow at the released density, 183 against 11 at the density built, with met3 in the spine west of the gap at 70% at most against 67% (run r28)
+   * - DR-30
+     - The qualify decision is formed in stage 18 from the predictions, which need the slopes of stage 16, so a hold on the slope path cannot come from that decision. A hold formed in stage 9 while stage 16 reads a BRIGHT_THR written in between could let a held pixel qualify and be blended with a slope that neither threshold gives.
+     - critical
+     - One bit, from the interior flag, ``CTRL.BYPASS``, the brightness test in stage 9 and the variance test's register, holds only the slope path's registers through clock gates of their own and is carried to stage 18 on the stage gates as a term of the qualify decision. The mean, ``var_ok`` and the other decision terms keep loading. V, CR and CB are not held, since the variance test is the longest path of stage 9.
+     - The locked bench on the patched RTL and on the netlists, equivalence of the netlists with the patched RTL, and the comparison with revision B's RTL over 200 random stripes with threshold writes in flight, which failed on a patch that left the bit out of the decision (runs r33 and r34)
+   * - DR-31
+     - Most of the power is in logic that runs for every pixel, the layout levers can take back at most what the slot added, and the slope hold saves only on pixels that fail the brightness or variance test, so a saving on the workload could come from the scene alone.
+     - major
+     - The workload's figure is the typical one, and a peak figure on a stripe whose every interior pixel passes both tests is measured on release 1.5 and may not rise. Each lever has its estimate and upper bound from the breakdown, on the workload and at the peak, before its run.
+     - The breakdown of release 1.5 and each lever's estimate against its measured saving on the workload and at the peak (runs r32 and r33)
+   * - DR-32
+     - The bench run with the most blended pixels is the workload itself by count, and a short run by share, so neither gives a peak; the integration notes called the workload's average the most the block draws.
+     - major
+     - The peak is one full-rate stripe, 256 x 48 pixels, of a bright, textured scene with every interior pixel passing both tests, from the project's own stimulus, over the cycles in which the block puts out the interior rows, on the final netlist with sign-off's parasitics, corner and SRAM power. The integration notes give both figures with what each means, and the supply current at the typical corner and its voltage.
+     - The stimulus's own count of qualifying pixels in its window, which failed on a scene with a dark patch, and the peak figure of releases 1.5 and 1.6 (runs r32 and r34)
+   * - DR-33
+     - A goal alone leaves the run, window, mode and corner to settings that the configuration can change, and two runs match the workload's name.
+     - major
+     - The locked limits name the func mode, the tt_025C_1v80 corner and the run ``test=workload`` beside the goal, with the SRAM power of 5 mW each, and the derivative's configuration sets no window, workload or macro power.
+     - ``signoff validate`` on the limits and the configuration, release 1.5's power on the new measure equal to run r29's, and each sign-off run's record of the run and window that its power check reports (runs r32 and r34)
+   * - DR-34
+     - A denser global placement raises the congestion where the coefficient and correction units meet the products, at x = 1,918 to 2,132 um, and the extra wire lies along the spine, whose length the macro rows fix.
+     - major
+     - The global density stays 0.45. The wire lever weights the nets of highest switching power, away from that span, and the routing stage's global route may not end above release 1.5's 16 tracks.
+     - The global route of each build tried, against release 1.5's 16 tracks: weighting overflowed by 196 and 774 tracks and was not kept; the builds without it ended between 9 and 26, and release 1.6 with 24, above the bar, on edges that all have free tracks (runs r33 and r34)
+   * - DR-35
+     - Revision C of the grade missed by 0.939 ns where its taps met drive-1 gates in cycle 18, and downsizing stages 18 and 19 for power, with repair stopped at the bare margin, would leave the derivative's dense spare clusters there without room for such a change.
+     - major
+     - Stages 18 and 19 of the correction unit are never downsized for power and keep 1.25 ns of setup slack, the most that a spare BUF_4 tapped into their worst path at the clusters' reach cost (1.23 ns); repair times the paths into them against the period less that reserve.
+     - The worst slack and the drives through stages 18 and 19 in each build tried, the tap's cost on each, and release 1.6's slack through them (runs r32, r33 and r34)
+   * - DR-36
+     - The limits add 5 mW to each SRAM on top of the power in its Liberty, so the macros may draw more than the 50 mW assumed and the logic less, and the levers' sum against the goal is not known.
+     - major
+     - The breakdown gives the macro class as measured, 91.4 mW, of which 41.4 mW is the Liberty's, and the logic's 59.7 mW; each lever's estimate is set against those classes before any run, and the plan states that the levers that do not depend on the scene cannot reach the goal alone.
+     - The breakdown table, with the levers' bounds of 9.7 mW without the slope hold beside the 16.2 mW that the goal asks (run r32)

@@ -274,10 +274,23 @@ VSS   135 + 180 k, k = 0 to 8              695
 The feed points are written by the power-grid step to ``build/flow/power_sources.toml`` and committed as ``signoff/power_sources.toml``, and the sign-off checks that the two agree.
 They are the only sources of the IR-drop analysis, which gave at most 0.27% (4.9 mV) static drop on each rail in run r15 against a limit of 2%.
 The analysis takes each feed as a point, so the straps' width is the chip's choice within these bounds.
-The block draws at most 139.5 mW (run r15, an estimate at 5 mW per SRAM), which is 87 mA at 1.60 V.
-The 100 MHz grade draws 160.6 mW (run r23, the same estimate), 100 mA at 1.60 V, with a static drop of 0.29% (5.3 mV).
-Taken in full by the nine VSS straps, each fed from one end, that is 9.7 mA a strap, against the technology's average current limit of 10.17 mA per um of met5 width, so the minimum met5 width of 1.6 um carries it with a margin of 1.7.
-Each feed point passes 0.13 mA on average (87 mA over 695 points), against 2.49 mA for one via4, so a single via4 at each crossing is enough for current, and the 1.6 um met4 strap takes one column of via4 (0.8 um cut with 0.19 um enclosure).
+Every power figure is the sign-off command's, in func at the typical corner (tt_025C_1v80, 1.80 V), and takes each SRAM's Liberty power with 5 mW added to it.
+The workload figure is the average over the bench's ``test=workload`` run, a scene with dark bands and flat areas, and so a typical figure.
+The peak figure is the average over one full-rate stripe of a bright, textured scene in which every interior pixel passes the brightness and variance tests, taken while the block puts out its interior rows (specification, Power on the workload and at the peak); it is the figure to plan the supply with.
+
+======================== ============== ============ ============== ===========
+product                  workload       current      peak           current
+======================== ============== ============ ============== ===========
+revisions A and B        139.5 mW       77.5 mA      147.0 mW       81.7 mA
+100 MHz grade            160.6 mW       89.2 mA      not measured
+revision C               160.6 mW       89.2 mA      not measured
+compact derivative       144.5 mW       80.3 mA     158.6 mW      88.1 mA
+======================== ============== ============ ============== ===========
+
+The workload figures are those of runs r26 (revisions A and B, the grade and revision C) and r34 (the derivative), and the peaks those of run r34, from the flow's report on the final netlist with sign-off's parasitics; the currents are at 1.80 V.
+The 100 MHz grade's static drop is 0.29% (5.3 mV).
+The peak of revision B, taken in full by the nine VSS straps, each fed from one end, is 9.1 mA a strap, against the technology's average current limit of 10.17 mA per um of met5 width, so the minimum met5 width of 1.6 um carries it with a margin of 1.8.
+Each feed point passes 0.12 mA on average (81.7 mA over 695 points), against 2.49 mA for one via4, so a single via4 at each crossing is enough for current, and the 1.6 um met4 strap takes one column of via4 (0.8 um cut with 0.19 um enclosure).
 The chip's own drop in its straps adds to the block's 0.27%, and the chip's share of the supply budget has to allow for both.
 
 The SRAM supply rings are joined to the block's own grid on met3 and met4, so the chip's met5 need not reach the macros.
@@ -398,11 +411,12 @@ supply pins                    met4 straps, 1.6 um at 27.14 um            the sa
 met5 feed points (VDD, VSS)    at the chip's straps, y = 45 and 135 um    the same straps, 292 and 288 points inside
                                + 180k um                                  the slot
 views                          ``handoff/pecten_pfc_revb``                ``pecten_pfc_compact/handoff/pecten_pfc_compact``
-cells after layout             25,415                                     29,542, 1,248 of them spares
-pix_clk insertion at ss        4.27 ns mean (run r15)                     4.21 ns mean (run r29)
-setup and hold                 +0.446 and +0.122 ns                       +0.661 and +0.129 ns (run r29)
-SRAM read, ss, half a cycle    5.88 ns with +2.97 ns to spare (rev. A)    5.88 ns with +2.99 ns to spare
-power                          139.5 mW                                   151.2 mW
+cells after layout             25,415                                     29,036, 1,248 of them spares (run r34)
+pix_clk insertion at ss        4.27 ns mean (run r15)                     4.75 ns mean (run r34)
+setup and hold                 +0.446 and +0.122 ns                       +0.374 and +0.079 ns (run r34)
+SRAM read, ss, half a cycle    5.88 ns with +2.97 ns to spare (rev. A)    5.88 ns with +3.50 ns to spare (run r34)
+power                          139.5 mW on the workload, 147.0 mW at      144.5 mW on the workload, 158.6 mW at the
+                               the peak                                   peak (run r34)
 static IR drop                 0.27%                                      0.25% (4.5 mV)
 ============================== ========================================== ============================================
 
@@ -418,7 +432,7 @@ Estimates
 The SRAM macros have a typical Liberty model only, so the figures that rest on their timing or power are estimates:
 
 - setup and hold slack of the paths into and out of the SRAMs at ss_100C_1v60 and ff_n40C_1v95, which are taken with the typical model derated by 10%,
-- the block's power and the IR drop, in which each SRAM is taken to draw 5 mW.
+- the block's power and the IR drop, in which each SRAM draws the power of its Liberty model, 4.72 mW for a 512-word macro and 3.28 mW for a 256-word one at 85 MHz, with 5 mW added.
 
 The port budgets do not depend on the SRAMs, because every SRAM input comes from a register and every read is captured in a register, so no port reaches a macro without a register between.
 The clock insertion delays at the SRAM clock pins come from the clock tree's own cells and wiring.
