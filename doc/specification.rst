@@ -794,7 +794,7 @@ wire               data nets' switching, 17.6 mW            1.4 mW       0.3 to 
 slope hold         coefficient unit and its clock leaves    8 mW         5 to 7 mW        6.0 mW         0.6 mW
 ================== ======================================== ============ ================ ============== ==========
 
-The three levers that do not depend on the scene were bounded by 9.7 mW and estimated at 1 to 2.5 mW before the first attempt, short of the 16.2 mW that the goal asks.
+The three levers that do not depend on the scene are bounded by 9.7 mW and were estimated at 1 to 2.5 mW from the breakdown, short of the 16.2 mW that the goal asks, so they cannot reach it alone.
 Clock gates moved to their registers' centre made the tree 1 ns later and drew 0.9 mW more, tree settings that saved clock power broke the skew and slew that the trees keep, and power recovery at placement made the tree larger.
 Hold repair to 0.08 ns saved 0.13 mW, and power recovery after the tree saved 0.11 mW more but left 24 tracks of global-route overflow against 15, so it is not used.
 Weighting the nets of highest switching power in global placement stretched the other nets and overflowed the global route (196 and 774 tracks).
@@ -1267,7 +1267,7 @@ wire               data nets' switching, 17.6 mW            1.4 mW       0.3 to 
 slope hold         coefficient unit and its clock leaves    8 mW         5 to 7 mW        6.0 mW         0.6 mW
 ================== ======================================== ============ ================ ============== ==========
 
-The three levers that do not depend on the scene were bounded by 9.7 mW and estimated at 1 to 2.5 mW before the first attempt, short of the 16.2 mW that the goal asks.
+The three levers that do not depend on the scene are bounded by 9.7 mW and were estimated at 1 to 2.5 mW from the breakdown, short of the 16.2 mW that the goal asks, so they cannot reach it alone.
 Clock gates moved to their registers' centre made the tree 1 ns later and drew 0.9 mW more, tree settings that saved clock power broke the skew and slew that the trees keep, and power recovery at placement made the tree larger.
 Hold repair to 0.08 ns saved 0.13 mW, and power recovery after the tree saved 0.11 mW more but left 24 tracks of global-route overflow against 15, so it is not used.
 Weighting the nets of highest switching power in global placement stretched the other nets and overflowed the global route (196 and 774 tracks).

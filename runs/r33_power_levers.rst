@@ -4,6 +4,7 @@ Run 33: the derivative's power levers, tried one by one
 Each lever was first tried on its own build of the derivative (``make compact-repair`` in a build folder of its own, four threads a step, with the lever's settings added to ``compact/flow.tcl``), and judged by the flow's own power report on the repaired, routed layout (``make compact-power``): the layout's netlist simulated again on the bench's workload and on the peak stripe, read by report_power with the flow's extracted SPEF.
 On release 1.5's settings this build reproduced the released layout exactly (DEF ``ddcc94a0``) and its report gave 151.14 mW on the workload, against sign-off's 151.15 mW, so the flow's figures are compared without correction.
 The clock tree's settings were also tried on release 1.5's placement alone, where the report reads the clock class on placement estimates.
+Those tree settings and builds t1 and t2 ran while the breakdown of run r32 was being made, before its estimates were written; the other builds ran after.
 
 Clock
 -----
