@@ -2,6 +2,66 @@
 Pecten-PFC release notes
 ========================
 
+Release 1.6
+===========
+
+Release 1.6 cuts the compact derivative's power and gives it a peak figure for the chip's supply plan.
+Its layout is rebuilt by the whole flow with the slope hold in its RTL and its own power settings, and replaces release 1.5's (DEF ``ddcc94a0``, still buildable at commit 4b67819).
+Revisions A and B, the grade and revision C are not changed: the shared flow scripts gain settings whose defaults leave their layouts as they were, and ``make signoff`` rebuilds them with the DEF checksums of run r26.
+
+The goal of at most 135 mW on the workload is not met: the derivative draws 144.5 mW there, 6.3 mW less than release 1.5's 151.2 mW, and 158.6 mW at the peak, against 160.0 mW.
+The goal stands open in ``signoff/pending`` with its cause, and the derivative's sign-off verdict is SIGNOFF OPEN; every other check passes.
+The five products are built by one ``make signoff`` from a fresh clone at commit faab2c3, not moved during the run (run r35), and ``signoff run --release`` is run on all five from the working checkout (run r36).
+Later commits change documents and run records only.
+
+Changes
+-------
+
+- The locked limits give the derivative's power a goal of 135 mW and name its measure: the func mode, the tt_025C_1v80 corner and the run ``test=workload`` (design review DR-33).
+- ``compact/slope_hold.patch`` holds the slope path's 630 registers through seven clock gates of their own for pixels that fail the brightness or variance test or lie on the border, and carries the hold to the qualify decision (DR-30). BRIGHT_THR and ``CTRL.BYPASS`` are now also read in cycle 9. ``make compact-slope-hold-compare`` checks the patched RTL against revision B's with threshold writes in flight.
+- A peak stripe (``tests/peak_tb.sv``, ``scripts/peak_scene.py``) of a bright, textured scene, and ``make compact-power``, which simulates the final netlist on the workload and the stripe and reads the activity into the flow's power report (DR-31, DR-32).
+- ``scripts/power_breakdown.py`` splits a power table by unit, by the flow's additions and by drive strength; ``make compact-power-signoff`` splits sign-off's own table (DR-36).
+- The derivative repairs hold to 0.08 ns, keeps 1.25 ns of setup slack in stages 18 and 19 of the correction unit for a spare tapped in there (DR-35), mends slew and capacitance in its repair stage on the routed database, and keeps the next base's 78 spare clusters when its registers move.
+- Power recovery after the tree, clock gates at their registers' centre, tree settings and net weights for switching power are settings of the flow that the derivative leaves off, since each was measured worse (run r33, DR-34).
+- ``make signoff``'s derivative lane also runs the RTL comparison, the peak stripe, the dense-stage report and both power breakdowns, and CI runs the derivative's bench, coverage and mutants, the RTL comparison and the peak stripe.
+
+What ships
+----------
+
+Revisions A and B ship the views of release 1.1, the grade those of release 1.3 and revision C those of release 1.4.
+The derivative's views are built into ``build/pecten_pfc_compact/handoff/pecten_pfc_compact`` and checked against its layout.
+
+Verdicts
+--------
+
+================================= ============ ============ ============ ============ ============
+check                             revision A   revision B   grade        revision C   compact
+================================= ============ ============ ============ ============ ============
+whole sign-off run, make signoff  PASS (r35)   PASS (r35)   PASS (r35)   PASS (r35)   OPEN (r35),
+                                                                                      power goal
+``signoff run --release``         PASS (r36)   PASS (r36)   PASS (r36)   PASS (r36)   FAIL (r36),
+                                                                                      power goal
+power on the workload             139.5 mW     139.5 mW     160.6 mW     160.6 mW     144.5 mW
+power at the peak                 147.0 mW     147.0 mW     not measured not measured 158.6 mW
+setup func at ss_100C_1v60        +0.789 ns    +0.446 ns    +0.314 ns    +0.108 ns    +0.374 ns
+hold at ff_n40C_1v95              +0.121 ns    +0.122 ns    +0.122 ns    +0.122 ns    +0.079 ns
+DEF checksum                      ``fc417ff0`` ``6b3c6d1b`` ``48084b45`` ``1ace2c42`` ``b6fa2659``
+scan shift, capture, reset sims   pass         pass         pass         pass         pass
+clock report, SRAM read report    written      written      written      written      written
+floorplan check on the final DEF  pass         pass         pass         pass         pass, with
+                                                                                      the slot
+views against the layout          pass         pass         pass         pass         pass
+================================= ============ ============ ============ ============ ============
+
+The peak of revisions A and B is revision B's, measured on its ECO layout (run r34).
+
+Open
+----
+
+- The derivative's power goal: 144.5 mW on the workload against at most 135 mW, listed in ``signoff/pending``. The SRAMs take 91.4 mW of every figure, and the levers that the layout and the RTL allow gave 6.7 mW against the 16.2 mW asked.
+- The derivative's routing stage ends its global route with 24 tracks of overflow, above release 1.5's 16, on edges that all have free tracks; detailed routing clears them.
+- The open points of release 1.4 stand.
+
 Release 1.5
 ===========
 

@@ -866,7 +866,7 @@ static IR drop                      0.27% (4.9 mV), an estimate   0.25% (4.5 mV)
 The derivative's wire is longer than revision B's, most of it on met1 and met3 along the spine, where every west-to-east net runs in a third of the released height, and its cells are more in area, for the spare clusters (about 8,800 um2) and the repair buffers on the longer wires.
 Its clock tree spans a spine 3.3 mm long and 230 um high, which takes more buffers and wire than revision B's, and that is most of the power that the slot added.
 The slope hold takes 6.0 mW off release 1.5's figure on the workload; at the peak, where no pixel is held, the two releases differ by the detail of their layouts.
-Release 1.6's routing stage ends its global route with 24 tracks of overflow, above release 1.5's 16, on edges that all have free tracks, and detailed routing clears them; over builds of the same settings that differ only in detail the figure ranged from 9 to 26 (run r33).
+Release 1.6's routing stage ends its global route with 24 tracks of overflow, above release 1.5's 16, on edges that all have free tracks, and detailed routing clears them; over the builds of runs r33 and r34, which differ in a few settings or cells, the figure ranged from 9 to 26.
 
 Power
 -----

@@ -53,6 +53,15 @@ r30   make signoff, 100 MHz grade  SIGNOFF PASS      +0.314  0     +0.122  0    
 r30   make signoff, revision C     SIGNOFF PASS      +0.108  0     +0.122  0        0     301,657 um2   4b67819
 r30   make signoff, derivative     SIGNOFF PASS      +0.661  0     +0.129  16       0     309,918 um2   4b67819
 r31   release runs, five products  SIGNOFF PASS      +0.108  0     +0.121  n/a      0     n/a           4b67819
+r32   derivative's power, split    power check       +0.661  0     +0.129  16       n/a   309,918 um2   61bf7f6
+r33   derivative's power levers    GDS, 13 builds    +0.267  0     +0.090  26       0     n/a           1826834
+r34   derivative 1.6, sign-off     SIGNOFF OPEN      +0.374  0     +0.079  24       0     310,801 um2   6efb05d
+r35   make signoff, revision A     SIGNOFF PASS      +0.789  0     +0.121  0        0     279,940 um2   faab2c3
+r35   make signoff, revision B     SIGNOFF PASS      +0.446  0     +0.122  0        0     281,887 um2   faab2c3
+r35   make signoff, 100 MHz grade  SIGNOFF PASS      +0.314  0     +0.122  0        0     301,657 um2   faab2c3
+r35   make signoff, revision C     SIGNOFF PASS      +0.108  0     +0.122  0        0     301,657 um2   faab2c3
+r35   make signoff, derivative     SIGNOFF OPEN      +0.374  0     +0.079  24       0     310,801 um2   faab2c3
+r36   release runs, five products  4 PASS, 1 FAIL    +0.108  0     +0.079  n/a      0     n/a           faab2c3
 ===== ============================ ================= ======= ===== ======= ======== ===== ============= ========
 
 The r04 slack is that of the regulariser stage alone.
@@ -74,4 +83,7 @@ The r28 figures are the flow's, of trial 13 as built then, and the overflow is t
 The r29 figures are the derivative's sign-off run with ``--record`` after the two fixes that its first run called for; its first run failed on the crossings and slew checks, as the record of run r29 gives.
 The pictures ``compact.png`` and ``compact_congestion.png`` are of the derivative's final layout of run r29, at the scale of ``final.png`` (``make runs/compact.png``), and of the demand of its first global route against capacity (``make runs/compact_congestion.png``).
 The r30 and r31 figures are the sign-off command's, and r31 gives the least slack and hold over the five products; the derivative's overflow is that of its routing stage's global route, which detailed routing clears.
-
+The r32 figures are those of release 1.5's derivative, whose power the run splits; r33's are those of its build t9, and the record of run r33 gives every build's figures with its power on the workload and at the peak.
+The r34 figures are the derivative's sign-off run with ``--record`` on its fourth build, SIGNOFF OPEN with only the power goal open; the record of run r34 gives the three builds before it and the faults that each found.
+The pictures ``compact.png``, ``compact_congestion.png`` and ``compact_power.png`` are of the derivative's layout of run r34 (``make runs/compact.png``, ``runs/compact_congestion.png`` and ``runs/compact_power.png``), the last its power density on the workload from sign-off's per-instance table.
+The r35 and r36 figures are the sign-off command's; r36 gives the least slack and hold over the five products, and its derivative fails the release bar on its open power goal alone, as the record of run r36 gives.
