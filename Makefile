@@ -203,7 +203,8 @@ repair: $(FINAL_DB)
 
 ifeq ($(REPAIR),1)
 $(STAMPS)/repair: $(ROUTED) FORCE
-	$(call stamp,$(ROUTED) $(REPAIR_SPEF) $(CONSTRAINTS) flow/repair.tcl $(CTS_TCL) $(SRAM_VIEWS) $(SLOW_LIB) $(FAST_LIB),$(shell $(PNR_VERSION)))
+	$(call stamp,$(ROUTED) $(REPAIR_SPEF) $(CONSTRAINTS) flow/repair.tcl $(CTS_TCL) $(SRAM_VIEWS) $(SLOW_LIB) $(FAST_LIB) \
+		scripts/metal_holes.py flow/gds.py,$(shell $(PNR_VERSION)))
 
 $(FINAL_DB): $(STAMPS)/repair
 	@mkdir -p $(@D)
@@ -266,6 +267,15 @@ XPROP_NETLIST ?=
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SIM_MODELS := $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v $(foreach sram,$(SRAMS),tb/models/$(sram).v)
 
+# Netlists run in Verilator with the kit's flop primitives made nonblocking, since Verilator updates
+# a sequential UDP at once and a model on the same edge can read the new value.
+VERILATOR_PRIMITIVES := $(BUILD)/verilator/primitives.v
+VERILATOR_MODELS := $(VERILATOR_PRIMITIVES) $(CELL_MODELS)/sky130_fd_sc_hd.v $(foreach sram,$(SRAMS),tb/models/$(sram).v)
+
+$(VERILATOR_PRIMITIVES): scripts/verilator_primitives.py FORCE
+	@mkdir -p $(@D)
+	python3 scripts/verilator_primitives.py --primitives $(CELL_MODELS)/primitives.v --out $@
+
 # the flops that register SRAM read data, and only they, capture an SRAM output
 SCAN_READ_DATA := u_linebuf.leave_word_s3* u_linebuf.centre_word_s3* u_colsum.read_s3*
 
@@ -284,9 +294,9 @@ scan-view: $(SIM_DB)
 		--plan $(SCAN_PLAN) $(foreach added,$(SCAN_ADDED),--added '$(added)') \
 		$(foreach pattern,$(SCAN_READ_DATA),--read-data '$(pattern)') --out $(SCAN_VIEW)
 
-scan-sim:
+scan-sim: $(VERILATOR_PRIMITIVES)
 	python3 scripts/scan_sim.py --netlist $(or $(SCAN_NETLIST),$(SCAN_SIM_DIR)/netlist.v) --chains $(SCAN_VIEW) \
-		--testbench tests/scan_shift_tb.sv --models $(SIM_MODELS) --out $(SCAN_SIM_DIR) --jobs $(THREADS)
+		--testbench tests/scan_shift_tb.sv --models $(VERILATOR_MODELS) --out $(SCAN_SIM_DIR) --jobs $(THREADS)
 
 xprop-sim: $(SIM_DB)
 	$(if $(XPROP_NETLIST),@mkdir -p $(XPROP_SIM_DIR),$(call sim_netlist,$(XPROP_SIM_DIR)))
@@ -701,6 +711,18 @@ layout-capture-check: layout-scan-view $(NETLIST)
 		CAPTURE_NETLIST=$(BUILD)/checks_$(LAYOUT_NAME)/scan_sim/netlist.v \
 		CAPTURE_CHAINS=$(HANDOFF_DIR)/$(TOP)_$(LAYOUT_NAME)/$(TOP)_chains.txt
 
+# each clock gate of an SRAM port clock with its output stuck at 0, and its enable stuck at 0 and
+# at 1, in a copy of the layout's netlist a fault, through the capture check; every stuck-at-0
+# fault must be caught (the derivative has twelve such gates)
+SRAM_CLOCK_GATES ?= 12
+
+.PHONY: layout-gate-faults
+layout-gate-faults: layout-capture-check
+	python3 scripts/gate_faults.py --netlist $(BUILD)/checks_$(LAYOUT_NAME)/scan_sim/netlist.v --reference $(NETLIST) \
+		--chains $(HANDOFF_DIR)/$(TOP)_$(LAYOUT_NAME)/$(TOP)_chains.txt --testbench tests/capture_tb.sv \
+		--models $(SIM_MODELS) --simulator $(CAPTURE_SIM) --out $(BUILD)/checks_$(LAYOUT_NAME)/gate_faults \
+		$(CAPTURE_PATTERNS) --jobs 4 --gates $(SRAM_CLOCK_GATES)
+
 revb-capture-check: revb-scan-view $(REVB_NETLIST)
 	$(MAKE) --no-print-directory capture-check SIM_DB=$(ECO_DB) CAPTURE_DIR=$(BUILD)/checks_revb/capture \
 		CAPTURE_NETLIST=$(BUILD)/checks_revb/scan_sim/netlist.v \
@@ -861,6 +883,7 @@ GRADE_INNER_scan-sim := layout-scan-sim
 GRADE_INNER_xprop-sim := layout-xprop-sim
 GRADE_INNER_clock-report := layout-clock-report
 GRADE_INNER_capture-check := layout-capture-check
+GRADE_INNER_gate-faults := layout-gate-faults
 GRADE_INNER_signoff := layout-signoff
 GRADE_INNER_power := layout-power
 GRADE_INNER_power-signoff := layout-power-signoff
@@ -1190,7 +1213,7 @@ COMPACT_MAKE = $(MAKE) -j1 --no-print-directory GRADE_BUILD_OF=$(COMPACT) BUILD=
 compact-rtl: $(COMPACT_RTL)
 
 $(STAMPS)/compact-rtl: FORCE
-	$(call stamp,$(RTL) eco/revb_rtl.patch compact/slope_hold.patch,)
+	$(call stamp,$(RTL) eco/revb_rtl.patch compact/slope_hold.patch compact/sram_gate.patch,)
 
 $(COMPACT_RTL) &: $(STAMPS)/compact-rtl
 	rm -rf $(COMPACT_BUILD)/rtl
@@ -1198,6 +1221,7 @@ $(COMPACT_RTL) &: $(STAMPS)/compact-rtl
 	cp -r rtl $(COMPACT_BUILD)/rtl
 	cd $(COMPACT_BUILD) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/revb_rtl.patch
 	cd $(COMPACT_BUILD) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/compact/slope_hold.patch
+	cd $(COMPACT_BUILD) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/compact/sram_gate.patch
 
 # The derivative's sign-off runs its function on revision B's bench.
 compact-signoff: $(REVB_BENCH)
@@ -1280,6 +1304,19 @@ compact-peak-sim: $(COMPACT_RTL) $(REVB_BENCH)
 	scripts/unit_sim.sh $(PEAK_SIM_DIR) tests/peak_tb.sv '+define+PEAK_DIR="$(PEAK_SIM_DIR)"' +incdir+$(BENCH_DIR) \
 		$(COMPACT_RTL) $(foreach sram,$(SRAMS),tb/models/$(sram).v) $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v
 
+# the peak stripe on the derivative's final netlist in Verilator, after the scan view has written it
+PEAK_GATE_SIM_DIR := $(COMPACT_BUILD)/peak_gate_sim
+
+.PHONY: compact-peak-netlist
+compact-peak-netlist: $(COMPACT_RTL) $(REVB_BENCH)
+	$(COMPACT_MAKE) layout-scan-view $(COMPACT_BUILD)/verilator/primitives.v
+	@mkdir -p $(PEAK_GATE_SIM_DIR)
+	python3 scripts/peak_scene.py --height $(PEAK_HEIGHT) --hex $(PEAK_GATE_SIM_DIR)/peak_scene.hex \
+		--counts $(PEAK_GATE_SIM_DIR)/peak_counts.txt
+	scripts/unit_sim.sh $(PEAK_GATE_SIM_DIR) tests/peak_tb.sv '+define+PEAK_DIR="$(PEAK_GATE_SIM_DIR)"' +incdir+$(BENCH_DIR) \
+		$(COMPACT_BUILD)/checks_compact/scan_sim/netlist.v $(COMPACT_BUILD)/verilator/primitives.v \
+		$(CELL_MODELS)/sky130_fd_sc_hd.v $(foreach sram,$(SRAMS),tb/models/$(sram).v)
+
 compact-%: $(COMPACT_RTL) FORCE
 	$(COMPACT_MAKE) $(or $(GRADE_INNER_$*),$*)
 endif
@@ -1307,9 +1344,10 @@ SIGNOFF_LANE_grades := grade-gds grade-equiv:grade-gds grade-handoff:grade-gds g
 	revc-signoff:revc-eco
 SIGNOFF_LANE_compact := compact-gds compact-equiv:compact-gds compact-handoff:compact-gds \
 	compact-check-views:compact-handoff compact-scan-sim:compact-gds compact-capture-check:compact-gds \
+	compact-gate-faults:compact-capture-check \
 	compact-xprop-sim:compact-gds compact-clock-report:compact-gds compact-check-floorplan:compact-gds \
 	compact-sram-read:compact-gds compact-pins:compact-gds compact-status-port-sim compact-slope-hold-compare \
-	compact-peak-sim compact-dense-stages:compact-gds compact-power:compact-gds compact-signoff:compact-gds \
+	compact-peak-sim compact-peak-netlist:compact-gds compact-dense-stages:compact-gds compact-power:compact-gds compact-signoff:compact-gds \
 	compact-power-signoff:compact-signoff
 SIGNOFF_JOINT := grade-pins:gds:grade-gds
 SIGNOFF_FAILED := $(BUILD)/signoff_parts

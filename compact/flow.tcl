@@ -51,3 +51,11 @@ set settings::spare_reserve 1.25
 # routed layouts extracted by OpenROAD's extractor, as sign-off extracts them
 set settings::extraction openrcx
 set settings::cut_resistances {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+
+# The gate of each line-buffer port clock stands at its macro's clock pin, with its
+# previous-select register and enable (specification, Gated line-buffer port clocks).
+set settings::sram_gates_at_pins 1
+
+# The router closed a loop of one net round a met3 hole of 0.105 um2, under m3.7's 0.2 um2, which
+# only sign-off's rule deck saw (run r37).
+set settings::mend_metal_holes 1

@@ -162,6 +162,79 @@ foreach clock [all_clocks] {
     lappend rows $row
 }
 
+# SRAM clock pins against their registers
+# A gate between the tree and a macro's clock pin adds its own delay there, which the tree does not
+# balance away. Each macro clock pin is set against the clock pins of the registers that launch its
+# inputs and of those that capture its read data, in func only, where every path is timed.
+set macro_rows {}
+if {$built && $mode eq "func"} {
+    proc clock_pin_latencies {cells clock period} {
+        set values {}
+        foreach cell $cells {
+            foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+                if {![get_property $pin is_clock]} continue
+                set latency [pin_latency $clock $pin $period]
+                if {[llength $latency]} {
+                    lappend values [expr {([lindex $latency 0] + [lindex $latency 1]) / 2.0}]
+                }
+            }
+        }
+        return $values
+    }
+    proc value_range {values} {
+        if {![llength $values]} {
+            return [list "-" "-"]
+        }
+        return [list [format %.3f [tcl::mathfunc::min {*}$values]] [format %.3f [tcl::mathfunc::max {*}$values]]]
+    }
+    set clock pix_clk
+    set period [get_property [get_clocks $clock] period]
+    foreach macro [lsort [lmap cell [get_cells -filter "ref_name =~ sky130_sram_*" *] {get_full_name $cell}]] {
+        foreach port {0 1} {
+            set pin [get_pins $macro/clk$port]
+            set latency [pin_latency $clock $pin $period]
+            if {![llength $latency]} {
+                error "clock report: no latency of $clock at $macro/clk$port"
+            }
+            set at_pin [expr {([lindex $latency 0] + [lindex $latency 1]) / 2.0}]
+            set gate "-"
+            set at_gate "-"
+            set into_gate "-"
+            set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            for {set depth 0} {$depth < 4 && [llength $driver]} {incr depth} {
+                set cell [get_cells -of_objects $driver]
+                if {[string match *sdlclkp* [get_property $cell ref_name]]} {
+                    set gate [get_full_name $cell]
+                    set gate_latency [pin_latency $clock [get_pins $gate/GCLK] $period]
+                    set at_gate [format %.3f [expr {([lindex $gate_latency 0] + [lindex $gate_latency 1]) / 2.0}]]
+                    set gate_latency [pin_latency $clock [get_pins $gate/CLK] $period]
+                    set into_gate [format %.3f [expr {([lindex $gate_latency 0] + [lindex $gate_latency 1]) / 2.0}]]
+                    break
+                }
+                set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]] -filter "direction == output"]
+            }
+            set inputs [get_pins -quiet $macro/* -filter "direction == input"]
+            set inputs [lsearch -all -inline -regexp [lmap one $inputs {get_full_name $one}] "/(csb|web|wmask|addr|din)$port\\\[?"]
+            set launch [get_fanin -to $inputs -startpoints_only -only_cells]
+            set launch [clock_pin_latencies [get_cells -quiet $launch -filter "is_sequential"] $clock $period]
+            set outputs [get_pins -quiet $macro/dout$port*]
+            set capture [get_fanout -from $outputs -endpoints_only -only_cells]
+            set capture [clock_pin_latencies [get_cells -quiet $capture -filter "is_sequential"] $clock $period]
+            lassign [value_range $launch] launch_min launch_max
+            lassign [value_range $capture] capture_min capture_max
+            set row [format "%-32s %-5s %-13s %8.3f %8s %8s %6d %8s %8s %6d %8s %8s  %s" $macro clk$port $corner $at_pin \
+                $into_gate $at_gate [llength $launch] $launch_min $launch_max [llength $capture] $capture_min $capture_max $gate]
+            puts "clock-report macro: $row"
+            lappend macro_rows $row
+        }
+    }
+    set file [open $out/macros_$corner.txt w]
+    puts $file [format "%-32s %-5s %-13s %8s %8s %8s %6s %8s %8s %6s %8s %8s  %s" macro pin corner latency gate_in gate_out \
+        launch launch_min launch_max capture capt_min capt_max gate]
+    puts $file [join $macro_rows "\n"]
+    close $file
+}
+
 # Latencies are taken at register and macro clock pins, midway between early and late, and the
 # spread is their range. The skews are the timer's, with derates, uncertainty and clock gates.
 set header [format "%-8s %-7s %-13s %-11s %-10s %6s %8s %8s %8s %8s %8s %8s %8s  %s" \

@@ -13,6 +13,53 @@ proc report_timing_summary {title} {
     report_checks -path_delay max -path_group pix_clk -fields {slew cap fanout} -digits 3
 }
 
+# A gate that clocks an SRAM port goes to the macro's clock pin, as the tree's buffer at that pin
+# does, so that its gated net stays short and its enable is timed where the clock arrives. Global
+# placement puts it by its enable logic, up to 970 um from the pin (run r33). The register on the
+# gated clock and the cell that alone drives the gate's enable go with it, and legalisation then
+# places all three on the nearest free sites.
+proc place_sram_gates {} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} continue
+        set gated [[$inst findITerm GCLK] getNet]
+        set pin ""
+        set registers {}
+        foreach iterm [$gated getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set pin $iterm
+            } else {
+                lappend registers [$iterm getInst]
+            }
+        }
+        if {$pin eq ""} continue
+        set box [$pin getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set cells [list $inst {*}$registers]
+        set enable [[$inst findITerm GATE] getNet]
+        set loads 0
+        set driver ""
+        foreach iterm [$enable getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$driver ne "" && $loads == 1 && ![[$driver getMaster] isBlock]} {
+            lappend cells $driver
+        }
+        foreach cell $cells {
+            $cell setLocation $x $y
+        }
+        incr moved
+    }
+    puts "place: $moved SRAM clock gates placed at their macros' clock pins"
+}
+
 if {$step eq "global"} {
     read_db $build/floorplan.odb
     setup_design
@@ -40,6 +87,9 @@ if {$step eq "global"} {
         lappend options -routability_driven
     }
     global_placement -timing_driven {*}$options -density $settings::place_density -pad_left 1 -pad_right 1
+    if {$settings::sram_gates_at_pins} {
+        place_sram_gates
+    }
     if {$settings::spares} {
         create_spares $settings::spare_pitch $settings::spare_reach $build/spares.txt
     }

@@ -25,6 +25,54 @@ foreach corner $corners {
 }
 keep_spare_reserve
 
+# Small holes in one net's metal
+# The detailed router can close a loop of one net around a hole smaller than the rule's least area
+# (m3.7, run r37), which its own check does not report. Those nets are routed again.
+proc mend_metal_holes {out} {
+    if {!$settings::mend_metal_holes} {
+        return
+    }
+    set lefs [list --lef $::platform/lef/sky130_fd_sc_hd.tlef --lef $::platform/lef/sky130_fd_sc_hd_merged.lef]
+    foreach master $::sram_masters {
+        lappend lefs --lef $::views/$master.lef
+    }
+    set script [file join [file dirname $::flow_dir] scripts metal_holes.py]
+    for {set round 0} {$round < 3} {incr round} {
+        write_def $out/holes.def
+        exec python3 $script --def $out/holes.def --top [[ord::get_db_block] getName] --lyt $::platform/sky130hd.lyt \
+            {*}$lefs --work $out/holes --nets $out/holes/nets.txt >@ stdout
+        set file [open $out/holes/nets.txt]
+        set names [split [string trim [read $file]] \n]
+        close $file
+        if {![llength $names]} {
+            file delete $out/holes.def
+            return
+        }
+        global_route -start_incremental
+        foreach name $names {
+            set net [[ord::get_db_block] findNet $name]
+            if {$net eq "NULL"} {
+                error "repair: no net $name"
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+        puts "repair: [llength $names] nets around small metal holes routed again"
+        set antennas [check_antennas]
+        drt::check_drc -output_file $out/holes/route_check.rpt
+        set report [open $out/holes/route_check.rpt]
+        set violations [regexp -all -line {^violation type} [read $report]]
+        close $report
+        if {$antennas || $violations} {
+            error "repair: $antennas antenna and $violations routing violations after the holes were mended"
+        }
+    }
+    error "repair: small metal holes left after three rounds"
+}
+
 proc worst {side} {
     return [expr {[sta::worst_slack_cmd $side] * 1e9}]
 }
@@ -44,6 +92,7 @@ if {$settings::repair_electrical} {
 if {$setup >= $setup_margin && $hold >= $hold_margin && $electrical == 0} {
     puts "repair: nothing to mend, the routed layout is kept as it is"
     puts "repair: cells added 0, resized 0, moved 0"
+    mend_metal_holes $out
     if {$settings::spares} {
         check_spares $build/spare_places.txt
     }
@@ -144,6 +193,7 @@ puts "repair: $violations routing violations"
 if {$violations} {
     error "repair: $violations violations left, see route_check.rpt"
 }
+mend_metal_holes $out
 
 # cells added, resized and moved
 set added 0

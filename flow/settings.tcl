@@ -6,6 +6,8 @@ namespace eval settings {
     variable repair_hold_margin 0.0
     # whether the repair stage on the routed database also mends slew and capacitance
     variable repair_electrical 0
+    # nets around metal holes under the rules' least area routed again at the end of repair
+    variable mend_metal_holes 0
     # hold slack that repair aims for after the trees and on global routes
     variable hold_margin 0.15
 
@@ -60,6 +62,10 @@ namespace eval settings {
     variable clock_slew_aim 0.0
     variable clock_cluster_size 0
     variable clock_cluster_diameter 0.0
+
+    # clock gates whose gated clock reaches an SRAM clock pin placed at that pin after global
+    # placement, with the register that the gate also clocks and the cell that forms its enable
+    variable sram_gates_at_pins 0
 }
 
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {

@@ -36,6 +36,26 @@ foreach macro [lsort [lmap cell $macros {get_full_name $cell}]] {
     }
 }
 puts $out [format "worst %.3f" $worst]
+
+# hold at the macros' inputs
+# A later macro clock, such as a port gate's, adds hold at every input pin of its macro.
+puts $out "# macro  worst_hold_slack_ns  input_pin"
+set worst_hold ""
+foreach macro [lsort [lmap cell $macros {get_full_name $cell}]] {
+    set inputs [lsearch -all -inline -not -regexp [lmap pin [get_pins $macro/* -filter "direction == input"] {get_full_name $pin}] {/(clk[01]|vccd1|vssd1)$}]
+    set paths [find_timing_paths -path_delay min -to $inputs -group_path_count 1]
+    if {[llength $paths] != 1} {
+        error "sram: no timed hold path to $macro"
+    }
+    set path [lindex $paths 0]
+    set slack [get_property $path slack]
+    puts $out [format "hold %s %.3f %s" $macro $slack [get_full_name [get_property $path endpoint]]]
+    if {$worst_hold eq "" || $slack < $worst_hold} {
+        set worst_hold $slack
+    }
+}
+puts $out [format "worst hold %.3f" $worst_hold]
 close $out
 puts [format "sram: worst read slack %.3f ns at %s" $worst $corner]
+puts [format "sram: worst hold slack %.3f ns at the macro inputs at %s" $worst_hold $corner]
 report_checks -path_delay max -through [get_pins -of_objects $macros -filter "name =~ dout*"] -digits 3

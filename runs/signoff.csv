@@ -46,19 +46,19 @@ pecten_pfc_100mhz_revc,timed_endpoints,31770
 pecten_pfc_100mhz_revc,wire_length_um,1.9511e+06
 pecten_pfc_compact,bench_latency_cycles,20
 pecten_pfc_compact,bench_stripe_rate_pct,100
-pecten_pfc_compact,cell_area_um2,310801
+pecten_pfc_compact,cell_area_um2,319768
 pecten_pfc_compact,core_area_um2,3.86202e+06
 pecten_pfc_compact,die_area_um2,3.9581e+06
-pecten_pfc_compact,excepted_endpoints,1626
+pecten_pfc_compact,excepted_endpoints,1674
 pecten_pfc_compact,exceptions,20
-pecten_pfc_compact,hold_slack_ns,0.079139
+pecten_pfc_compact,hold_slack_ns,0.082371
 pecten_pfc_compact,max_delays_ns,10
 pecten_pfc_compact,period_ns,11.76
-pecten_pfc_compact,power_mw,144.453
-pecten_pfc_compact,setup_slack_ns,0.37384
-pecten_pfc_compact,synth_cells,18557
-pecten_pfc_compact,timed_endpoints,31815
-pecten_pfc_compact,wire_length_um,2.27151e+06
+pecten_pfc_compact,power_mw,127.089
+pecten_pfc_compact,setup_slack_ns,0.296842
+pecten_pfc_compact,synth_cells,18662
+pecten_pfc_compact,timed_endpoints,31980
+pecten_pfc_compact,wire_length_um,2.44651e+06
 pecten_pfc_revb,bench_latency_cycles,20
 pecten_pfc_revb,bench_stripe_rate_pct,100
 pecten_pfc_revb,cell_area_um2,281887

@@ -70,6 +70,8 @@ def main():
     parser.add_argument("--pix-patterns", type=int, default=256)
     parser.add_argument("--reg-patterns", type=int, default=64)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--stuck", action="append", default=[], metavar="INSTANCE:PIN=VALUE",
+                        help="a pin of the layout's netlist held at 0 or 1 through the whole run, as a fault")
     arguments = parser.parse_args()
 
     os.makedirs(arguments.out, exist_ok=True)
@@ -351,6 +353,12 @@ def main():
                         [f"return dut.{escaped(name)}.GCLK" for name in gate_names], "return 1'bx")
     lines += case_table("function", "logic reference_gate(int gate)", "gate",
                         [f"return reference.{escaped(name)}.GCLK" for name in gate_names], "return 1'bx")
+    for fault in arguments.stuck:
+        match = re.fullmatch(r"(\S+):(\w+)=([01])", fault)
+        if not match or match[1] not in cells or match[2] not in cells[match[1]][1]:
+            fail(f"--stuck {fault} names no pin of the layout's netlist")
+        lines += [f"initial force dut.{escaped(match[1])}.{match[2]} = 1'b{match[3]};", ""]
+        print(f"capture: {match[1]}.{match[2]} held at {match[3]} as a fault")
     lines.append("task automatic force_memory_outputs();")
     for top in ("dut", "reference"):
         for name in sorted(memories):

@@ -319,6 +319,25 @@ def main():
             for unit, entry in rates.items()}
         result["cycles"] = cycles
 
+        # SRAM ports: the Liberty charges each edge of a port clock alike, selected or not, so a
+        # macro's own power is split between its ports by their clock edges
+        ports = {}
+        for name, master in sorted(design.master.items()):
+            if not SRAM.match(master):
+                continue
+            edges = {}
+            for pin in ("clk0", "clk1"):
+                net = design.pin(name, pin)
+                if net not in toggles:
+                    print(f"power_breakdown: FAIL, the SAIF has no toggles of {name}.{pin} ({net})", file=sys.stderr)
+                    return 1
+                edges[pin] = toggles[net] / 2
+            own = milliwatts(table[name])
+            both = sum(edges.values())
+            ports[name] = {pin: {"edges_per_cycle": count / cycles, "mw": own * count / both if both else 0.0}
+                           for pin, count in edges.items()}
+        result["sram_ports"] = ports
+
     json.dump(result, open(args.json, "w"), indent=1, sort_keys=True)
     write_rst(result, args.rst)
     print(f"power_breakdown: {total:.2f} mW over {len(design.master)} cells, "
@@ -368,6 +387,10 @@ def write_rst(result, path):
                  f"{rates[unit]['registers_per_cycle']:.3f}"]
                 for unit in order if unit in rates]
         table(["unit", "nets", "toggles a cycle", "register outputs, toggles a cycle"], rows)
+    if "sram_ports" in result:
+        rows = [[name, pin, f"{entry['edges_per_cycle']:.3f}", f"{entry['mw']:.2f}"]
+                for name, pins in result["sram_ports"].items() for pin, entry in pins.items()]
+        table(["SRAM", "port clock", "edges a cycle", "Liberty mW"], rows)
     if "resized" in result:
         lines.append(f"Cells that repair upsized: {result['resized']['upsized']}, "
                      f"downsized: {result['resized']['downsized']}.")

@@ -238,6 +238,41 @@ def main():
     if not masked:
         failures.append("no flop captures SRAM read data")
 
+    # clock gates of SRAM port clocks
+    # A gate's enable is no observation point: in capture a stuck enable only changes what the
+    # SRAM takes, so logic that loads nothing but such enables counts as unobserved. A gate that
+    # fails to open is seen only by a scan flop on its own gated clock.
+    def gated_loads(name):
+        found = []
+        stack = [design.pin(name, "GCLK")]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for load, pin in design.loads.get(net, []):
+                master = design.master[load]
+                if gates.BUFFER.match(master) or gates.INVERTER.match(master):
+                    stack.extend(design.outputs_of(load, directions))
+                else:
+                    found.append((load, pin))
+        return found
+
+    sram_gates = {}
+    for name, master in design.master.items():
+        if not gates.CLOCK_GATE.match(master):
+            continue
+        found = gated_loads(name)
+        if any(SRAM.match(design.master[load]) and pin in SRAM_CLOCKS for load, pin in found):
+            sram_gates[name] = sorted(load for load, _ in found if load in flops)
+    for name, watched in sorted(sram_gates.items()):
+        if not watched:
+            failures.append(f"{name} gates an SRAM clock and clocks no scan flop, so a gate that fails to open "
+                            f"is not observed")
+    print(f"scan view: {len(sram_gates)} clock gates of SRAM clocks, "
+          f"{sum(1 for watched in sram_gates.values() if watched)} of them clocking a scan flop")
+
     # cells whose outputs reach only SRAM inputs
     reached = {}
 
@@ -255,6 +290,8 @@ def main():
                     continue
                 if SRAM.match(master):
                     found.add("sram clock" if pin in SRAM_CLOCKS else "sram")
+                elif name in sram_gates and pin == "GATE":
+                    found.add("sram")
                 elif design.is_sequential(name, directions):
                     found.add("observed")
                 else:
