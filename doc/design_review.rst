@@ -2,7 +2,7 @@ Pecten-PFC design review
 ========================
 
 The architecture plan was reviewed against the requirements before design work began, by working concrete cases through it (DR-1 to DR-9).
-A second review of the plan added cases P-1 to P-4, a review of the test architecture for release 1.1 added DR-10 to DR-14, a review of the 100 MHz grade for release 1.2 added DR-15 to DR-17, and a review of the spare cells and revision C for release 1.3 added DR-18 to DR-22, whose runs are those of release 1.3 at commit ce279e4. Revision C's attempts for release 1.4 added DR-23 to DR-26, the compact derivative of release 1.5 added DR-27 to DR-29, and the derivative's power recovery for release 1.6 added DR-30 to DR-36.
+A second review of the plan added cases P-1 to P-4, a review of the test architecture for release 1.1 added DR-10 to DR-14, a review of the 100 MHz grade for release 1.2 added DR-15 to DR-17, and a review of the spare cells and revision C for release 1.3 added DR-18 to DR-22, whose runs are those of release 1.3 at commit ce279e4. Revision C's attempts for release 1.4 added DR-23 to DR-26, the compact derivative of release 1.5 added DR-27 to DR-29, the derivative's power recovery for release 1.6 added DR-30 to DR-36, and the gated line-buffer port clocks of release 1.7 added DR-37 to DR-39.
 Each row gives the failing case, its severity, the fix and the bench run or flow run that covers it.
 Bench runs are named by their ``+test`` argument.
 
@@ -216,3 +216,18 @@ Bench runs are named by their ``+test`` argument.
      - major
      - The breakdown gives the macro class as measured, 91.4 mW, of which 41.4 mW is the Liberty's, and the logic's 59.7 mW; each lever's estimate is set against those classes before any run, and the plan states that the levers that do not depend on the scene cannot reach the goal alone.
      - The breakdown table, with the levers' bounds of 9.7 mW without the slope hold beside the 16.2 mW that the goal asks (run r32)
+   * - DR-37
+     - A gate on an SRAM port clock would drive one load, the macro's ``sram_clock`` buffer, and the tree builder skips a net with one sink while repair leaves clock nets alone. Placed by its enable logic, as ten of 41 gates were (600 to 970 um from their loads), an 800 um gated net gives the gate about 1 ns of transition and delay at ss_100C_1v60, over the 0.75 ns slew limit, and clocks the macro about 1 ns after its launch and capture registers.
+     - major
+     - Each gate, its previous-select register and its enable's OR are placed at the macro's clock pin after global placement (``settings::sram_gates_at_pins``), so the gated net has two sinks and the tree builder builds it. The gate's delay is budgeted in the clock report, not assumed balanced away, and the channels that port 1's enables cross are counted at global route.
+     - The clock report of each line-buffer clock pin through its gate against its launch and capture registers at ss_100C_1v60 and ff_n40C_1v95, sign-off's slew check (0.293 ns worst on the clock path), the SRAM read report (+3.171 ns against +3.495 ns) and hold at the line-buffer macro inputs (+0.217 ns against +0.223 ns), and the channels at most 55% full (run r37)
+   * - DR-38
+     - With a port gate or its enable stuck at 0 the port is never clocked and every output row whose centre row lies in that macro is wrong, yet no scan flop differs: nothing observes the SRAM in shift, its outputs are masked in capture, and a previous-select register on the free clock captures the select, not the gate. The scan view counted the enable's OR as observed, since its load, the gate, has a clock pin.
+     - major
+     - Each previous-select register is clocked by its own port's gated clock and set by the pixel reset, so in capture it keeps its loaded value when the gate fails to open. The scan view counts logic whose only loads are enables of SRAM clock gates as unobserved, and fails if such a gate clocks no scan flop.
+     - ``make compact-gate-faults``: each of the 24 stuck-at-0 faults caught, the 12 enables stuck at 1 listed as unobserved; on a copy of the netlist with the registers on the free clock all 24 escaped and the scan view failed; unobserved cells 444 in release 1.6 and 396 in release 1.7, 384 by the earlier rule (run r37)
+   * - DR-39
+     - Builds of the same RTL that differed in one setting gave 9, 15, 24 and 26 tracks of global-route overflow (runs r33 and r34), so one build above or below release 1.5's 16 says nothing about a change that adds enable and clock nets across the channels.
+     - minor
+     - The overflow is judged over three builds of the release 1.7 netlist that differ only in thread count, by its worst and median, with detailed routing clean on each and the congestion map read for a new hot spot at the line-buffer channels.
+     - Builds at four, eight and twelve threads gave the same layout, 75 tracks on each, detailed routing clean; the overflow lies in the spine at x = 1,500 to 1,700 um, and the line-buffer channels stay at most 55% full (run r37)

@@ -244,6 +244,16 @@ The layouts of release 1.0 fail that check, since their gates take the OR of ``s
 Both revisions of run r14 and the grade and revision C of run r23 pass with 320 patterns (256 of pix_clk, 64 of reg_clk), and each of the 41 clock gates was seen closed and open.
 A spare flop captures 0, and revision C's flops that hold other RTL registers than the grade's are compared through its map (``spare_map.txt``).
 
+The derivative has its own chains in its own scan view, 698 or 699 flops on pix_clk, each with its share of the spare flops, and 53 on reg_clk (run r37).
+Since release 1.7 each of its twelve line-buffer port clocks has a clock gate with a previous-select register on the gated clock, and these registers are on the pix_clk chains.
+In shift every gate is open.
+In capture a gate follows its enable, so a gate that fails to open, or an enable stuck at 0, leaves its register at the loaded value and shows in the unload, and a gate output stuck at 0 also stops its register in shift; the capture check with each of these 24 faults forced caught every one (``make compact-gate-faults``).
+The scan test of the derivative does not observe:
+
+- the SRAM arrays and read paths, since the 480 read-data registers are masked;
+- the 396 cells whose outputs reach only SRAM inputs or the enables of the SRAM clock gates, among them the twelve ORs of the enables (release 1.6's view gave 444, with no gated SRAM clock);
+- an enable stuck at 1, which clocks its port on every edge while the port stays deselected, so only the supply current changes.
+
 ``scan_en`` and ``test_mode`` are held by case analysis in each of the three modes (func, shift and capture), so they must change only while both clocks are stopped.
 
 Power
@@ -284,10 +294,10 @@ product                  workload       current      peak           current
 revisions A and B        139.5 mW       77.5 mA      147.0 mW       81.7 mA
 100 MHz grade            160.6 mW       89.2 mA      not measured
 revision C               160.6 mW       89.2 mA      not measured
-compact derivative       144.5 mW       80.3 mA     158.6 mW      88.1 mA
+compact derivative       127.1 mW       70.6 mA      142.2 mW       79.0 mA
 ======================== ============== ============ ============== ===========
 
-The workload figures are those of runs r26 (revisions A and B, the grade and revision C) and r34 (the derivative), and the peaks those of run r34, from the flow's report on the final netlist with sign-off's parasitics; the currents are at 1.80 V.
+The workload figures are those of runs r26 (revisions A and B, the grade and revision C) and r37 (the derivative of release 1.7), and the peaks those of runs r34 (revisions A and B) and r37 (the derivative), from the flow's report on the final netlist with sign-off's parasitics; the currents are at tt_025C_1v80 and 1.80 V.
 The 100 MHz grade's static drop is 0.29% (5.3 mV).
 The peak of revision B, taken in full by the nine VSS straps, each fed from one end, is 9.1 mA a strap, against the technology's average current limit of 10.17 mA per um of met5 width, so the minimum met5 width of 1.6 um carries it with a margin of 1.8.
 Each feed point passes 0.12 mA on average (81.7 mA over 695 points), against 2.49 mA for one via4, so a single via4 at each crossing is enough for current, and the 1.6 um met4 strap takes one column of via4 (0.8 um cut with 0.19 um enclosure).
@@ -411,12 +421,12 @@ supply pins                    met4 straps, 1.6 um at 27.14 um            the sa
 met5 feed points (VDD, VSS)    at the chip's straps, y = 45 and 135 um    the same straps, 292 and 288 points inside
                                + 180k um                                  the slot
 views                          ``handoff/pecten_pfc_revb``                ``pecten_pfc_compact/handoff/pecten_pfc_compact``
-cells after layout             25,415                                     29,036, 1,248 of them spares (run r34)
-pix_clk insertion at ss        4.27 ns mean (run r15)                     4.75 ns mean (run r34)
-setup and hold                 +0.446 and +0.122 ns                       +0.374 and +0.079 ns (run r34)
-SRAM read, ss, half a cycle    5.88 ns with +2.97 ns to spare (rev. A)    5.88 ns with +3.50 ns to spare (run r34)
-power                          139.5 mW on the workload, 147.0 mW at      144.5 mW on the workload, 158.6 mW at the
-                               the peak                                   peak (run r34)
+cells after layout             25,415                                     30,702, 1,360 of them spares (run r37)
+pix_clk insertion at ss        4.27 ns mean (run r15)                     4.96 ns mean (run r37)
+setup and hold                 +0.446 and +0.122 ns                       +0.297 and +0.082 ns (run r37)
+SRAM read, ss, half a cycle    5.88 ns with +2.97 ns to spare (rev. A)    5.88 ns with +3.17 ns to spare (run r37)
+power                          139.5 mW on the workload, 147.0 mW at      127.1 mW on the workload, 142.2 mW at the
+                               the peak                                   peak (run r37)
 static IR drop                 0.27%                                      0.25% (4.5 mV)
 ============================== ========================================== ============================================
 
