@@ -2,6 +2,65 @@
 Pecten-PFC release notes
 ========================
 
+Release 1.7
+===========
+
+Release 1.7 meets the compact derivative's power goal with a clock gate on each of its twelve line-buffer SRAM port clocks.
+Its layout is rebuilt by the whole flow and replaces release 1.6's (DEF ``b6fa2659``, still buildable at commit faab2c3, where a rebuild gave the same checksum in run r37).
+Revisions A and B, the grade and revision C are not changed: the shared flow scripts gain settings whose defaults leave their layouts as they were, and ``make signoff`` rebuilds them with the DEF checksums of run r26.
+
+The derivative draws 127.1 mW on the workload, against the goal of at most 135 mW and release 1.6's 144.5 mW, and 142.2 mW at the peak, against 158.6 mW (run r37).
+Its sign-off verdict is SIGNOFF PASS, and ``signoff/pending`` is empty.
+The five products are built by one ``make signoff`` from a fresh clone at commit c3096ec, not moved during the run (run r38), and ``signoff run --release`` is run on all five from the working checkout (run r39).
+Later commits change documents and run records only.
+
+Changes
+-------
+
+- ``compact/sram_gate.patch`` gives each line-buffer port clock a clock gate in the SRAM wrapper, with ``scan_en`` as its test enable, whose enable is the port's select OR a previous-select register on the gated clock, set by the pixel reset; the port is clocked at its accesses and at the edge after them, at which the macro registers its deselect. The column-sum ports keep their free clock.
+- Each gate, its register and its enable's OR are placed at the macro's clock pin after global placement (``settings::sram_gates_at_pins``), and the clock report gives each SRAM clock pin's latency through its gate against its launch and capture registers (DR-37). The SRAM read report also gives hold at the macro inputs.
+- The scan view counts logic whose only loads are enables of SRAM clock gates as unobserved and fails if such a gate clocks no scan flop; ``make compact-gate-faults`` runs the capture check with each gate's output and enable stuck (DR-38).
+- The repair stage finds metal holes under the rules' least area, which the router's own check does not report, and routes the nets round them again (``settings::mend_metal_holes``, the derivative only).
+- Every netlist run in Verilator reads the kit's flop primitives made nonblocking, and ``make compact-peak-netlist`` runs the peak stripe on the derivative's final netlist.
+- The power breakdown splits each SRAM's Liberty power by its port clocks' edges.
+
+What ships
+----------
+
+Revisions A and B ship the views of release 1.1, the grade those of release 1.3 and revision C those of release 1.4.
+The derivative's views are built into ``build/pecten_pfc_compact/handoff/pecten_pfc_compact`` and checked against its layout.
+
+Verdicts
+--------
+
+================================= ============ ============ ============ ============ ============
+check                             revision A   revision B   grade        revision C   compact
+================================= ============ ============ ============ ============ ============
+whole sign-off run, make signoff  PASS (r38)   PASS (r38)   PASS (r38)   PASS (r38)   PASS (r38)
+``signoff run --release``         PASS (r39)   PASS (r39)   PASS (r39)   PASS (r39)   PASS (r39)
+power on the workload             139.5 mW     139.5 mW     160.6 mW     160.6 mW     127.1 mW
+power at the peak                 147.0 mW     147.0 mW     not measured not measured 142.2 mW
+setup func at ss_100C_1v60        +0.789 ns    +0.446 ns    +0.314 ns    +0.108 ns    +0.297 ns
+hold at ff_n40C_1v95              +0.121 ns    +0.122 ns    +0.122 ns    +0.122 ns    +0.082 ns
+DEF checksum                      ``fc417ff0`` ``6b3c6d1b`` ``48084b45`` ``1ace2c42`` ``14640ac4``
+scan shift, capture, reset sims   pass         pass         pass         pass         pass, and
+                                                                                      the gate
+                                                                                      faults
+clock report, SRAM read report    written      written      written      written      written
+floorplan check on the final DEF  pass         pass         pass         pass         pass, with
+                                                                                      the slot
+views against the layout          pass         pass         pass         pass         pass
+================================= ============ ============ ============ ============ ============
+
+The peak of revisions A and B is revision B's, measured on its ECO layout (run r34).
+
+Open
+----
+
+- The derivative's routing stage ends its global route with 75 tracks of overflow, the worst and the median of three builds, on edges that all have free tracks; detailed routing clears them (DR-39).
+- The port gates' saving rests on the SRAM Liberty, which charges a deselected edge like a selected one, and a gate's enable stuck at 1 is observed by no test.
+- The open points of release 1.4 stand.
+
 Release 1.6
 ===========
 

@@ -898,7 +898,7 @@ The largest class, the macros, had a lever that the breakdown pointed to: a cloc
 Stopped right after an access, a port clock leaves the access on the model's record, which the locked bench reads, so a bare gate fails the bench (run r32); with the deselect edge of release 1.7 the bench passes unchanged (Gated line-buffer port clocks).
 
 Release 1.7 draws 127.09 mW on the workload and 142.23 mW at the peak (run r37), 17.36 and 16.32 mW less than release 1.6, and meets the goal.
-The line-buffer macros' own power fell from 28.3 to 7.0 mW, 0.1 mW less than the estimate, while the clock tree drew 2.5 mW more: the new netlist's global placement, 6% longer in wire, led the tree builder to 992 buffers against 672 in release 1.6 (927 in a trial build with the gates left where global placement put them), and the repair and hold buffers drew 1.0 mW more.
+The line-buffer macros' own power fell from 28.3 to 7.0 mW, as estimated, but the total is 3.8 mW above the estimate of 123.3 mW, since the clock tree drew 2.5 mW more: the new netlist's global placement, 6% longer in wire, led the tree builder to 992 buffers against 672 in release 1.6 (927 in a trial build with the gates left where global placement put them), and the repair and hold buffers drew 1.0 mW more.
 
 Compared with revision B
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -64,6 +64,8 @@ By port clock on the workload (``scripts/power_breakdown.py``), port 0 of each l
 Timing
 ------
 
+Every gated net has the ``sram_clock`` buffer and a root buffer of the tree builder on it (``clkbuf_0__00685_`` to ``clkbuf_0__00696_``), which drives the previous-select register, and each gate stands within 20 um of its macro's clock pin.
+
 Clock report, func, line-buffer clock pins (ns, ranges over the six macros)::
 
     port corner   gate in       gate out      macro pin     launch        capture

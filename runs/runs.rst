@@ -64,6 +64,12 @@ r35   make signoff, derivative     SIGNOFF OPEN      +0.374  0     +0.079  24   
 r36   release runs, five products  4 PASS, 1 FAIL    +0.108  0     +0.079  n/a      0     n/a           faab2c3
 r37   derivative 1.7, build 1      SIGNOFF FAIL      +0.297  0     +0.082  75       1     319,768 um2   fa0bebb
 r37   derivative 1.7, build 2      SIGNOFF PASS      +0.297  0     +0.082  75       0     319,768 um2   fa0bebb
+r38   make signoff, revision A     SIGNOFF PASS      +0.789  0     +0.121  0        0     279,937 um2   c3096ec
+r38   make signoff, revision B     SIGNOFF PASS      +0.446  0     +0.122  0        0     281,887 um2   c3096ec
+r38   make signoff, 100 MHz grade  SIGNOFF PASS      +0.314  0     +0.122  0        0     301,657 um2   c3096ec
+r38   make signoff, revision C     SIGNOFF PASS      +0.108  0     +0.122  0        0     301,657 um2   c3096ec
+r38   make signoff, derivative     SIGNOFF PASS      +0.297  0     +0.082  75       0     319,768 um2   c3096ec
+r39   release runs, five products  5 PASS            +0.108  0     +0.082  n/a      0     n/a           c3096ec
 ===== ============================ ================= ======= ===== ======= ======== ===== ============= ========
 
 The r04 slack is that of the regulariser stage alone.
@@ -91,3 +97,4 @@ The pictures ``compact.png``, ``compact_congestion.png`` and ``compact_power.png
 The r35 and r36 figures are the sign-off command's; r36 gives the least slack and hold over the five products, and its derivative fails the release bar on its open power goal alone, as the record of run r36 gives.
 The r37 figures are the derivative's sign-off runs on its two builds of release 1.7; the first build ran on the working tree of commit fa0bebb before its repair stage mended metal holes, and failed on one met3 hole, and the record of run r37 gives the builds at four and twelve threads, which came out the same.
 The pictures ``compact.png``, ``compact_congestion.png`` and ``compact_power.png`` are now of the derivative's layout of run r37.
+The r38 and r39 figures are the sign-off command's; r39 gives the least slack and hold over the five products, and the record of run r39 gives revision B's first release run, which the kernel stopped for lack of memory.
