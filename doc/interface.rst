@@ -31,7 +31,7 @@ reg_wdata        in    16    reg_clk   north  write data
 reg_ack          out   1     reg_clk   north  one-cycle acknowledge
 reg_rdata        out   16    reg_clk   north  read data, valid with reg_ack
 scan_en          in    1               south  scan shift enable
-test_mode        in    1               south  bypasses reset synchronisers, opens clock gates
+test_mode        in    1               south  bypasses the reset synchronisers
 scan_in          in    8     shift     south  scan chain inputs
 scan_out         out   8     shift     south  scan chain outputs
 ================ ===== ===== ========= ====== ===================================================
@@ -42,16 +42,18 @@ Pixel stream
 ------------
 
 An input transfer takes place in a pix_clk cycle in which ``s_axis_tvalid`` and ``s_axis_tready`` are both high.
-``s_axis_tready`` is low while the pixel domain is in reset, during the flush after each stripe, and between stripes while ``CTRL.ENABLE`` is 0.
+``s_axis_tready`` is low while the pixel domain is in reset, during the flush after each stripe, and, while ``CTRL.ENABLE`` is 0, between stripes and while unsynchronised.
 Within a stripe it is high on every cycle, so the source may offer a pixel on every cycle or leave gaps.
 
 The rules of stripes, the flush, start of frame and protocol errors are those of the specification (Stream).
-In short, after a pixel-domain reset every transfer is discarded until one with TUSER, the stripe has STRIPE_WIDTH x FRAME_HEIGHT pixels, and the output for a stripe is complete before the first transfer of the next stripe is accepted.
+In short, after a pixel-domain reset every transfer is discarded until one with TUSER, the stripe has STRIPE_WIDTH x FRAME_HEIGHT pixels, and the next stripe can be accepted in the cycle after the last flush slot, while the last 20 beats of the stripe before it are still leaving.
 
 Output beat k of a stripe is pixel k of that stripe in raster order.
 It leaves exactly 20 cycles after the input transfer of the pixel ``RADIUS*W + RADIUS`` places later in the stream, or after the flush slot in that place.
 So a stripe whose pixels arrive on consecutive cycles leaves on consecutive cycles, and a gap in the input appears as a gap of the same length in the output.
-In functional use, while ``m_axis_tvalid`` is low, ``m_axis_tdata``, ``m_axis_tuser`` and ``m_axis_tlast`` hold the values of the last beat. In test mode the clock gates are open and these outputs can change between beats.
+In functional use, while ``m_axis_tvalid`` is low, ``m_axis_tdata``, ``m_axis_tuser`` and ``m_axis_tlast`` hold the values of the last beat.
+A pixel-domain reset sets ``m_axis_tuser`` and ``m_axis_tlast`` to 0 and leaves ``m_axis_tdata`` as it was.
+While ``scan_en`` is 1 the clock gates are open and these outputs can change between beats.
 
 Registers
 ---------
@@ -63,7 +65,7 @@ A read or write of an address not listed is acknowledged, reads 0 and changes no
 ======= ================ ========= ======== ========================================================
 address name             bits      reset    description
 ======= ================ ========= ======== ========================================================
-0x00    CTRL             [0]       1        ENABLE: accept stripes; 0 holds ``s_axis_tready`` low between stripes
+0x00    CTRL             [0]       1        ENABLE: accept stripes; 0 holds ``s_axis_tready`` low between stripes and while unsynchronised
 \                        [1]       0        BYPASS: no pixel qualifies, so every pixel leaves unchanged
 0x04    STATUS           [0]       0        ROW_ERR: TLAST missing on, or present off, column W-1 (write 1 to clear)
 \                        [1]       0        SOF_ERR: TUSER on a transfer other than a stripe's first (write 1 to clear)
@@ -97,6 +99,7 @@ The block samples them on the rising edge of reg_clk that starts the transfer.
 A write is done in the pixel domain before its ``reg_ack``.
 The bridge takes a new request at the earliest in the cycle after ``reg_ack``, so a master that leaves ``reg_req`` high after the acknowledge starts another transfer with the values then on the port.
 A transfer takes 6 or 7 reg_clk cycles at the clock rates above, from the first cycle of ``reg_req`` to the cycle of ``reg_ack``, and 8 where a synchroniser resolves late.
+After either reset is released, a request raised before the fourth rising edge of reg_clk, or one that waited through the reset, is acknowledged at the latest at the eleventh rising edge of reg_clk after the release (the twelfth where a synchroniser resolves late).
 A write's acknowledge leaves ``reg_rdata`` as it was, and a register-domain reset clears it to 0.
 
 Resets
@@ -105,11 +108,12 @@ Resets
 Each reset is asynchronous on assertion and released through the block's own synchroniser.
 Each must stay low for at least four cycles of the slower of the two clocks (160 ns when reg_clk is 25 MHz), so that the other domain sees it.
 Both clocks must run during a reset.
+Outside a reset either clock may stop, and a register access then completes once both run.
 
 A reset of the pixel domain alone:
 
 - clears the pipeline, so no further output beat leaves until new input arrives and ``m_axis_tvalid`` is low from the cycle after the reset is asserted,
-- holds ``s_axis_tready`` low until two pix_clk cycles after release,
+- holds ``s_axis_tready`` low through the third rising edge of pix_clk after ``pix_rst_n`` rises, so the first transfer can be taken at the fourth (the fifth where the synchroniser resolves late),
 - returns every register to its reset value,
 - leaves the block unsynchronised, discarding transfers until one with TUSER,
 - leaves a register access that is waiting, or in flight, unacknowledged until the pixel domain is running again; the access is then done in full and acknowledged. A write that had reached the register file before the reset is done again.
@@ -126,16 +130,27 @@ The register port takes a new request in the first reg_clk cycle after its reset
 Where requests meet
 -------------------
 
-================================================ =============================================================
-case                                             outcome
-================================================ =============================================================
-geometry write and the first transfer of a       free: the stripe uses the new value if the write was done in
-stripe, close together                           the pixel domain before that transfer, which is certain once
-                                                 ``reg_ack`` has been seen
-threshold write while pixels are in flight       free for the pixels in the pipeline, as above
-STATUS write of 1 and an error in the same cycle the error wins and the bit stays set
-access during a pixel-domain reset               waits and completes after the reset
-access and a register-domain reset               dropped without acknowledge; a write that has
-                                                 already crossed is still done once
-TLAST or TUSER error during the flush            not possible: no transfer is taken during the flush
-================================================ =============================================================
++------------------------------------------+--------------------------------------------------------------+
+| case                                     | outcome                                                      |
++==========================================+==============================================================+
+| geometry write and the first transfer of | free: the stripe uses the new value if the write was done in |
+| a stripe, close together                 | the pixel domain before that transfer, which is certain once |
+|                                          | ``reg_ack`` has been seen                                    |
++------------------------------------------+--------------------------------------------------------------+
+| ``CTRL.ENABLE`` write of 0 and the first | free: a transfer in the cycle after the write is done in the |
+| transfer of a stripe, close together     | pixel domain can still be taken, and none is once            |
+|                                          | ``reg_ack`` has been seen                                    |
++------------------------------------------+--------------------------------------------------------------+
+| threshold write while pixels are in      | free for the pixels in the pipeline, as above                |
+| flight                                   |                                                              |
++------------------------------------------+--------------------------------------------------------------+
+| STATUS write of 1 and an error in the    | the error wins and the bit stays set                         |
+| same cycle                               |                                                              |
++------------------------------------------+--------------------------------------------------------------+
+| access during a pixel-domain reset       | waits and completes after the reset                          |
++------------------------------------------+--------------------------------------------------------------+
+| access and a register-domain reset       | dropped without acknowledge; a write that has already        |
+|                                          | crossed is still done once                                   |
++------------------------------------------+--------------------------------------------------------------+
+| TLAST or TUSER error during the flush    | not possible: no transfer is taken during the flush          |
++------------------------------------------+--------------------------------------------------------------+

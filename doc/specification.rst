@@ -122,12 +122,12 @@ A stripe is W x H pixels (STRIPE_WIDTH and FRAME_HEIGHT), sent row by row, one p
 Geometry registers are sampled on the first transfer of a stripe and hold for the whole stripe.
 
 After a pixel-domain reset the block is unsynchronised.
-It holds ``s_axis_tready`` high and discards every transfer until one with TUSER set, which becomes pixel (0, 0) of a stripe.
+While ``CTRL.ENABLE`` is 1 it holds ``s_axis_tready`` high and discards every transfer until one with TUSER set, which becomes pixel (0, 0) of a stripe.
 After the last pixel of a stripe, (W-1, H-1), the block runs ``RADIUS*W + RADIUS`` flush slots with ``s_axis_tready`` low.
 The first transfer after the flush starts the next stripe, whether or not it carries TUSER.
 TUSER marks the start of a frame and is only required on the first stripe after a reset.
 
-The output is the input stream delayed by ``RADIUS*W + RADIUS`` slots and the pipeline, so every stripe leaves complete, with as many pixels as entered, before the next stripe is accepted.
+The output is the input stream delayed by ``RADIUS*W + RADIUS`` slots and the pipeline, so every stripe leaves complete, with as many pixels as entered, its last beat 20 cycles after its last flush slot.
 
 Flow control
 ~~~~~~~~~~~~
@@ -147,6 +147,7 @@ TLAST on any other column, or its absence on column W-1, sets ``STATUS.ROW_ERR``
 TUSER on any transfer but the first of a stripe sets ``STATUS.SOF_ERR``.
 Neither changes the framing, which follows the width and height registers, so the output stream stays well formed.
 The TUSER bit still travels with its pixel.
+A transfer discarded while unsynchronised sets no STATUS bit.
 
 Schedule
 --------
